@@ -13,6 +13,13 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
+# The database, netlist and DEF are written before extraction: the extractor
+# reorders each net's wire and drops the router's minimum-area patches, which
+# left 15,972 M2 shapes under the minimum area in the written layout.
+write_verilog $output_dir/final.v
+write_def $output_dir/final.def
+write_checkpoint final
+
 # parasitics from the routed wires
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $output_dir/final.spef
@@ -24,6 +31,3 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_d
 report_clock_skew -digits 1 > $report_dir/final_skew.rpt
 report_summary final
 
-write_verilog $output_dir/final.v
-write_def $output_dir/final.def
-write_checkpoint final

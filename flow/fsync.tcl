@@ -13,10 +13,15 @@ set scan_chain_limit 700
 # floorplan
 set margin 5.2
 set channel 8.64
-set strip 40.5
+# The strip holds the top's logic at about the partition's density, and is
+# 5.8 um taller than that alone asks, for the horizontal tracks around the
+# deskew memories and the pilot registers (runs/top-route.rst).
+set strip 46.08
 set memory_channel 8.64
 set memory_gap 17.28
 set macro_halo 1.0
+# the partition's top routing layer, which the top blocks over each instance
+set partition_top_layer M6
 set tap_distance 25
 
 # placement

@@ -1,8 +1,18 @@
 # top stages on the partition's views, each from the checkpoint of the one before
 T := $(BUILD)/$(TOP)
 VIEWS := $(P)/views
+ROUTING_ABSTRACT := $(T)/$(PARTITION)_routing.lef
 TOP_LOAD := flow/load.tcl flow/top/setup.tcl flow/$(TOP).tcl $(COMMON) constraints/$(TOP).func.sdc \
-  $(VIEWS)/$(PARTITION).lef $(VIEWS)/$(PARTITION)_SS.lib
+  $(ROUTING_ABSTRACT) $(VIEWS)/$(PARTITION)_SS.lib
+
+# The top reads the partition's abstract without the obstruction on the
+# partition's top routing layer, and blocks that layer itself
+# (flow/top/routing_abstract.tcl says why).
+PARTITION_TOP_LAYER := $(shell sed -n 's/^set partition_top_layer //p' flow/$(TOP).tcl)
+
+$(ROUTING_ABSTRACT): $(VIEWS)/$(PARTITION).lef flow/top/routing_abstract.tcl flow/$(TOP).tcl
+	@mkdir -p $(dir $@)
+	tclsh flow/top/routing_abstract.tcl $< $@ $(PARTITION_TOP_LAYER)
 
 define top_stage
 $(T)/$(1).sig: $(2) flow/top/$(1).tcl $(3) $(TOP_LOAD) FORCE

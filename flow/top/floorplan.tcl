@@ -53,6 +53,15 @@ foreach inst $instances y $partition_y {
   $inst setPlacementStatus FIRM
 }
 
+# The partition's top routing layer is blocked over each instance here, since
+# the abstract that the top reads leaves that obstruction out
+# (flow/top/routing_abstract.tcl).
+set top_layer [[ord::get_db_tech] findLayer $partition_top_layer]
+foreach inst $instances {
+  set box [$inst getBBox]
+  odb::dbObstruction_create [ord::get_db_block] $top_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
 # floorplan figures
 set top_of [lmap y $partition_y { expr {$y + $partition_height} }]
 foreach upper {0 2} {

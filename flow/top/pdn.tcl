@@ -68,4 +68,42 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# Over a partition the grid may hold only vias onto the partition's supply
+# pins and the straps above its top routing layer. A top strap on that layer
+# or below would short the partition's wiring, since the abstract that the
+# top reads has no obstruction there (flow/top/routing_abstract.tcl).
+set partition_boxes [lmap inst [instances_of $partition_name] { $inst getBBox }]
+set pin_vias 0
+set top_level [[[ord::get_db_tech] findLayer $partition_top_layer] getRoutingLevel]
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      set inside 0
+      foreach partition $partition_boxes {
+        if {[$box xMin] < [$partition xMax] && [$box xMax] > [$partition xMin]
+            && [$box yMin] < [$partition yMax] && [$box yMax] > [$partition yMin]} {
+          set inside 1
+        }
+      }
+      if {!$inside} continue
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        set bottom [expr {$via ne "NULL" ? [$via getBottomLayer] : [[$box getTechVia] getBottomLayer]}]
+        if {[$bottom getRoutingLevel] < $top_level} {
+          error "a $net via from [$bottom getName] lies over a partition"
+        }
+        if {[$bottom getRoutingLevel] == $top_level} {
+          incr pin_vias
+        }
+      } elseif {[[$box getTechLayer] getRoutingLevel] <= $top_level} {
+        error "a $net strap on [[$box getTechLayer] getName] lies over a partition"
+      }
+    }
+  }
+}
+if {$pin_vias == 0} {
+  error "no via reaches the partitions' supply pins on $partition_top_layer"
+}
+puts "grid over the partitions: $pin_vias vias onto their $partition_top_layer supply pins"
+
 write_checkpoint pdn

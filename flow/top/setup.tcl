@@ -1,5 +1,10 @@
 source flow/load.tcl
 
+# the partition's abstract as the top reads it (flow/top/routing_abstract.tcl)
+proc block_lef {name} {
+  return $::output_dir/${name}_routing.lef
+}
+
 set partition_name [lindex $synth_blackboxes 0]
 
 proc instances_of {master} {
