@@ -6,9 +6,14 @@ load_clocked_checkpoint route
 set_dont_use $dont_use
 unset_dont_use [get_lib_cells $hold_cells]
 unset_case_analysis [get_ports {scan_en test_mode}]
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# The routed wires' parasitics come from a session of their own
+# (flow/extract.tcl), so that this session's wires keep their patches and the
+# detailed router below sees only the nets that the repair changed.
 set spef $output_dir/eco_before.spef
-write_spef $spef
+set ::env(EXTRACT_STAGE) route
+set ::env(EXTRACT_SPEF) $spef
+exec [info nameofexecutable] -no_init -no_splash -threads $::env(THREADS) -exit flow/extract.tcl \
+  >@ stdout 2>@ stderr
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
