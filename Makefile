@@ -251,8 +251,10 @@ check_floorplan_final: $(P)/final.odb
 SIGNOFF_ITEMS := signoff_$(PARTITION) signoff_$(TOP) check_floorplan_final vt_share clock_report \
   flat_timing scan_shift power_ir metric_latency
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run
+SIGNOFF_ARGS ?=
 signoff_%: FORCE
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(BUILD)/signoff/$*
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$*
 
 signoff: FORCE
 	$(MAKE) $(P)/final.gds views

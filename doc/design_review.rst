@@ -93,8 +93,12 @@ testbench run named here passes on the RTL.
      - A project script holds the sustained workload's drop, at 1.25 times
        its own power, to the same limits at every level and instance. The
        ratio of the two powers is recorded per level.
-     - Not run yet. No IR map of ``+test=virus`` or ``+test=workload`` exists
-       at either level.
+     - ``make power_ir`` (the record of power and IR at both levels), on
+       placed databases: it solves both workloads at every instance and
+       rail and prints their power ratio. It runs, and fails: with simulated
+       activity on registers and ports only, the virus and the sustained
+       workload come out nearly equal, and the per-instance drop is over
+       3%. Not run on the routed databases.
    * - R7
      - The kit's Liberty views carry placeholder internal and leakage power,
        about 2.8 mW for ``fakeram_256x128`` and 5.5 mW for
@@ -106,8 +110,10 @@ testbench run named here passes on the RTL.
        named for the macros, so the specified figures are the macros' whole
        power.
      - The flow makes the run-time copies without power groups and runs on
-       them. The power report that must give 3.0 and 1.2 mW per
-       instance is not run yet.
+       them, and the sign-off limits add 3.0 and 1.2 mW to each instance
+       (``macro_mw``). The partition's full ``signoff`` run passes power
+       and IR with them (runs/signoff.csv). No report lists the power of
+       each macro instance on its own.
    * - R8
      - At about 2 W/mm² on ASAP7 the drop from 50 um bumps to a block is
        about 1.5% and the drop inside a block about 0.2%. An equal split of
@@ -152,24 +158,32 @@ testbench run named here passes on the RTL.
      - minor
      - The reset synchronizers are the only flops outside the chains, and
        test mode bypasses them.
-     - The four-state simulation covers the reset part. The scan shift
-       simulation is not run yet.
+     - The four-state simulation covers the reset part, and the scan shift
+       simulation (``scripts/scan_shift.sh``) shifts every chain of the
+       routed partition netlist and, around four of them, all 40 chains of
+       the block on the top's clock-tree netlist (the records of the
+       partition's and the top's route).
    * - R13
      - A top strip of 35 um would hold the top's cells at 61 to 66%.
      - minor
      - The strip is 40 um high (52 to 56%) within the same die height.
      - The top placement, with the strip 40.68 um high and the top's own
        logic at about 35% of it outside the memories (Top placement on the
-       partition's abstract).
+       partition's abstract). That strip overflowed in global routing around
+       the eastern deskew memories, and the frozen strip is 45.864 um high;
+       the top's global route then has no overflow (record of the top's
+       route).
    * - R14
      - The 50 ps that the top keeps of the partition's input budget are met
        only by an LVT or SLVT port buffer.
      - minor
      - Stated in the timing budgets. The port buffers are under 2% of the
        cells.
-     - Flat timing is not run yet. The partition's ``in_`` registers use at
-       most 96 ps of their 500 ps budget in its early timing models (Early
-       views of the placed partition).
+     - The partition's ``in_`` registers use at most 96 ps of their 500 ps
+       budget in its early timing models (Early views of the placed
+       partition). Flat timing (``make flat_timing``) ran on the routed
+       partition with a stand-in top (record of flat timing); on the routed
+       top it is listed in that record.
    * - R15
      - The kit's ``fakeram_256x128`` model ORs every write into the old
        data, so a simulation on it corrupts every reused buffer row.

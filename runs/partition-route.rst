@@ -120,5 +120,42 @@ on M2, 763 on M3, 303 on M4, 49 on M5) and 10 end-of-line and spacing
 markers on M3, none of which the router reported; their cause is not traced
 yet.
 
-Not run: the repair stage to its end, DRC of all windows (the deck ran on 47
-of 231).
+The cause of the minimum-area and enclosure markers
+---------------------------------------------------
+
+The routed database ``route.odb`` was clean: ``drt::check_drc`` on a 10 um
+box at 85 to 95, 75 to 85 um found 10 markers there (end-of-line rules that
+the checker's tile edges give), while the same box of ``final.odb`` held
+11,344, among them 2,086 minimum-area markers on M2. Written as DEF, net
+``_00002_`` of ``route.odb`` has the router's minimum-area patch
+(``NEW M2 ( 88569 78651 ) RECT ( -23 -9 0 9 )``), and the same net of
+``final.def`` has none. The final stage wrote its database and DEF after
+``extract_parasitics``, which reorders each net's wire in the session and
+drops those patches: ``final.def`` held 869 patches against thousands in the
+router's output. The final stage now writes the database, netlist and DEF
+before extraction, as the stock flow does (commit c1ea87e). With that alone,
+and nothing rerouted, the box of the new ``final.odb`` shows the same 10
+markers as ``route.odb``.
+
+A run of ``signoff`` with ``--only routing,drc,lvs`` (``build/signoff/p_phys``,
+35 minutes at ``-j 4``) then found nothing under any of the 17 pending rows of
+those checks: no routing marker, no DRC marker in any window, and the 17 M2
+shapes missing from the GDS were patches too. The rows were removed.
+
+Sign-off after the fix
+----------------------
+
+The third full ``signoff run`` of the partition (``make
+signoff_fsync_subcarrier SIGNOFF_JOBS=4``, flow of commit c1ea87e, 3,925 s)
+ended ``SIGNOFF OPEN``: 25 checks passed, among them routing, DRC (0
+violations), LVS, antenna (not applicable on the kit), power (38.85 mW, of
+which 12.12 mW are the four memories at 3.0 mW each) and IR drop (0.44%,
+3.08 mV, limit 0.6%), and the record check, whose figures lay within 2% of
+``runs/signoff.csv``. Open, each on its pending row: slack (setup -21.4 ps at
+SS, hold -10.4 ps at FF), clocks (port skew 52.2 ps, clock slew 88 ps at TT)
+and electrical (118 slew pins).
+
+Not run: the repair stage to its end. The repair stage extracted in its own
+session before the fix as well, so that its detailed route took every net
+for changed; it now extracts in a session of its own (``flow/extract.tcl``),
+which has not been run yet.
