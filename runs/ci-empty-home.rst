@@ -93,3 +93,13 @@ compare in the clone, which has no shared lock beside it.
 The same command on a fresh clone of commit 340d20a, with the partition's
 pending rows in place, passed again in 21 min 16 s (162 min of CPU), while
 the top's scan shift simulation ran beside it.
+
+A fresh clone of commit 686551e, which holds the final stage's fix, the top's
+routing abstract and the top's bump feed points, passed in 22 min 20 s
+(1,340 s), beside the top's detailed route at 10 threads. Its top-level run of
+design, bench, mutants and coverage gave 86.7% of mutants (85.0% in control
+logic), 97.7% of lines and 96.9% of branches, and 32.0 GBd. Before that, a
+first attempt of this check beside the top's detailed route at 8 threads and
+a project sign-off run ran the machine out of memory: the kernel stopped the
+detailed route (13.4 GB) after 90 minutes, and the route was started again
+alone.

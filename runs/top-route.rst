@@ -1,9 +1,10 @@
-Top from placement toward routing
-=================================
+Top from placement to routing
+=============================
 
-The top ``fsync`` was taken from placement through its clock tree and into
-global routing on the partition's views, in the flow of commit 91e14a0 and
-the stages added after it. It has not reached detailed routing in this pass.
+The first sections record the first pass, in the flow of commit 91e14a0 and
+the stages added after it, which did not get past global routing. The
+section "The cause of the overflow" and those after it record the second
+pass, in the flow of commit c1ea87e.
 
 Clock tree
 ----------
@@ -75,11 +76,93 @@ the clock nets is not the cause. The partitions block M2 to M6, and the top's
 margins, which the floorplan sized for cell area. The strip's height, or the
 share of the top's logic that stands in it, is the next thing to change.
 
+The cause of the overflow
+-------------------------
+
+Probes on the repaired clock-tree database of the first pass (two rounds
+each, about 30 s, 8 threads, clock rules cleared) located the overflow. With
+the flow's settings the router reported 257,643 overflow, 205,405 of it on
+M3 and 46,187 on M5. Of the overflow that its congestion report lists by
+gcell edge, 17,842 of 21,828 lay on vertical edges over the partitions, not
+in the strip, and every such edge sampled over ``u_subcarrier_1`` had a
+capacity of 0. Its guides ran 802 nets up M3 across ``u_subcarrier_1``,
+among them two-pin nets between a buffer in the strip and a buffer in the
+channel above that partition, and only 9 on M7, whose usage was 1.66% over
+the die.
+
+* Blocking M2 to M6 over the partitions once more, at the top level, and
+  zero adjustment on M3 and M5 there, changed nothing (the same 257,643).
+* Removing the top's M7 straps raised M7's resources by 11% and changed
+  nothing.
+* Routing all signals on M6 and M7 alone gave M7 143.8% usage: M7 over the
+  partitions had no capacity in the router's model.
+* A design of one partition and two buffers, one south and one north of it,
+  routed the net round the partition through the west margin on M2 and M3.
+  With the partition's M6 obstruction taken out of its abstract, the same
+  net went straight over it on M7, and so it did with that obstruction given
+  instead as a routing obstruction of the top on M6, which kept M6 blocked.
+
+The global router thus takes the layer above a block's top obstruction as
+blocked too, and the partition's abstract, with obstructions on M1 to M6,
+left the top's signals no layer over the partitions. The top's flow now reads
+a copy of the abstract without the M6 obstruction and places a routing
+obstruction on M6 over each instance (``flow/top/routing_abstract.tcl``, which
+stops when it finds no M6 obstruction to take out, as it did on a copy
+already without one). The power-grid stage checks that no top strap and no
+via below M6 lies over a partition, and counts the vias onto the partitions'
+M6 pins: 2,592, as before the change.
+
+On the probe's database with the partitions swapped to that abstract, ten
+rounds (2 min 55 s) left 3,725 overflow, all of it horizontal, in the strip
+at x 110 to 150 um, across the eastern pair of deskew memories, where the
+nets named most are the 512 pilot registers, their clock gates and their
+core copies. On the memories only M6 runs east to west. The strip was grown
+from 40.680 to 45.864 um (``set strip 46.08``), which gives about 240 more
+horizontal tracks across it after the router's 25% reserve.
+
+Second pass
+-----------
+
+The second pass ran the top from floorplan to global route in the flow of
+commit c1ea87e (``make build/fsync/global_route.odb``, 8 threads):
+
+====================  ==========  ==========  ==========  =============
+Stage                 Cells       Setup WNS   Hold WNS    Overflow
+====================  ==========  ==========  ==========  =============
+place                 20,480      -13.0 ps    -141.0 ps
+cts (repaired)        22,526      +2.5 ps     -58.9 ps
+global route          23,925      see below   see below   0 and 0
+====================  ==========  ==========  ==========  =============
+
+Die 214.110 by 474.930 um (101,687 um²), channels 8.424 um, strip 45.864 um,
+margins 5.184 um and 5.274 um north. The first global route had no overflow
+after 7 min; the repair on its parasitics then met setup (+2.8 ps) and left
+hold at -54.9 ps on the AXI read data registers, and the route taken afresh
+after the repair had no overflow after 50 rounds (21 min). The stage's
+closing timing report is not usable: after the second route the parasitic
+estimate found no route to 1,001 pins or more (EST-0026, the warnings stop
+at that count), pins of cells that the repair's legalization had moved, and
+it reported slews above 2 ns. The partition's global-route stage shows the
+same warnings. Both are judged on extracted parasitics after detailed
+routing instead.
+
+At the clock tree (placement parasitics, SS, ``scripts/clock_report.tcl`` on
+the repaired clock-tree database), ``axi_clk`` reaches its 686 registers at
+233.9 to 352.9 ps (mean 291.9), ``core_clk`` its 3,197 registers at 234.7
+to 302.7 ps (mean 256.8), the deskew memories at 291.5 ps and the four
+partition clock pins at 106.6 to 127.2 ps. The AXI read data registers stand
+61 ps after the mean of ``axi_clk``, at the far end of its tree near the
+north edge, which is the hold miss. With the partition's insertion delay of
+223.5 ps, its registers are reached about 340 ps after the port, some 80 ps
+after the top's core registers; the plan asks for one mean arrival, which
+the flow does not give yet.
+
 Scan shift
 ----------
 
-The shift simulation (``scripts/scan_shift.sh fsync``) ran on the netlist
-written from the top's repaired clock-tree database with the routed
+In the first pass, the shift simulation (``scripts/scan_shift.sh fsync``)
+ran on the netlist written from the top's repaired clock-tree database with
+the routed
 partition's netlist in all four instances. All 40 chains passed: the 32
 partition chains through the top's ports, six core chains of 532 or 533
 flops and two AXI chains of 342, each compared over at least 128 cycles with

@@ -17,12 +17,12 @@ integration notes are `doc/integration.rst`.
 
 ## Status
 
-The block is in its first full physical pass. The partition is routed, has
-its GDS and its views, and has had a full `signoff` run, which fails on the
-items listed below. The top runs through its clock tree on the routed
-partition's views; its routing, its GDS and its full `signoff` run are not
-finished. Nothing is signed off, and RTL freeze has not been declared, so
-the outlines below still move with the RTL.
+The block is in its first full physical pass, and the RTL is frozen at
+commit 86883b4 with the outline fixed from its netlist (partition 203.742 ×
+100.440 um, die 214.110 × 474.930 um). The partition is routed and clean in
+routing, DRC and LVS, has its GDS and its views, and its full `signoff` run is
+open only on slack, clocks and electrical. The top is routed on the
+partition's views (@@TOP_ROUTE@@). Nothing is signed off.
 
 Closed:
 - The testbench passes all 10 listed runs on the RTL, and the sustained
@@ -34,14 +34,14 @@ Closed:
   96.0% and 95.2% in the partition, with no exclusion. It runs in CI.
 - Scan: every flop but the reset synchronizers is a scan flop, the
   partition's 8 chains are stitched by placement, and a shift simulation of
-  the routed partition netlist passes on all 8 chains; with the top's
-  clock-tree netlist around four of them, all 40 chains of the block pass.
-- The routed partition passes 21 `signoff` checks in its full run: lock,
-  design, bench, coverage, mutants, gate-level simulation, size,
-  equivalence, RTL, structure, crossings, placement, macros, grid, power, IR
-  drop, corners, parasitics, SDC, constraints and exceptions. It fails
-  routing, DRC, LVS, slack, clocks and electrical, each item listed in
-  `signoff/pending`.
+  the routed partition netlist passes on all 8 chains. @@TOP_SCAN@@
+- The routed partition passes 25 checks of its full `signoff` run (commit
+  c1ea87e's flow, 65 min at `-j 4`): among them routing, DRC (0 markers),
+  LVS, power (38.85 mW with the four memories at 3.0 mW each), IR drop
+  (0.44% against 0.6%) and the record.
+- The top's global route has no overflow (runs/top-route.rst): the router
+  had taken M7 over the partitions as blocked, which the top's flow now
+  avoids, and the strip is 5.2 um taller than its cell area asks.
 - Metric latency 14 cycles (bar 16), SLVT share 0.78% of the partition.
 - `make ci` passes with an empty HOME.
 
@@ -53,31 +53,20 @@ Open (in `signoff/pending` where `signoff` judges it):
 - Partition clocks: five `peak_phase` port registers lie 52 ps from the mean
   arrival (bar 50 ps, the plan's own aim 30 ps), and 20 register clock pins
   see 88 ps of slew at TT (bar 60 ps).
-- Partition slew: 118 pins over the 320 ps limit on 26 nets. A repair stage
-  on the routed wires (`flow/eco.tcl`) fixes them in its own timing, but its
-  detailed route rerouted the whole partition and was stopped for memory; it
-  is not in the chain.
-- Partition routing and DRC: minimum-area and corner-spacing markers on M2
-  to M5 in the database, and corner-spacing and V1 enclosure markers in the
-  deck, which stock blocks do not show and the router did not report; LVS:
-  17 M2 shapes of `SDFHx1` cells missing from the GDS.
-- The partition's chains hold 744 or 745 flops against about 700, and the
-  correlator region's density after routing (53.0%) lies 6.2 points under
-  the whole partition's; the floorplan check fails on both.
-- Top: global routing does not converge at the strip's centre, where the
-  deskew memories, the lag rotators and the fusion tree meet. Taken with its
-  overflow after 20 rounds, the router still restarted its rounds each time
-  it dropped a clock net's non-default rule, and the run was stopped after
-  43 minutes, so the top has no routed database yet. Without the clock rules
-  a probe still overflows on M3 over the whole strip: the partitions block M2
-  to M6, and the strip, channels and margins were sized for the top's cell
-  area, not its wiring. The AXI read data registers miss hold by up to
-  83 ps after the clock tree, because the `axi_clk` tree reaches them well
-  after the core tree reaches their sources.
+- Partition slew: 118 pins over the 320 ps limit on 26 nets. The repair
+  stage on the routed wires (`flow/eco.tcl`) is not in the chain: its first
+  run rerouted the whole partition, since its extraction had reordered every
+  wire; it now extracts in a session of its own and has not been run since.
+  A change to the partition now reruns the top, whose views follow it.
+- The partition's chains hold 744 or 745 flops against about 700 (8 chains
+  are fixed by the ports), and the correlator region's density after routing
+  (53.0%) lies 6.2 points under the whole partition's; the floorplan check
+  fails on both.
+@@TOP_OPEN@@
 - Power and IR on bench activity (`make power_ir`, placed databases): the
   virus and the sustained workload give nearly the same logic power, since
   only registers and ports take simulated activity, and the per-instance IR
-  table is over 3%. `signoff`'s own power and IR checks pass at the partition.
+  table is over 3%.
 - The partition holds about 53,000 cells against the planned 24,000, at the
   shortest allowed correlation length (12).
 - Mutant survivors: loop corrections when the timing phase wraps just before
@@ -86,39 +75,43 @@ Open (in `signoff/pending` where `signoff` judges it):
   read 1 to 63 cycles later), the estimator's wait counter, a prediction off
   by a whole frame, and partition inputs that the top never drives to those
   values. The run `guard` is not listed, for its 24 s.
-- Not built: the top's route and GDS, the full `signoff` run at the top, flat
-  timing and the clock report on the routed top, the scan shift of the top
-  netlist, RTL freeze.
+- `make signoff` has not been timed end to end: a run from a clean clone was
+  stopped after 2 h 15 min in the partition's detailed route at 4 threads.
+@@NOT_BUILT@@
 
 ## Targets and results
 
-Partition figures come from the flow of commit 91e14a0 (RTL of commit
-9e4e72a) and its first full `signoff` run (runs/partition-route.rst); bench,
-mutant and coverage figures from the bench of the commit that carries this
-README.
+Partition figures come from the routed partition of the flow of commit
+91e14a0, with its final stage of commit c1ea87e, on the frozen RTL of commit
+86883b4, and from its full `signoff` run of that flow (runs/partition-route.rst).
+Top figures come from the flow of commit c1ea87e (runs/top-route.rst). Bench,
+mutant and coverage figures come from the bench of the commit that carries
+this README.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Aggregate throughput | 32.0 GBd | 32.0 GBd | bench `+test=workload` |
 | Metric latency | at most 16 cycles | 14 | `make metric_latency`, runs/coverage.rst |
 | Partition setup at SS, placed | WNS no worse than -50 ps | +8.8 ps, TNS 0, scan stitched | `make place`, runs/partition-route.rst |
-| Top setup at SS, placed | WNS no worse than -50 ps | -39.8 ps, TNS -51 ps, on the routed partition's views | `make top_place`, runs/top-route.rst |
+| Top setup at SS, placed | WNS no worse than -50 ps | -13.0 ps on the routed partition's views | `make top_place`, runs/top-route.rst |
 | Partition setup at SS, routed | no negative slack | -21.4 ps, 14 endpoints | `signoff`, runs/partition-route.rst |
+@@TOP_TIMING_ROWS@@
 | Partition hold at FF, routed | no negative slack | -10.4 ps, 20 endpoints | `signoff`, runs/partition-route.rst |
 | Partition insertion delay at SS | about 250 ps at most | 223.5 ps mean (210 to 288) | `make clock_report`, runs/flat-timing.rst |
 | Partition port registers | within 30 ps of the mean | up to 52 ps | `make clock_report`, `signoff` clocks |
 | Partition cells | about 24,000 (estimate) | 50,412 synthesized, 53,485 routed | `signoff` size |
 | Partition utilization (plan's definition) | 56% | 56.0%, correlator region 53.0% | `make check_floorplan_final` |
-| Partition outline | fixed at RTL freeze | 203.742 × 100.440 um (20,464 um²) | runs/partition-route.rst |
+| Partition outline | fixed at RTL freeze | 203.742 × 100.440 um (20,463.8 um²), frozen | specification, RTL freeze |
+| Die | fixed at RTL freeze | 214.110 × 474.930 um (101,687 um²), frozen | specification, RTL freeze |
 | Partition power | | 38.9 mW (`signoff` power) | `signoff` |
-| Partition static IR drop | 0.6% share | passes | `signoff` ir |
+| Partition static IR drop | 0.6% share | 0.44% (3.08 mV) | `signoff` ir |
 | SLVT share | at most 32% | 0.78% (partition) | `make vt_share` |
-| Partition DRC | none | 13,253 markers in 47 of 231 windows | `signoff` drc |
+| Partition routing, DRC, LVS | clean | clean (0 markers) | `signoff` routing, drc, lvs, runs/partition-route.rst |
 | Mutants, all | at least 85% of 30 | 86.7% top, 90% partition | `signoff` mutants |
 | Mutants, control | at least 70% of 20 | 85% top, 70% partition | `signoff` mutants |
 | Line and branch coverage | at least 90% | 97.7% and 96.9% (all RTL) | `signoff` coverage, runs/coverage.rst |
 | Scan chains | at most about 700 flops | 744 and 745 (8 chains) | `scripts/scan_shift.sh` |
-| Top | routed, signed off | through the clock tree | runs/top-route.rst |
+| Top | routed, signed off | @@TOP_ROW@@ | runs/top-route.rst |
 | CI time | aim at 20 minutes | 18 min 6 s (commit c028201), 21 min 16 s (commit 340d20a), clean clones | `.ci/run`, runs/ci-empty-home.rst |
 
 ## Tools
