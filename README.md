@@ -22,7 +22,7 @@ commit 86883b4 with the outline fixed from its netlist (partition 203.742 ×
 100.440 um, die 214.110 × 474.930 um). The partition is routed and clean in
 routing, DRC and LVS, has its GDS and its views, and its full `signoff` run is
 open only on slack, clocks and electrical. The top is routed on the
-partition's views (@@TOP_ROUTE@@). Nothing is signed off.
+partition's views (its global route has no overflow; its detailed route, GDS and full `signoff` run are not finished). Nothing is signed off.
 
 Closed:
 - The testbench passes all 10 listed runs on the RTL, and the sustained
@@ -34,7 +34,7 @@ Closed:
   96.0% and 95.2% in the partition, with no exclusion. It runs in CI.
 - Scan: every flop but the reset synchronizers is a scan flop, the
   partition's 8 chains are stitched by placement, and a shift simulation of
-  the routed partition netlist passes on all 8 chains. @@TOP_SCAN@@
+  the routed partition netlist passes on all 8 chains. With the top's clock-tree netlist of the first pass around four of them, all 40 chains of the block pass.
 - The routed partition passes 25 checks of its full `signoff` run (commit
   c1ea87e's flow, 65 min at `-j 4`): among them routing, DRC (0 markers),
   LVS, power (38.85 mW with the four memories at 3.0 mW each), IR drop
@@ -62,7 +62,10 @@ Open (in `signoff/pending` where `signoff` judges it):
   are fixed by the ports), and the correlator region's density after routing
   (53.0%) lies 6.2 points under the whole partition's; the floorplan check
   fails on both.
-@@TOP_OPEN@@
+- Top: the AXI read data registers miss hold by up to 59 ps after the
+  clock tree, because the `axi_clk` tree reaches them 61 ps after its mean,
+  near the north edge; the partitions' registers are reached about 80 ps
+  after the top's core registers, where the plan asks for one mean arrival.
 - Power and IR on bench activity (`make power_ir`, placed databases): the
   virus and the sustained workload give nearly the same logic power, since
   only registers and ports take simulated activity, and the per-instance IR
@@ -77,7 +80,8 @@ Open (in `signoff/pending` where `signoff` judges it):
   values. The run `guard` is not listed, for its 24 s.
 - `make signoff` has not been timed end to end: a run from a clean clone was
   stopped after 2 h 15 min in the partition's detailed route at 4 threads.
-@@NOT_BUILT@@
+- Not built: the top's detailed route, GDS and full `signoff` run, flat
+  timing, the clock report and the scan shift on the routed top.
 
 ## Targets and results
 
@@ -95,7 +99,6 @@ this README.
 | Partition setup at SS, placed | WNS no worse than -50 ps | +8.8 ps, TNS 0, scan stitched | `make place`, runs/partition-route.rst |
 | Top setup at SS, placed | WNS no worse than -50 ps | -13.0 ps on the routed partition's views | `make top_place`, runs/top-route.rst |
 | Partition setup at SS, routed | no negative slack | -21.4 ps, 14 endpoints | `signoff`, runs/partition-route.rst |
-@@TOP_TIMING_ROWS@@
 | Partition hold at FF, routed | no negative slack | -10.4 ps, 20 endpoints | `signoff`, runs/partition-route.rst |
 | Partition insertion delay at SS | about 250 ps at most | 223.5 ps mean (210 to 288) | `make clock_report`, runs/flat-timing.rst |
 | Partition port registers | within 30 ps of the mean | up to 52 ps | `make clock_report`, `signoff` clocks |
@@ -111,7 +114,7 @@ this README.
 | Mutants, control | at least 70% of 20 | 85% top, 70% partition | `signoff` mutants |
 | Line and branch coverage | at least 90% | 97.7% and 96.9% (all RTL) | `signoff` coverage, runs/coverage.rst |
 | Scan chains | at most about 700 flops | 744 and 745 (8 chains) | `scripts/scan_shift.sh` |
-| Top | routed, signed off | @@TOP_ROW@@ | runs/top-route.rst |
+| Top | routed, signed off | global route without overflow; detailed route not finished | runs/top-route.rst |
 | CI time | aim at 20 minutes | 18 min 6 s (commit c028201), 21 min 16 s (commit 340d20a), clean clones | `.ci/run`, runs/ci-empty-home.rst |
 
 ## Tools
