@@ -157,6 +157,33 @@ north edge, which is the hold miss. With the partition's insertion delay of
 after the top's core registers; the plan asks for one mean arrival, which
 the flow does not give yet.
 
+Detailed routing
+----------------
+
+The detailed route of the second pass (``make top_final``) did not finish in
+this pass. Its first run, at 8 threads, was stopped by the kernel for memory
+after 90 minutes (13.4 GB, at 60% of its first repair round), when a CI check
+and a project sign-off run were started beside it. The second run, at 10
+threads and alone but for a CI check in its first 20 minutes, took 10 minutes
+for pin access and 37 minutes for its first round (5 h 31 min of CPU), which
+left 11,275 violations, nearly all on M2 to M4:
+
+=============  ======  ======  ======  ======  ======  ======
+Type           M2      M3      M4      M5      M6      M7
+=============  ======  ======  ======  ======  ======  ======
+eolKeepOut     2,655   487     681     31      21      0
+Recheck        1,461   1,032   341     157     98      28
+Short          925     291     269     60      90      4
+EOL            520     151     149     4       2       0
+Metal Spacing  378     668     297     45      23      5
+=============  ======  ======  ======  ======  ======  ======
+
+plus 317 cut-spacing markers on V3 to V6. M7 carries 169 of the 425 mm of
+wire, the routes over the partitions. Its second round stood at 40% after 18
+minutes (8,619 violations) when this record was written; the partition's
+rounds after the first took about as long as the first. It runs on at the end
+of the session and is stopped with it.
+
 Scan shift
 ----------
 
@@ -168,6 +195,7 @@ partition chains through the top's ports, six core chains of 532 or 533
 flops and two AXI chains of 342, each compared over at least 128 cycles with
 no mismatch and no unknown (build 50 s, shift 459 s).
 
-Not run: the top's detailed route, GDS, views, its full ``signoff`` run, flat
-timing and the clock report on the routed top, and the scan shift on a
-routed top netlist.
+Not run: the top's detailed route to its end, its GDS, its full ``signoff``
+run (its design, bench, mutant and coverage checks ran in the CI check of
+commit 686551e and passed), flat timing and the clock report on the routed
+top, and the scan shift on a routed top netlist.

@@ -22,7 +22,7 @@ commit 86883b4 with the outline fixed from its netlist (partition 203.742 ×
 100.440 um, die 214.110 × 474.930 um). The partition is routed and clean in
 routing, DRC and LVS, has its GDS and its views, and its full `signoff` run is
 open only on slack, clocks and electrical. The top is routed on the
-partition's views (its global route has no overflow; its detailed route, GDS and full `signoff` run are not finished). Nothing is signed off.
+partition's views (its global route has no overflow, and its detailed route was in its second round when this pass ended, so the top has no routed database, GDS or full `signoff` run yet). Nothing is signed off.
 
 Closed:
 - The testbench passes all 10 listed runs on the RTL, and the sustained
@@ -80,8 +80,11 @@ Open (in `signoff/pending` where `signoff` judges it):
   values. The run `guard` is not listed, for its 24 s.
 - `make signoff` has not been timed end to end: a run from a clean clone was
   stopped after 2 h 15 min in the partition's detailed route at 4 threads.
-- Not built: the top's detailed route, GDS and full `signoff` run, flat
-  timing, the clock report and the scan shift on the routed top.
+- Not built: the top's detailed route (two runs, one stopped for memory
+  beside a CI check, one still in its second round at the end of the pass,
+  runs/top-route.rst), its GDS and its full `signoff` run; flat timing, the
+  clock report and the scan shift on the routed top. The top's design,
+  bench, mutant and coverage checks pass in CI.
 
 ## Targets and results
 
@@ -115,7 +118,7 @@ this README.
 | Line and branch coverage | at least 90% | 97.7% and 96.9% (all RTL) | `signoff` coverage, runs/coverage.rst |
 | Scan chains | at most about 700 flops | 744 and 745 (8 chains) | `scripts/scan_shift.sh` |
 | Top | routed, signed off | global route without overflow; detailed route not finished | runs/top-route.rst |
-| CI time | aim at 20 minutes | 18 min 6 s (commit c028201), 21 min 16 s (commit 340d20a), clean clones | `.ci/run`, runs/ci-empty-home.rst |
+| CI time | aim at 20 minutes | 18 min 6 s (commit c028201), 21 min 16 s (commit 340d20a), 22 min 20 s (commit 686551e), clean clones | `.ci/run`, runs/ci-empty-home.rst |
 
 ## Tools
 
