@@ -14,8 +14,9 @@ set scan_chain_limit 700
 set margin 5.2
 set channel 8.64
 # The strip holds the top's logic at about the partition's density, and is
-# 5.8 um taller than that alone asks, for the horizontal tracks around the
-# deskew memories and the pilot registers (runs/top-route.rst).
+# 5.2 um taller than that alone asks (45.864 um on the grid, against 40.680),
+# for the horizontal tracks around the deskew memories and the pilot
+# registers (runs/top-route.rst).
 set strip 46.08
 set memory_channel 8.64
 set memory_gap 17.28
