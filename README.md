@@ -21,8 +21,10 @@ The block is in its first full physical pass, and the RTL is frozen at
 commit 86883b4 with the outline fixed from its netlist (partition 203.742 ×
 100.440 um, die 214.110 × 474.930 um). The partition is routed and clean in
 routing, DRC and LVS, has its GDS and its views, and its full `signoff` run is
-open only on slack, clocks and electrical. The top is routed on the
-partition's views (its global route has no overflow, and its detailed route was in its second round when this pass ended, so the top has no routed database, GDS or full `signoff` run yet). Nothing is signed off.
+open only on slack, clocks and electrical. The top is globally routed on the
+partition's views without overflow; its detailed route was still in its
+repair rounds when this pass ended, so the top has no routed database, GDS
+or full `signoff` run yet. Nothing is signed off.
 
 Closed:
 - The testbench passes all 10 listed runs on the RTL, and the sustained
@@ -34,7 +36,9 @@ Closed:
   96.0% and 95.2% in the partition, with no exclusion. It runs in CI.
 - Scan: every flop but the reset synchronizers is a scan flop, the
   partition's 8 chains are stitched by placement, and a shift simulation of
-  the routed partition netlist passes on all 8 chains. With the top's clock-tree netlist of the first pass around four of them, all 40 chains of the block pass.
+  the routed partition netlist passes on all 8 chains. With the top's
+  clock-tree netlist of the first pass around four of them, all 40 chains
+  of the block pass.
 - The routed partition passes 25 checks of its full `signoff` run (commit
   c1ea87e's flow, 65 min at `-j 4`): among them routing, DRC (0 markers),
   LVS, power (38.85 mW with the four memories at 3.0 mW each), IR drop
@@ -81,7 +85,7 @@ Open (in `signoff/pending` where `signoff` judges it):
 - `make signoff` has not been timed end to end: a run from a clean clone was
   stopped after 2 h 15 min in the partition's detailed route at 4 threads.
 - Not built: the top's detailed route (two runs, one stopped for memory
-  beside a CI check, one still in its second round at the end of the pass,
+  beside a CI check, one still in its repair rounds at the end of the pass,
   runs/top-route.rst), its GDS and its full `signoff` run; flat timing, the
   clock report and the scan shift on the routed top. The top's design,
   bench, mutant and coverage checks pass in CI.
