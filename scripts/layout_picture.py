@@ -53,7 +53,7 @@ def read_def(definition, lef_files):
     return layout
 
 
-def picture_layout(layout, macro_names):
+def picture_layout(layout, macro_names, strap_layers=STRAP_LAYERS):
     top = layout.top_cell()
     picture = db.Layout()
     picture.dbu = layout.dbu
@@ -72,7 +72,7 @@ def picture_layout(layout, macro_names):
     # supply straps from the special nets, both rails alike because a pair merges at this scale
     for layer in layout.layer_indexes():
         info = layout.get_info(layer)
-        if info.name not in STRAP_LAYERS:
+        if info.name not in strap_layers:
             continue
         for shape in top.shapes(layer).each():
             if shape.property(1) in ("VDD", "VSS"):
@@ -118,6 +118,8 @@ def main():
     parser.add_argument("--small")
     parser.add_argument("--small-width", type=int, default=400)
     parser.add_argument("--lef", action="append", default=[], help="further macro LEF, for example a partition's")
+    parser.add_argument("--straps", default=",".join(STRAP_LAYERS),
+                        help="supply layers drawn, comma-separated; a top's M8 and M9 hide everything under them")
     arguments = parser.parse_args()
 
     root = pathlib.Path(__file__).resolve().parents[1]
@@ -134,7 +136,7 @@ def main():
     cell_lefs = [str(lef_directory / f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")]
     macros = macro_lefs(definition, lef_directory) + arguments.lef
     layout = read_def(definition, [str(lef_directory / "asap7_tech_1x_201209.lef")] + cell_lefs + macros)
-    picture = picture_layout(layout, {pathlib.Path(path).stem for path in macros})
+    picture = picture_layout(layout, {pathlib.Path(path).stem for path in macros}, tuple(arguments.straps.split(",")))
 
     pathlib.Path(arguments.picture).parent.mkdir(parents=True, exist_ok=True)
     pictures = [(arguments.picture, arguments.width)]
