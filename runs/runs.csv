@@ -37,3 +37,8 @@ final sign-off,fsync_subcarrier,91e14a0,-0.021,-0.098,-0.010,0,13253,7226.0
 place partition routed views,fsync,c028201,-0.040,-0.051,-0.141,,,2961.7
 cts repaired,fsync,c028201,0.006,0.000,-0.084,,,3247.0
 final sign-off (layout before extraction),fsync_subcarrier,c1ea87e,-0.021,,-0.010,0,0,7226.0
+place (strip 45.864 um),fsync,c1ea87e,-0.013,-0.013,-0.141,,,2967.3
+cts repaired,fsync,c1ea87e,0.003,0.000,-0.059,,,3234.1
+global_route,fsync,c1ea87e,,,,0,,3393.8
+route,fsync,c1ea87e,,,,0,0,3393.8
+sign-off (partial),fsync,c1ea87e,-1.213,,-0.343,0,,3393.8

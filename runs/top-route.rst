@@ -160,13 +160,27 @@ the flow does not give yet.
 Detailed routing
 ----------------
 
-The detailed route of the second pass (``make top_final``) did not finish in
-this pass. Its first run, at 8 threads, was stopped by the kernel for memory
-after 90 minutes (13.4 GB, at 60% of its first repair round), when a CI check
-and a project sign-off run were started beside it. The second run, at 10
-threads and alone but for a CI check in its first 20 minutes, took 10 minutes
-for pin access and 37 minutes for its first round (5 h 31 min of CPU), which
-left 11,275 violations, nearly all on M2 to M4:
+The detailed route of the second pass (``make top_final``) ran twice. Its
+first run, at 8 threads, was stopped by the kernel for memory after 90
+minutes (13.4 GB, at 60% of its first repair round), when a CI check and a
+project sign-off run were started beside it. The second run, at 10 threads
+and alone but for a CI check in its first 20 minutes and a trial of the
+partition's repair stage at 4 threads later, finished with no violation
+after 1 h 50 min (16 h of CPU, 14.8 GB at its peak):
+
+=========  ==========  ==========
+Round      Violations  Time
+=========  ==========  ==========
+0          11,275      36.9 min
+1          2,037       42.4 min
+2          1,583       15.0 min
+3          97          9.2 min
+4          11          2.3 min
+5 to 6     6           8 s
+7          0           4.4 min
+=========  ==========  ==========
+
+After the first round, the violations lay nearly all on M2 to M4:
 
 =============  ======  ======  ======  ======  ======  ======
 Type           M2      M3      M4      M5      M6      M7
@@ -179,10 +193,13 @@ Metal Spacing  378     668     297     45      23      5
 =============  ======  ======  ======  ======  ======  ======
 
 plus 317 cut-spacing markers on V3 to V6. M7 carries 169 of the 425 mm of
-wire, the routes over the partitions. Its second round stood at 40% after 18
-minutes (8,619 violations) when this record was written; the partition's
-rounds after the first took about as long as the first. It runs on at the end
-of the session and is stopped with it.
+wire, the routes over the partitions. The final stage (fill, extraction,
+netlist, DEF and database) and the GDS followed: 23,925 cells, 3,393.8 um²
+of cells, and a GDS of 171 cells with the routed partition's GDS in all four
+instances. The final stage's own report, with both corners in one session,
+gives setup +135.3 ps and hold -66.7 ps, the worst at the partitions'
+``scan_in[7]`` pins on shift paths; sign-off judges each corner and mode on
+its own.
 
 Scan shift
 ----------
@@ -195,7 +212,55 @@ partition chains through the top's ports, six core chains of 532 or 533
 flops and two AXI chains of 342, each compared over at least 128 cycles with
 no mismatch and no unknown (build 50 s, shift 459 s).
 
-Not run: the top's detailed route to its end, its GDS, its full ``signoff``
-run (its design, bench, mutant and coverage checks ran in the CI check of
-commit 686551e and passed), flat timing and the clock report on the routed
-top, and the scan shift on a routed top netlist.
+Sign-off and own scripts on the routed top
+-------------------------------------------
+
+A ``signoff run`` of the routed top with ``--only size, structure,
+placement, grid, macros, parasitics, corners, slack, clocks, electrical, sdc,
+constrained, exceptions, power, ir, lvs, routing`` (``build/signoff/fsync_layout``,
+``-j 8``, flow of commit c1ea87e) was started at the end of the pass. By the
+time this record was written it had passed size, grid, parasitics, placement
+and corners, and failed:
+
+* structure: two constant outputs (``s_axi_bresp[0]``, ``s_axi_rresp[0]``)
+  and four unread inputs (``s_axi_araddr[1:0]``, ``s_axi_awaddr[1:0]``), which
+  the interface leaves unused; they are now listed under ``[[allow]]`` with
+  their reasons, after this run.
+* slack: setup -1,212.8 ps at SS (-604.0 at TT, -289.3 at FF) from
+  ``core_quant_shift[1]`` to ``u_subcarrier_0/ctrl_quant_shift[1]``, 273
+  endpoints at SS; hold -307.6 ps at SS (-342.8 at FF, 476 endpoints) from
+  ``deskew[35]`` to a deskew read address register, in both modes.
+* electrical: 356 pins over the slew limit at SS, up to 2.52 ns, and 36 over
+  the capacitance limit, up to 94.2 fF on a hold buffer.
+* macros: the layout's abstract of the partition lacks the M6 obstruction
+  of the abstract named in the sign-off configuration (the routing abstract
+  above).
+
+The setup and slew misses sit on the long nets between the strip and the
+partitions' north pins, which cross one or two partitions on M7 and can take
+repeaters only in the channels; the global-route stage had reported the same
+slews, which this record first put down to its missing pin routes. Their
+cause is not traced yet. Each miss is in ``signoff/pending``. Routing, LVS,
+power, IR, clocks and the constraint checks had not ended when the pass had to
+land, and the top's GDS-based DRC, gate-level simulation, equivalence, RTL
+and crossing checks were not started. The top's design, bench, mutant and
+coverage checks passed in the CI check of commit 686551e.
+
+The scan shift simulation of the routed top netlist (``scripts/scan_shift.sh
+fsync``, with the routed partition netlist in all four instances) passed on
+all 40 chains with no mismatch and no unknown (build 60 s, shift 437 s).
+
+The clock report of the routed top (``scripts/clock_report.tcl``, one
+session a corner, extracted parasitics, after the partition's own report)
+gives at SS: ``axi_clk`` registers 180.6 to 299.0 ps (mean 245.7),
+``core_clk`` registers 240.9 to 666.6 ps (mean 294.3), the deskew memories
+327.1 ps and the partition clock pins 77.5 to 100.3 ps. With the partition's
+insertion delay, the partitions' registers lie within 29.5 ps of the top's
+core mean at SS and 13.8 ps at FF, which passes its 30 ps bar. It fails on
+the port registers, up to 80.6 ps from their clock's mean at SS
+(``core_track_threshold[2]``) and 75.8 ps at FF (``s_axi_rdata[11]``), and the
+two trees' means differ by 48.6 ps at SS, ``axi_clk`` the earlier.
+
+Not run on the routed top: flat timing, the SLVT share, the power and IR
+table of the project's script, and the views.
+

@@ -10,6 +10,7 @@ in four `fakeregfile_64x64`, runs the HUNT, CONFIRM and LOCK state machine,
 and holds the AXI4-Lite register file.
 
 ![routed partition](doc/images/fsync_subcarrier_routed_small.png)
+![routed top: four partitions, the strip with the deskew memories](doc/images/fsync_routed_small.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the review table is `doc/design_review.rst` and the
@@ -21,10 +22,11 @@ The block is in its first full physical pass, and the RTL is frozen at
 commit 86883b4 with the outline fixed from its netlist (partition 203.742 ×
 100.440 um, die 214.110 × 474.930 um). The partition is routed and clean in
 routing, DRC and LVS, has its GDS and its views, and its full `signoff` run is
-open only on slack, clocks and electrical. The top is globally routed on the
-partition's views without overflow; its detailed route was still in its
-repair rounds when this pass ended, so the top has no routed database, GDS
-or full `signoff` run yet. Nothing is signed off.
+open only on slack, clocks and electrical. The top is routed on the
+partition's views with no violation (global route without overflow), has its
+GDS, and passes `signoff`'s routing check; its timing and slew fail badly on
+the long nets between the strip and the partitions, and its full `signoff`
+run is not finished. Nothing is signed off.
 
 Closed:
 - The testbench passes all 10 listed runs on the RTL, and the sustained
@@ -36,16 +38,21 @@ Closed:
   96.0% and 95.2% in the partition, with no exclusion. It runs in CI.
 - Scan: every flop but the reset synchronizers is a scan flop, the
   partition's 8 chains are stitched by placement, and a shift simulation of
-  the routed partition netlist passes on all 8 chains. With the top's
-  clock-tree netlist of the first pass around four of them, all 40 chains
-  of the block pass.
+  the routed partition netlist passes on all 8 chains, and one of the
+  routed top netlist, with the routed partition in all four instances,
+  passes on all 40 chains.
 - The routed partition passes 25 checks of its full `signoff` run (commit
   c1ea87e's flow, 65 min at `-j 4`): among them routing, DRC (0 markers),
   LVS, power (38.85 mW with the four memories at 3.0 mW each), IR drop
   (0.44% against 0.6%) and the record.
 - The top's global route has no overflow (runs/top-route.rst): the router
   had taken M7 over the partitions as blocked, which the top's flow now
-  avoids, and the strip is 5.2 um taller than its cell area asks.
+  avoids, and the strip is 5.2 um taller than its cell area asks. Its
+  detailed route ends with no violation (1 h 50 min at 10 threads), and a
+  partial `signoff` run passes routing, grid, placement, parasitics,
+  corners, SDC, constraints and exceptions.
+- The partitions' registers lie within 29.5 ps of the top's core-clock mean
+  at SS (13.8 ps at FF), within the plan's 30 ps.
 - Metric latency 14 cycles (bar 16), SLVT share 0.78% of the partition.
 - `make ci` passes with an empty HOME.
 
@@ -66,10 +73,17 @@ Open (in `signoff/pending` where `signoff` judges it):
   are fixed by the ports), and the correlator region's density after routing
   (53.0%) lies 6.2 points under the whole partition's; the floorplan check
   fails on both.
-- Top: the AXI read data registers miss hold by up to 59 ps after the
-  clock tree, because the `axi_clk` tree reaches them 61 ps after its mean,
-  near the north edge; the partitions' registers are reached about 80 ps
-  after the top's core registers, where the plan asks for one mean arrival.
+- Top timing (partial `signoff` run, runs/top-route.rst): setup -1,212.8 ps
+  at SS into the partitions' `ctrl_` pins, hold -307.6 ps at SS and -342.8
+  ps at FF at the deskew read address registers, 356 pins over the slew
+  limit (up to 2.52 ns) and 36 over the capacitance limit, on the long nets
+  between the strip and the partitions, which cross up to two partitions on
+  M7 with repeaters only in the channels; the cause is not traced yet. The
+  top's port registers lie up to 80.6 ps from their clock's mean (bar 30),
+  and the `axi_clk` mean is 48.6 ps ahead of the core mean at SS.
+- The top's layout holds the partition's abstract without its M6 obstruction
+  (the routing abstract), which `signoff`'s macro check reports against the
+  handed-off abstract; swapping it back after global routing is open.
 - Power and IR on bench activity (`make power_ir`, placed databases): the
   virus and the sustained workload give nearly the same logic power, since
   only registers and ports take simulated activity, and the per-instance IR
@@ -84,11 +98,10 @@ Open (in `signoff/pending` where `signoff` judges it):
   values. The run `guard` is not listed, for its 24 s.
 - `make signoff` has not been timed end to end: a run from a clean clone was
   stopped after 2 h 15 min in the partition's detailed route at 4 threads.
-- Not built: the top's detailed route (two runs, one stopped for memory
-  beside a CI check, one still in its repair rounds at the end of the pass,
-  runs/top-route.rst), its GDS and its full `signoff` run; flat timing, the
-  clock report and the scan shift on the routed top. The top's design,
-  bench, mutant and coverage checks pass in CI.
+- Not run on the routed top: the full `signoff` run (its DRC, gate-level
+  simulation, equivalence, RTL and crossing checks were not started; design,
+  bench, mutants and coverage pass in CI), flat timing, the SLVT share, the
+  project's power and IR table and the views.
 
 ## Targets and results
 
@@ -121,7 +134,7 @@ this README.
 | Mutants, control | at least 70% of 20 | 85% top, 70% partition | `signoff` mutants |
 | Line and branch coverage | at least 90% | 97.7% and 96.9% (all RTL) | `signoff` coverage, runs/coverage.rst |
 | Scan chains | at most about 700 flops | 744 and 745 (8 chains) | `scripts/scan_shift.sh` |
-| Top | routed, signed off | global route without overflow; detailed route not finished | runs/top-route.rst |
+| Top | routed, signed off | routed with no violation, GDS written; setup -1,212.8 ps, hold -342.8 ps, not signed off | runs/top-route.rst |
 | CI time | aim at 20 minutes | 18 min 6 s (commit c028201), 21 min 16 s (commit 340d20a), 22 min 20 s (commit 686551e), clean clones | `.ci/run`, runs/ci-empty-home.rst |
 
 ## Tools
