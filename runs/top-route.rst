@@ -240,9 +240,9 @@ The setup and slew misses sit on the long nets between the strip and the
 partitions' north pins, which cross one or two partitions on M7 and can take
 repeaters only in the channels; the global-route stage had reported the same
 slews, which this record first put down to its missing pin routes. Their
-cause is not traced yet. Each miss is in ``signoff/pending``. Routing, LVS,
-power, IR, clocks and the constraint checks had not ended when the pass had to
-land, and the top's GDS-based DRC, gate-level simulation, equivalence, RTL
+cause is not traced yet. Each miss is in ``signoff/pending``. Routing (0
+markers), LVS, SDC, constraints and exceptions passed later in the same run;
+power, IR and clocks had not ended when the pass had to land, and the top's GDS-based DRC, gate-level simulation, equivalence, RTL
 and crossing checks were not started. The top's design, bench, mutant and
 coverage checks passed in the CI check of commit 686551e.
 
@@ -261,6 +261,9 @@ the port registers, up to 80.6 ps from their clock's mean at SS
 (``core_track_threshold[2]``) and 75.8 ps at FF (``s_axi_rdata[11]``), and the
 two trees' means differ by 48.6 ps at SS, ``axi_clk`` the earlier.
 
-Not run on the routed top: flat timing, the SLVT share, the power and IR
-table of the project's script, and the views.
+The SLVT share (``scripts/vt_share.tcl`` on both routed databases) is 2.16%
+of the top's 24,187 cells and 0.92% of the block's 238,127 (bar 32%).
+
+Not run on the routed top: flat timing, the power and IR table of the
+project's script, and the views.
 

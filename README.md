@@ -24,7 +24,7 @@ commit 86883b4 with the outline fixed from its netlist (partition 203.742 ×
 routing, DRC and LVS, has its GDS and its views, and its full `signoff` run is
 open only on slack, clocks and electrical. The top is routed on the
 partition's views with no violation (global route without overflow), has its
-GDS, and passes `signoff`'s routing check; its timing and slew fail badly on
+GDS, and passes `signoff`'s routing and LVS checks; its timing and slew fail badly on
 the long nets between the strip and the partitions, and its full `signoff`
 run is not finished. Nothing is signed off.
 
@@ -49,11 +49,11 @@ Closed:
   had taken M7 over the partitions as blocked, which the top's flow now
   avoids, and the strip is 5.2 um taller than its cell area asks. Its
   detailed route ends with no violation (1 h 50 min at 10 threads), and a
-  partial `signoff` run passes routing, grid, placement, parasitics,
+  partial `signoff` run passes routing, LVS, grid, placement, parasitics,
   corners, SDC, constraints and exceptions.
 - The partitions' registers lie within 29.5 ps of the top's core-clock mean
   at SS (13.8 ps at FF), within the plan's 30 ps.
-- Metric latency 14 cycles (bar 16), SLVT share 0.78% of the partition.
+- Metric latency 14 cycles (bar 16); SLVT share 0.78% of the partition, 2.16% of the top's own cells and 0.92% of the whole block (`scripts/vt_share.tcl` on both routed databases).
 - `make ci` passes with an empty HOME.
 
 Open (in `signoff/pending` where `signoff` judges it):
@@ -100,8 +100,8 @@ Open (in `signoff/pending` where `signoff` judges it):
   stopped after 2 h 15 min in the partition's detailed route at 4 threads.
 - Not run on the routed top: the full `signoff` run (its DRC, gate-level
   simulation, equivalence, RTL and crossing checks were not started; design,
-  bench, mutants and coverage pass in CI), flat timing, the SLVT share, the
-  project's power and IR table and the views.
+  bench, mutants and coverage pass in CI), flat timing, the project's power
+  and IR table and the views.
 
 ## Targets and results
 
@@ -128,7 +128,7 @@ this README.
 | Die | fixed at RTL freeze | 214.110 × 474.930 um (101,687 um²), frozen | specification, RTL freeze |
 | Partition power | | 38.9 mW (`signoff` power) | `signoff` |
 | Partition static IR drop | 0.6% share | 0.44% (3.08 mV) | `signoff` ir |
-| SLVT share | at most 32% | 0.78% (partition) | `make vt_share` |
+| SLVT share | at most 32% | 0.78% partition, 2.16% top, 0.92% block | `scripts/vt_share.tcl` on both routed databases |
 | Partition routing, DRC, LVS | clean | clean (0 markers) | `signoff` routing, drc, lvs, runs/partition-route.rst |
 | Mutants, all | at least 85% of 30 | 86.7% top, 90% partition | `signoff` mutants |
 | Mutants, control | at least 70% of 20 | 85% top, 70% partition | `signoff` mutants |
