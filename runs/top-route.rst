@@ -240,10 +240,19 @@ The setup and slew misses sit on the long nets between the strip and the
 partitions' north pins, which cross one or two partitions on M7 and can take
 repeaters only in the channels; the global-route stage had reported the same
 slews, which this record first put down to its missing pin routes. Their
-cause is not traced yet. Each miss is in ``signoff/pending``. Routing (0
-markers), LVS, SDC, constraints and exceptions passed later in the same run;
-power, IR and clocks had not ended when the pass had to land, and the top's GDS-based DRC, gate-level simulation, equivalence, RTL
-and crossing checks were not started. The top's design, bench, mutant and
+cause is not traced yet. The run then ended (``SIGNOFF FAIL``, 11 checks
+passed): routing (0 markers), LVS, power (170.9 mW), SDC, constraints and
+exceptions passed, and it failed
+
+* ir: 4.27% on VDD (29.9 mV) and 2.98% on VSS near 107 418 um in
+  ``u_subcarrier_0``, fed at the plan's 36 bumps, against the top's 1.8%;
+* clocks: port skew up to 80.6 ps at SS (``core_track_threshold[2]``, bar
+  50 ps), and clock slew up to 441.9 ps at TT (``s_axi_rdata[11]``, 213 of
+  3,883 register clock pins over 60 ps).
+
+Each miss is in ``signoff/pending``. The top's GDS-based DRC, gate-level
+simulation, equivalence, RTL and crossing checks were not started before the
+pass had to land. The top's design, bench, mutant and
 coverage checks passed in the CI check of commit 686551e.
 
 The scan shift simulation of the routed top netlist (``scripts/scan_shift.sh

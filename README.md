@@ -49,8 +49,8 @@ Closed:
   had taken M7 over the partitions as blocked, which the top's flow now
   avoids, and the strip is 5.2 um taller than its cell area asks. Its
   detailed route ends with no violation (1 h 50 min at 10 threads), and a
-  partial `signoff` run passes routing, LVS, grid, placement, parasitics,
-  corners, SDC, constraints and exceptions.
+  partial `signoff` run passes routing, LVS, power, grid, placement,
+  parasitics, corners, SDC, constraints and exceptions.
 - The partitions' registers lie within 29.5 ps of the top's core-clock mean
   at SS (13.8 ps at FF), within the plan's 30 ps.
 - Metric latency 14 cycles (bar 16); SLVT share 0.78% of the partition, 2.16% of the top's own cells and 0.92% of the whole block (`scripts/vt_share.tcl` on both routed databases).
@@ -79,8 +79,12 @@ Open (in `signoff/pending` where `signoff` judges it):
   limit (up to 2.52 ns) and 36 over the capacitance limit, on the long nets
   between the strip and the partitions, which cross up to two partitions on
   M7 with repeaters only in the channels; the cause is not traced yet. The
-  top's port registers lie up to 80.6 ps from their clock's mean (bar 30),
-  and the `axi_clk` mean is 48.6 ps ahead of the core mean at SS.
+  top's port registers lie up to 80.6 ps from their clock's mean (bar 50),
+  clock slew reaches 441.9 ps at TT on the clock nets to the north edge (bar
+  60), and the `axi_clk` mean is 48.6 ps ahead of the core mean at SS.
+- Top IR drop: 4.27% on VDD and 2.98% on VSS in `u_subcarrier_0`, fed at the
+  plan's 36 bumps, against the top's 1.8% (top power 170.9 mW); not analysed
+  yet.
 - The top's layout holds the partition's abstract without its M6 obstruction
   (the routing abstract), which `signoff`'s macro check reports against the
   handed-off abstract; swapping it back after global routing is open.
