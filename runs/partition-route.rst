@@ -155,7 +155,12 @@ which 12.12 mW are the four memories at 3.0 mW each) and IR drop (0.44%,
 SS, hold -10.4 ps at FF), clocks (port skew 52.2 ps, clock slew 88 ps at TT)
 and electrical (118 slew pins).
 
-Not run: the repair stage to its end. The repair stage extracted in its own
-session before the fix as well, so that its detailed route took every net
-for changed; it now extracts in a session of its own (``flow/extract.tcl``),
-which has not been run yet.
+Not run: the repair stage to its end. It had extracted in the same session
+that then routes, so that its detailed route took every net for changed; it
+now extracts in a session of its own (``flow/extract.tcl``). A trial of it in
+a scratch folder, from this ``route.odb`` at 4 threads, buffered 26 nets for
+slew (25 buffers), resized 5 cells for setup and added 149 hold buffers (hold
+at -8.7 ps against its 20 ps margin, by its own report). Its detailed route
+still worked over the whole die and left 1,990 violations after its first
+round (about 25 minutes, 17 GB); it was stopped then, to free the machine
+for the top's checks.

@@ -67,7 +67,9 @@ Open (in `signoff/pending` where `signoff` judges it):
 - Partition slew: 118 pins over the 320 ps limit on 26 nets. The repair
   stage on the routed wires (`flow/eco.tcl`) is not in the chain: its first
   run rerouted the whole partition, since its extraction had reordered every
-  wire; it now extracts in a session of its own and has not been run since.
+  wire; it now extracts in a session of its own, and a trial of it still
+  left 1,990 violations after its first routing round when it was stopped
+  (runs/partition-route.rst).
   A change to the partition now reruns the top, whose views follow it.
 - The partition's chains hold 744 or 745 flops against about 700 (8 chains
   are fixed by the ports), and the correlator region's density after routing
