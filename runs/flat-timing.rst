@@ -229,3 +229,17 @@ not exist during these runs, so flat timing has not run on a routed top,
 nor have the top's clock report and the block's SLVT share. OpenROAD's
 hierarchical link found one of the four partition instances, so flat timing
 runs in sta only.
+
+Routed top
+----------
+
+``scripts/flat_timing.tcl`` ran on the routed top of the flow of commit
+c1ea87e (``build/fsync/final.*``) with the routed partition's netlist and
+parasitics in all four instances, one session a corner and mode. Every net
+was annotated. At SS in func mode: setup -1,248.8 ps (TNS -100,372 ps, 460
+endpoints), the worst on a path that crosses the hierarchy, and hold
+-307.6 ps (52 endpoints); the worst hold across the hierarchy is +1.8 ps. At
+SS in shift mode: setup met, hold -302.8 ps (20 endpoints). These match the
+top's partial ``signoff`` run (setup -1,212.8 ps, hold -307.6 ps at SS). The
+219 drivers without parasitics are the unread AXI address bits and the clock
+tree's dummy loads. The FF sessions had not ended when the pass had to land.

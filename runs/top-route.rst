@@ -273,6 +273,9 @@ two trees' means differ by 48.6 ps at SS, ``axi_clk`` the earlier.
 The SLVT share (``scripts/vt_share.tcl`` on both routed databases) is 2.16%
 of the top's 24,187 cells and 0.92% of the block's 238,127 (bar 32%).
 
-Not run on the routed top: flat timing, the power and IR table of the
-project's script, and the views.
+Flat timing of the routed top at SS (record of flat timing) gives setup
+-1,248.8 ps and hold -307.6 ps in func mode, in line with ``signoff``.
+
+Not run on the routed top: flat timing at FF (not ended at landing), the
+power and IR table of the project's script, and the views.
 

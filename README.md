@@ -106,8 +106,9 @@ Open (in `signoff/pending` where `signoff` judges it):
   stopped after 2 h 15 min in the partition's detailed route at 4 threads.
 - Not run on the routed top: the full `signoff` run (its DRC, gate-level
   simulation, equivalence, RTL and crossing checks were not started; design,
-  bench, mutants and coverage pass in CI), flat timing, the project's power
-  and IR table and the views.
+  bench, mutants and coverage pass in CI), flat timing at FF (at SS it gives
+  setup -1,248.8 ps and hold -307.6 ps, runs/flat-timing.rst), the
+  project's power and IR table and the views.
 
 ## Targets and results
 
