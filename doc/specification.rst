@@ -695,8 +695,11 @@ by 28 um) take 4 × 234 = 940 um². Across the die's 144 um, a strip of 35 um
 would leave 5,040 - 940 = 4,100 um² and run at 59 to 63%. At 40 um it leaves
 4,820 um² and runs at 50 to 54%, near the partition's density, and the strip
 is therefore about 40 um high. The deskew RAMs stand in it unturned, as two
-facing pairs (MY, then R0) on either side of the strip's centre, where the
-lag rotators and the fusion tree sit. The port buffers and repeaters of the
+back-to-back pairs (R0, then MY) west of the north pins of ``u_subcarrier_2``,
+at three eighths and seven eighths of the way from the core's west edge to
+the first of those pins. Every pin edge of a RAM then faces open strip, and
+the strip in front of the north pins is left to the control registers that
+feed them. The port buffers and repeaters of the
 top stand in the margins and channels, and the strip's figure is an upper
 bound.
 
@@ -746,7 +749,13 @@ memories, where the 512 pilot registers and their clock gates meet the
 memories' read and write registers. On the memories only M6 runs east to
 west, and the 5.184 um added to the strip give about 240 more horizontal
 tracks on M2, M4 and M6 across it, after the router's 25% reserve. The top's global route then had no overflow (the record of
-the top's route).
+the top's route), but only by leading 127 nets up to 500 um round through
+the partition channels, which broke setup by 1.2 ns after routing. The RAMs
+were first placed as two facing pairs on either side of the strip's centre,
+and each pair's 8.64 um channel held the pins of both RAMs with no exit but
+north and south. In back-to-back pairs west of the north pins, the first
+global route of the same strip overflows on 896 edges instead of 3,752
+before the router's extra rounds (the record of the top's route).
 
 =============================  ==============================================
 Item                           Frozen

@@ -18,8 +18,8 @@ set channel 8.64
 # for the horizontal tracks around the deskew memories and the pilot
 # registers (runs/top-route.rst).
 set strip 46.08
-set memory_channel 8.64
-set memory_gap 17.28
+# between the backs of a pair of deskew memories: both halos and a site
+set memory_back_gap 2.16
 set macro_halo 1.0
 # the partition's top routing layer, which the top blocks over each instance
 set partition_top_layer M6

@@ -4,7 +4,8 @@ Top from placement to routing
 The first sections record the first pass, in the flow of commit 91e14a0 and
 the stages added after it, which did not get past global routing. The
 section "The cause of the overflow" and those after it record the second
-pass, in the flow of commit c1ea87e.
+pass, in the flow of commit c1ea87e. The section "Third pass" records the
+run with the deskew memories moved.
 
 Clock tree
 ----------
@@ -278,4 +279,65 @@ Flat timing of the routed top at SS (record of flat timing) gives setup
 
 Not run on the routed top: flat timing at FF (not ended at landing), the
 power and IR table of the project's script, and the views.
+
+Third pass
+----------
+
+The setup miss of the second pass was no long net over the partitions.
+``core_quant_shift[1]`` sits at 111.6 256.0 um in the strip and drives an
+inverter 44 um east of it and the next flop of its chain, yet its routed net
+carries 87.2 fF and 544 um of wire: it climbs on M7 over ``u_subcarrier_1``
+to the channel at y 361 um, runs east along it on M2 and comes back down.
+Comparing each routed net of the final DEF with its pins' half perimeter
+found 127 such nets longer than twice that and 50 um more, 26,000 um of
+detour in all, among them the ``core_clk`` leaf net that clocks the deskew
+read address registers (552 um for 42 um), which is the hold miss, and the
+deskew capture nets, which are the slew misses. The global router had
+removed the strip's overflow in 20 extra rounds by leading nets out of the
+strip, and its total wire length went from 402,824 um in the first round to
+429,261 um.
+
+A first round alone on the second pass's repaired clock-tree database, with
+the congestion report written, placed the overflow at x 110 to 150 um, y 220
+to 250 um: the eastern pair of deskew memories, whose facing pin edges and
+the 8.64 um channel between them left the channel's nets no exit but north
+and south. The memories now stand as two back-to-back pairs west of the north
+pins of the partition south of the strip, at three eighths and seven eighths
+of the way from the core's west edge to the first of those pins, so that
+every pin edge faces open strip (``flow/top/macros.tcl``). A trial with the
+pairs at a third and two thirds of the die's width put the eastern pair among
+the control registers in front of the north pins, and its first round still
+overflowed there.
+
+=========================================  ==========  ==========  =========
+First global-route round, overflow          Horizontal  Vertical    Total
+=========================================  ==========  ==========  =========
+facing pairs at the centre (second pass)    2,376       1,376       3,752
+back-to-back pairs at 1/3 and 2/3           2,636       440         3,076
+back-to-back pairs west of the north pins   376         520         896
+=========================================  ==========  ==========  =========
+
+The remaining overflow lies over ``u_subcarrier_1`` at x 140 to 160 um, on
+the M7 columns that carry the nets to the north pins of ``u_subcarrier_1``
+and ``u_subcarrier_0``, and in the channel between those two partitions.
+
+The third pass ran from synthesis (``make build/fsync/global_route.odb``, 8
+threads, the flow of this commit):
+
+====================  ==========  ==========  ==========  =============
+Stage                 Cells       Setup WNS   Hold WNS    Overflow
+====================  ==========  ==========  ==========  =============
+place                 20,446      -51.7 ps    -141.0 ps
+cts (repaired)        22,363      +4.9 ps     -71.4 ps
+global route          23,032      -10.9 ps    +16.4 ps    0 and 0
+====================  ==========  ==========  ==========  =============
+
+The global-route stage took 5 min in all. Its first route needed 12 extra
+rounds and ended at 396,781 um, 3,956 um above its first round; the repair
+on its parasitics then met setup (+9.3 ps) and hold (+20.1 ps, 665 hold
+buffers), and the route taken afresh after the repair ended at 403,461 um
+with no overflow. The worst setup at the stage's end is on the AXI read data
+registers (-10.9 ps), and four pins exceed the slew limit by up to 69.8 ps.
+The stage's parasitic estimate again found no route to 1,001 pins or more
+(EST-0026).
 
