@@ -46,7 +46,17 @@ $(eval $(call shared_top_stage,cts,$(T)/place.odb,flow/top/partition_clocks.tcl)
 $(eval $(call shared_top_stage,cts_repair,$(T)/cts.odb))
 $(eval $(call shared_top_stage,global_route,$(T)/cts_repair.odb,flow/top/global_route_options.tcl))
 $(eval $(call shared_top_stage,route,$(T)/global_route.odb))
-$(eval $(call shared_top_stage,final,$(T)/route.odb))
+
+# the partition's own abstract back in the routed database, then the final
+# stage from there
+$(eval $(call top_stage,abstract,$(T)/route.odb,$(VIEWS)/$(PARTITION).lef))
+
+$(T)/final.sig: $(T)/abstract.odb flow/final.tcl $(TOP_LOAD) FORCE
+	$(signature)
+
+$(T)/final.odb: $(T)/final.sig
+	@mkdir -p $(T)/logs $(T)/reports
+	DESIGN=$(TOP) FINAL_FROM=abstract $(OPENROAD) -log $(T)/logs/final.log flow/final.tcl
 
 $(T)/gds.sig: $(T)/final.odb $(P)/final.gds flow/gds.py $(KIT_LEF) $(KIT_GDS) FORCE
 	$(signature)
