@@ -125,7 +125,11 @@ testbench run named here passes on the RTL.
        20 um pad that feeds the M9 straps of its rail inside its square.
      - The early IR run of the top grid gives 1.79% on VDD and 1.57% on VSS
        at an assumed 2 W/mm² times 1.25, with the pads modelled as 20 um
-       squares (Early IR drop of the top grid).
+       squares (Early IR drop of the top grid). The routed top's full
+       ``signoff`` run, fed at the 36 bumps along the straps under each pad,
+       passes with 1.60% on VDD and 1.63% on VSS at 170 mW, after the M8 and
+       M9 straps were widened to 1.8 um every 3 um (record of the top's
+       route).
    * - R9
      - A 125 by 96 um partition core with two 10 um macro channels, counted
        as free area although they hold only about 23% cells, leaves the
@@ -170,8 +174,11 @@ testbench run named here passes on the RTL.
      - The top placement, with the strip 40.68 um high and the top's own
        logic at about 35% of it outside the memories (Top placement on the
        partition's abstract). That strip overflowed in global routing around
-       the eastern deskew memories, and the frozen strip is 45.864 um high;
-       the top's global route then has no overflow (record of the top's
+       the eastern deskew memories, and the frozen strip is 45.864 um high.
+       The top's global route then had no overflow only by leading 129 nets
+       round through the partition channels; with the deskew memories in
+       back-to-back pairs west of the north pins, 15 nets keep a detour and
+       setup is met in the top's full ``signoff`` run (record of the top's
        route).
    * - R14
      - The 50 ps that the top keeps of the partition's input budget are met

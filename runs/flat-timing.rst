@@ -243,3 +243,39 @@ SS in shift mode: setup met, hold -302.8 ps (20 endpoints). These match the
 top's partial ``signoff`` run (setup -1,212.8 ps, hold -307.6 ps at SS). The
 219 drivers without parasitics are the unread AXI address bits and the clock
 tree's dummy loads. The FF sessions had not ended when the pass had to land.
+
+Routed top, third pass
+----------------------
+
+The same script ran on the routed top of the flow of commit 5e38929
+(``make THREADS=4 flat_timing``, 22 min in all, every net annotated in each
+session):
+
+==========  ==========  ==========  ==========  ===============  ==============
+Session     Setup WNS   Setup TNS   Hold WNS    Across, setup    Across, hold
+==========  ==========  ==========  ==========  ===============  ==============
+SS func     -87.9 ps    -91.9 ps    +44.9 ps    -87.9 ps         +84.5 ps
+SS shift    +6,013 ps   0           +42.2 ps    +6,013 ps        +84.5 ps
+FF func     +179.5 ps   0           +3.9 ps     +179.5 ps        +7.4 ps
+FF shift    +6,281 ps   0           +7.3 ps     +6,281 ps        +7.4 ps
+==========  ==========  ==========  ==========  ===============  ==============
+
+The one setup miss is from ``scan_in[4]`` and ``scan_in[1]``, south-edge
+ports, to the first scan flops of two chains in ``u_subcarrier_0`` at the
+north end of the die, in functional mode. With ``scan_en`` held at 0 the
+flops never capture their scan input, and the partition's views, written
+with the same case analysis, have no such arc, so ``signoff`` does not time
+it; the script does, and fails. The miss stays listed until the script
+leaves scan inputs out of the functional sessions. Against the final
+stage's report on the partition's views (setup +138.4 ps, hold -62.2 ps,
+both corners in one session), flat timing differs by -226.3 ps in setup and
++107.1 ps in hold.
+
+The top's clock report (``scripts/clock_report.tcl``) gives at SS:
+``axi_clk`` registers 183.8 to 249.4 ps (mean 234.8), ``core_clk`` registers
+234.6 to 293.7 ps (mean 247.0), the deskew memories at 272.6 to 293.5 ps and
+the partition clock pins at 77.5 to 99.5 ps. With the partition's 223.5 ps,
+its registers lie up to 76.0 ps after the top's core mean (58.1 ps at FF),
+against 30 ps: the previous pass met this only because its detoured clock
+nets had raised the top's mean to 294.3 ps. The ``axi_clk`` port registers
+lie up to 51.0 ps from their mean. The report fails on both.

@@ -190,3 +190,36 @@ Not run
   and the sessions above ran by the same commands from a script, two at a
   time, because the bench had changed since the activity was taken and a
   rebuild of its model takes 10 minutes.
+
+Routed databases
+----------------
+
+The same script ran on both routed databases with extracted parasitics
+(``CHECKPOINT=final``): the partition of the flow of commit c1ea87e and the
+top of the flow of commit 5e38929, whose M8 and M9 straps are 1.8 um wide
+every 3 um. The eight partition sessions ran by ``make`` (one at a time, 4
+threads), the two top sessions and ``scripts/power_report.tcl`` by the same
+commands from a shell, 2 threads each.
+
+======================  ===========  ==============  ===========
+Level                   Virus (mW)   Sustained (mW)  Cell ratio
+======================  ===========  ==============  ===========
+each partition          58.89        59.86           0.980
+top's own logic         13.26        15.54           0.788
+whole chip              248.83       254.98          0.970
+======================  ===========  ==============  ===========
+
+The virus still draws no more cell power than the sustained workload, since
+only registers and ports take the simulated activity (see above), so the
+power check of the script fails. At 1.25 times each workload's power the
+drop reaches 4.66% on VDD at ``u_subcarrier_0`` for the virus (17.17 mV from
+the top's grid and 15.44 mV inside the partition) and 3.41% for the
+sustained workload, against 3%, so the IR check of the script fails on
+every partition instance for the virus and on ``u_subcarrier_0`` for the
+workload. The partition's own drop in this script is 15.44 mV at 73.6 mW,
+about 2.7 times what ``signoff`` reports for the partition at its power,
+scaled to the same power; the difference is not traced.
+
+``signoff``'s own checks on the same top pass: power 170.3 mW, and static IR
+drop 1.60% on VDD and 1.63% on VSS against the top's share of 1.8%, fed at
+the plan's 36 bumps with a point every 2 um along each strap under a pad.

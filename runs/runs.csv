@@ -42,3 +42,8 @@ cts repaired,fsync,c1ea87e,0.003,0.000,-0.059,,,3234.1
 global_route,fsync,c1ea87e,,,,0,,3393.8
 route,fsync,c1ea87e,,,,0,0,3393.8
 sign-off (partial),fsync,c1ea87e,-1.213,,-0.343,0,,3393.8
+sign-off (full),fsync,c1ea87e,-1.213,,-0.343,0,0,3405.3
+place (memories west of the north pins),fsync,5e38929,-0.052,-0.052,-0.141,,,2964.3
+cts repaired,fsync,5e38929,0.005,0.000,-0.071,,,3215.7
+global_route,fsync,5e38929,-0.011,-0.017,0.016,0,,3285.0
+route,fsync,5e38929,,,,0,0,3285.0

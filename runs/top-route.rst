@@ -280,6 +280,17 @@ Flat timing of the routed top at SS (record of flat timing) gives setup
 Not run on the routed top: flat timing at FF (not ended at landing), the
 power and IR table of the project's script, and the views.
 
+A full ``signoff run`` of the second pass's routed top (flow of commit
+c1ea87e, ``-j 6``, 91 min, with the multi-point bump feed of commit 0bb4683
+but before the crossing entries) ended ``SIGNOFF FAIL`` with 22 checks
+passed, among them DRC (212 of 1,056 windows, no judged marker), LVS,
+routing, equivalence, gate-level simulation, RTL, bench, mutants and
+coverage. Crossings failed on 948 crossings with no entry, since the
+configuration did not yet declare ``axi_clk`` and ``core_clk`` related, and
+slack, electrical, clocks, macros and IR stayed open on their rows. IR drop
+with each pad fed along its straps fell from 4.27% to 2.22% on VDD and from
+2.98% to 2.20% on VSS, still at ``u_subcarrier_0``.
+
 Third pass
 ----------
 
@@ -289,8 +300,8 @@ inverter 44 um east of it and the next flop of its chain, yet its routed net
 carries 87.2 fF and 544 um of wire: it climbs on M7 over ``u_subcarrier_1``
 to the channel at y 361 um, runs east along it on M2 and comes back down.
 Comparing each routed net of the final DEF with its pins' half perimeter
-found 127 such nets longer than twice that and 50 um more, 26,000 um of
-detour in all, among them the ``core_clk`` leaf net that clocks the deskew
+(``scripts/route_detours.py``) found 129 nets longer than twice that plus 20
+um, 34,895 um of wire beyond their half perimeters, among them the ``core_clk`` leaf net that clocks the deskew
 read address registers (552 um for 42 um), which is the hold miss, and the
 deskew capture nets, which are the slew misses. The global router had
 removed the strip's overflow in 20 extra rounds by leading nets out of the
@@ -340,4 +351,41 @@ with no overflow. The worst setup at the stage's end is on the AXI read data
 registers (-10.9 ps), and four pins exceed the slew limit by up to 69.8 ps.
 The stage's parasitic estimate again found no route to 1,001 pins or more
 (EST-0026).
+
+The M8 and M9 straps were then widened for the IR drop (``flow/top/pdn.tcl``,
+1.8 um every 3 um in place of 1.6 um every 5 um), and the top was run again
+from its grid stage. Placement, the tree and global routing came out the same
+to the last figure, since neither layer carries signals. The detailed route
+(``make top_final``, 10 threads, alone but for the project's power sessions
+at 4 threads) ended with no violation after 2 h 3 min (17.8 h of CPU, 16.7 GB
+at its peak):
+
+=========  ==========  ==========
+Round      Violations  Time
+=========  ==========  ==========
+0          9,205       39.6 min
+1          1,637       45.3 min
+2          1,363       15.3 min
+3          44          9.3 min
+4 to 6     5, 4, 4     5.1 min
+7          0           8.1 min
+=========  ==========  ==========
+
+The partition's own abstract then went back into the routed database
+(``flow/top/abstract.tcl``): its M6 obstruction, which covers the whole
+outline as the top's routing obstructions did, replaces them. The final
+stage read that database; its report, with both corners in one session,
+gives setup +138.4 ps and hold -62.2 ps, the worst at the scan inputs of the
+AXI settings registers. The GDS followed. The routed nets now keep close to
+their pins (``scripts/route_detours.py``):
+
+===========================  =============  ===================
+Routed top                   Detoured nets  Wire beyond HPWL
+===========================  =============  ===================
+second pass                  129            34,895 um
+third pass                   15             1,154 um
+===========================  =============  ===================
+
+The longest detoured net of the third pass is 155.6 um for a half perimeter
+of 55.6 um.
 
