@@ -47,3 +47,4 @@ place (memories west of the north pins),fsync,5e38929,-0.052,-0.052,-0.141,,,296
 cts repaired,fsync,5e38929,0.005,0.000,-0.071,,,3215.7
 global_route,fsync,5e38929,-0.011,-0.017,0.016,0,,3285.0
 route,fsync,5e38929,,,,0,0,3285.0
+sign-off (full),fsync,5e38929,0.006,,-0.010,0,0,3296.4

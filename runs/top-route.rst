@@ -389,3 +389,40 @@ third pass                   15             1,154 um
 The longest detoured net of the third pass is 155.6 um for a half perimeter
 of 55.6 um.
 
+
+Sign-off of the third pass
+--------------------------
+
+The full ``signoff run`` of the third pass's routed top (``make
+signoff_fsync SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record``, 53 min, beside the
+project's own checks) ended::
+
+   SIGNOFF OPEN fsync (not signed off): 25 passed; open: slack, clocks, electrical, levels
+
+==========================  ====================  ===============================
+Check                       Second pass           Third pass
+==========================  ====================  ===============================
+setup, func, SS             -1,212.8 ps           +5.7 ps (AXI read data)
+hold, func, FF              -342.8 ps             +7.3 ps (deskew write data)
+hold, shift, FF             -342.8 ps             -10.2 ps (``rst_n``, 1 endpoint)
+slew pins over, SS          356, up to 2.52 ns    23, up to 513 ps
+capacitance pins over, SS   36, up to 94.2 fF     0
+clock slew, TT              441.9 ps, 213 pins    238.2 ps, 173 pins
+port skew, SS               80.6 ps               within 50 ps
+IR drop VDD / VSS           2.22% / 2.20%         1.60% / 1.63%
+macro views                 M6 obstruction        pass
+wire length                 424,030 um            358,160 um
+cell area                   3,405.3 um²           3,296.4 um²
+==========================  ====================  ===============================
+
+The IR figures of the second pass are those with the multi-point bump feed.
+DRC ran on 212 of the 1,056 windows and judged no marker, and LVS, routing,
+equivalence, gate-level simulation, RTL, crossings, bench, mutants (26 of 30,
+17 of 20 in control logic) and coverage passed. The open items, each on its
+row in ``signoff/pending``, are the one hold path in shift mode from the
+reset port, whose hold the flow repairs with the functional constraints
+only, the clock slew on the AXI read data registers near the north edge,
+23 pins over the slew limit, the worst on one net and the two buffers it
+drives, and the partition's own
+OPEN verdict. The scan shift simulation of this routed top passed on all 40
+chains (build 56 s, shift 501 s).

@@ -20,13 +20,12 @@ integration notes are `doc/integration.rst`.
 
 The block is in its first full physical pass, and the RTL is frozen at
 commit 86883b4 with the outline fixed from its netlist (partition 203.742 ×
-100.440 um, die 214.110 × 474.930 um). The partition is routed and clean in
-routing, DRC and LVS, has its GDS and its views, and its full `signoff` run is
-open only on slack, clocks and electrical. The top is routed on the
-partition's views with no violation (global route without overflow), has its
-GDS, and passes `signoff`'s routing and LVS checks; its timing and slew fail badly on
-the long nets between the strip and the partitions, and its full `signoff`
-run is not finished. Nothing is signed off.
+100.440 um, die 214.110 × 474.930 um). Both levels are routed with no
+violation and have their GDS, and each has had a full `signoff` run. The
+partition's run is open on slack, clocks and electrical. The top's run (flow
+of commit 5e38929, 53 min at `-j 12`) is SIGNOFF OPEN with 25 checks
+passed, open on a reset input's hold in shift mode, clock slew, 23 slew pins
+and the partition's own verdict. Nothing is signed off.
 
 Closed:
 - The testbench passes all 10 listed runs on the RTL, and the sustained
@@ -39,21 +38,24 @@ Closed:
 - Scan: every flop but the reset synchronizers is a scan flop, the
   partition's 8 chains are stitched by placement, and a shift simulation of
   the routed partition netlist passes on all 8 chains, and one of the
-  routed top netlist, with the routed partition in all four instances,
-  passes on all 40 chains.
+  routed top netlist of the flow of commit 5e38929, with the routed
+  partition in all four instances, passes on all 40 chains.
 - The routed partition passes 25 checks of its full `signoff` run (commit
   c1ea87e's flow, 65 min at `-j 4`): among them routing, DRC (0 markers),
   LVS, power (38.85 mW with the four memories at 3.0 mW each), IR drop
   (0.44% against 0.6%) and the record.
-- The top's global route has no overflow (runs/top-route.rst): the router
-  had taken M7 over the partitions as blocked, which the top's flow now
-  avoids, and the strip is 5.2 um taller than its cell area asks. Its
-  detailed route ends with no violation (1 h 50 min at 10 threads), and a
-  partial `signoff` run passes routing, LVS, power, grid, placement,
-  parasitics, corners, SDC, constraints and exceptions.
-- The partitions' registers lie within 29.5 ps of the top's core-clock mean
-  at SS (13.8 ps at FF), within the plan's 30 ps.
-- Metric latency 14 cycles (bar 16); SLVT share 0.78% of the partition, 2.16% of the top's own cells and 0.92% of the whole block (`scripts/vt_share.tcl` on both routed databases).
+- The top's setup and hold in functional mode, capacitance, port skew, IR
+  drop (1.60% on VDD and 1.63% on VSS against 1.8%), crossings, routing, DRC,
+  LVS and the macro views pass in its full `signoff` run
+  (runs/top-route.rst). The setup miss of 1.2 ns in the previous pass came
+  from nets that the global router had led up to 500 um round the strip's
+  congestion at the deskew memories, which now stand in back-to-back pairs
+  west of the partitions' north pins (129 detoured nets before, 15 after).
+  The top's M8 and M9 straps are 1.8 um wide every 3 um, and each bump pad
+  feeds its straps at a point every 2 um.
+- Metric latency 14 cycles (bar 16); SLVT share 0.78% of the partition,
+  1.94% of the top's own cells and 0.89% of the whole block
+  (`scripts/vt_share.tcl` on both routed databases).
 - `make ci` passes with an empty HOME.
 
 Open (in `signoff/pending` where `signoff` judges it):
@@ -75,25 +77,33 @@ Open (in `signoff/pending` where `signoff` judges it):
   are fixed by the ports), and the correlator region's density after routing
   (53.0%) lies 6.2 points under the whole partition's; the floorplan check
   fails on both.
-- Top timing (partial `signoff` run, runs/top-route.rst): setup -1,212.8 ps
-  at SS into the partitions' `ctrl_` pins, hold -307.6 ps at SS and -342.8
-  ps at FF at the deskew read address registers, 356 pins over the slew
-  limit (up to 2.52 ns) and 36 over the capacitance limit, on the long nets
-  between the strip and the partitions, which cross up to two partitions on
-  M7 with repeaters only in the channels; the cause is not traced yet. The
-  top's port registers lie up to 80.6 ps from their clock's mean (bar 50),
-  clock slew reaches 441.9 ps at TT on the clock nets to the north edge (bar
-  60), and the `axi_clk` mean is 48.6 ps ahead of the core mean at SS.
-- Top IR drop: 4.27% on VDD and 2.98% on VSS in `u_subcarrier_0`, fed at the
-  plan's 36 bumps, against the top's 1.8% (top power 170.9 mW); not analysed
-  yet.
-- The top's layout holds the partition's abstract without its M6 obstruction
-  (the routing abstract), which `signoff`'s macro check reports against the
-  handed-off abstract; swapping it back after global routing is open.
-- Power and IR on bench activity (`make power_ir`, placed databases): the
-  virus and the sustained workload give nearly the same logic power, since
-  only registers and ports take simulated activity, and the per-instance IR
-  table is over 3%.
+- Top slew: 23 pins over the 320 ps limit at SS, up to 513 ps on one net
+  and the two buffers that it drives; the global-route stage estimated four
+  pins over.
+- Top hold in shift mode: -5.5 ps at SS and -10.2 ps at FF from `rst_n` to
+  the first stage of the core reset synchronizer. Shift mode times that port
+  against `core_clk`, and the flow repairs hold with the functional
+  constraints, where a maximum delay bounds it.
+- Top clock slew: 238.2 ps at TT on the AXI read data registers near the
+  north edge, 173 of 3,883 register clock pins over 60 ps.
+- Top clock balance (`scripts/clock_report.tcl`): the partitions' registers
+  lie up to 76.0 ps after the top's core mean at SS (bar 30 ps), since each
+  partition clock pin is reached 78 to 100 ps after the port and the
+  partition adds its 223.5 ps; the top's tree is not built to that latency
+  yet. Port registers of `axi_clk` lie up to 51.0 ps from their mean.
+- Flat timing of the routed top (`make flat_timing`) misses setup by 87.9 ps
+  at SS in functional mode, from `scan_in[4]` to the first scan flop of a
+  chain in `u_subcarrier_0`. The script times scan inputs into scan-in pins
+  with `scan_en` held at 0, which `signoff` and the partition's views leave
+  out, and the miss stays listed until the script excludes them. Hold is
+  met in every session (+3.9 ps at FF).
+- Power and IR on bench activity (`make power_ir`, routed databases): the
+  virus draws 248.8 mW and the sustained workload 255.0 mW for the whole
+  chip, since only registers and ports take simulated activity, and the
+  per-instance drop at 1.25 times each power reaches 4.66% at
+  `u_subcarrier_0` for the virus against 3%. The script's drop inside the
+  partition is about 2.7 times what `signoff` gives at the same power, which
+  is not traced (runs/power-and-ir.rst).
 - The partition holds about 53,000 cells against the planned 24,000, at the
   shortest allowed correlation length (12).
 - Mutant survivors: loop corrections when the timing phase wraps just before
@@ -104,18 +114,17 @@ Open (in `signoff/pending` where `signoff` judges it):
   values. The run `guard` is not listed, for its 24 s.
 - `make signoff` has not been timed end to end: a run from a clean clone was
   stopped after 2 h 15 min in the partition's detailed route at 4 threads.
-- Not run on the routed top: the full `signoff` run (its DRC, gate-level
-  simulation, equivalence, RTL and crossing checks were not started; design,
-  bench, mutants and coverage pass in CI), flat timing at FF (at SS it gives
-  setup -1,248.8 ps and hold -307.6 ps, runs/flat-timing.rst), the
-  project's power and IR table and the views.
+  The top alone took about 2 h 45 min from synthesis to GDS at 8 to 10
+  threads, 2 h 3 min of it in detailed routing, and its full `signoff` run
+  53 min at `-j 12`.
 
 ## Targets and results
 
 Partition figures come from the routed partition of the flow of commit
 91e14a0, with its final stage of commit c1ea87e, on the frozen RTL of commit
 86883b4, and from its full `signoff` run of that flow (runs/partition-route.rst).
-Top figures come from the flow of commit c1ea87e (runs/top-route.rst). Bench,
+Top figures come from the flow of commit 5e38929 and its full `signoff` run
+(runs/top-route.rst). Bench,
 mutant and coverage figures come from the bench of the commit that carries
 this README.
 
@@ -124,7 +133,10 @@ this README.
 | Aggregate throughput | 32.0 GBd | 32.0 GBd | bench `+test=workload` |
 | Metric latency | at most 16 cycles | 14 | `make metric_latency`, runs/coverage.rst |
 | Partition setup at SS, placed | WNS no worse than -50 ps | +8.8 ps, TNS 0, scan stitched | `make place`, runs/partition-route.rst |
-| Top setup at SS, placed | WNS no worse than -50 ps | -13.0 ps on the routed partition's views | `make top_place`, runs/top-route.rst |
+| Top setup at SS, placed | WNS no worse than -50 ps | -51.7 ps on the routed partition's views, on a scan output path | `make top_place`, runs/top-route.rst |
+| Top setup and hold, routed | no negative slack | met in functional mode at SS, TT and FF; hold in shift mode -10.2 ps at FF on one reset input | `signoff` slack, runs/top-route.rst |
+| Top static IR drop | 1.8% share | 1.60% VDD, 1.63% VSS (11.4 mV), fed at the 36 bumps | `signoff` ir |
+| Top power | | 170.3 mW with the four partitions at 38.85 mW each (TT, sustained workload) | `signoff` power |
 | Partition setup at SS, routed | no negative slack | -21.4 ps, 14 endpoints | `signoff`, runs/partition-route.rst |
 | Partition hold at FF, routed | no negative slack | -10.4 ps, 20 endpoints | `signoff`, runs/partition-route.rst |
 | Partition insertion delay at SS | about 250 ps at most | 223.5 ps mean (210 to 288) | `make clock_report`, runs/flat-timing.rst |
@@ -135,13 +147,13 @@ this README.
 | Die | fixed at RTL freeze | 214.110 × 474.930 um (101,687 um²), frozen | specification, RTL freeze |
 | Partition power | | 38.9 mW (`signoff` power) | `signoff` |
 | Partition static IR drop | 0.6% share | 0.44% (3.08 mV) | `signoff` ir |
-| SLVT share | at most 32% | 0.78% partition, 2.16% top, 0.92% block | `scripts/vt_share.tcl` on both routed databases |
+| SLVT share | at most 32% | 0.78% partition, 1.94% top, 0.89% block | `scripts/vt_share.tcl` on both routed databases |
 | Partition routing, DRC, LVS | clean | clean (0 markers) | `signoff` routing, drc, lvs, runs/partition-route.rst |
 | Mutants, all | at least 85% of 30 | 86.7% top, 90% partition | `signoff` mutants |
 | Mutants, control | at least 70% of 20 | 85% top, 70% partition | `signoff` mutants |
 | Line and branch coverage | at least 90% | 97.7% and 96.9% (all RTL) | `signoff` coverage, runs/coverage.rst |
 | Scan chains | at most about 700 flops | 744 and 745 (8 chains) | `scripts/scan_shift.sh` |
-| Top | routed, signed off | routed with no violation, GDS written; setup -1,212.8 ps, hold -342.8 ps, not signed off | runs/top-route.rst |
+| Top | routed, signed off | routed with no violation, GDS written; full `signoff` run OPEN, 25 checks passed, setup +5.7 ps at SS, hold +7.3 ps at FF in functional mode | `signoff`, runs/top-route.rst |
 | CI time | aim at 20 minutes | 18 min 6 s (commit c028201), 21 min 16 s (commit 340d20a), 22 min 20 s (commit 686551e), clean clones | `.ci/run`, runs/ci-empty-home.rst |
 
 ## Tools
