@@ -151,9 +151,12 @@ from constraints without input drivers. Those models hold the partition's
 propagated clock tree in their arcs, about 224 ps of insertion at SS and 158
 ps at FF. The top's stages to GDS run on those views, and the top drives each
 partition's clock pin from its clock port through a buffer of its own, ahead
-of its own registers. The top's routing, its GDS, the bump pattern file and
-the IR maps on routed power are not finished, and no figure in these notes is
-a sign-off result. The outline, die size and bump count are fixed at RTL
-freeze, which has not been declared. Three figures that the chip needs are
-still open: the skew allowed between ``clk`` and ``axi_clk`` at the block's
-pins, the block's clock insertion delay, and its power.
+of its own registers. The top is routed and has its GDS, and its
+``signoff`` run feeds the grid at the 36 bumps of the plan, with 1.60% of
+static drop on VDD and 1.63% on VSS at 170 mW. Nothing is signed off yet, and
+no figure in these notes is a sign-off result. The outline, die size and
+bump count are fixed at the RTL freeze of commit 86883b4 (die 214.110 by
+474.930 um). Two figures that the chip needs are still open: the skew
+allowed between ``clk`` and ``axi_clk`` at the block's pins, and the block's
+clock insertion delay, which the top's tree does not yet balance against the
+partitions'.
