@@ -103,3 +103,8 @@ first attempt of this check beside the top's detailed route at 8 threads and
 a project sign-off run ran the machine out of memory: the kernel stopped the
 detailed route (13.4 GB) after 90 minutes, and the route was started again
 alone.
+
+A fresh clone of commit a6971ba, which holds the top's new memory placement,
+grid, abstract stage and sign-off entries, passed in 31 min 36 s (1,896 s)
+at ``nice 10``, with an empty HOME, while the top's full sign-off run at
+``-j 12`` took the machine for its first 15 minutes.

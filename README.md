@@ -154,7 +154,7 @@ this README.
 | Line and branch coverage | at least 90% | 97.7% and 96.9% (all RTL) | `signoff` coverage, runs/coverage.rst |
 | Scan chains | at most about 700 flops | 744 and 745 (8 chains) | `scripts/scan_shift.sh` |
 | Top | routed, signed off | routed with no violation, GDS written; full `signoff` run OPEN, 25 checks passed, setup +5.7 ps at SS, hold +7.3 ps at FF in functional mode | `signoff`, runs/top-route.rst |
-| CI time | aim at 20 minutes | 18 min 6 s (commit c028201), 21 min 16 s (commit 340d20a), 22 min 20 s (commit 686551e), clean clones | `.ci/run`, runs/ci-empty-home.rst |
+| CI time | aim at 20 minutes | 18 min 6 s (commit c028201), 21 min 16 s (commit 340d20a), 22 min 20 s (commit 686551e), 31 min 36 s beside a sign-off run (commit a6971ba), clean clones | `.ci/run`, runs/ci-empty-home.rst |
 
 ## Tools
 
