@@ -179,6 +179,7 @@ Nothing of the kit is copied into the repository; run-time copies go under
 | `make flat_timing clock_report vt_share` | flat timing across the hierarchy, clock latency and skew, SLVT share |
 | `make scan_shift` | shift simulation through every chain of both routed netlists |
 | `make power_ir POWER_CHECKPOINT=final` | power per level and the per-instance IR table from bench activity |
+| `scripts/route_detours.py build/fsync/final.def` | routed nets much longer than their pins' half perimeter |
 | `make metric_latency` | pilot metric latency, from the partition's input port to the fused metric |
 | `tests/unit/run_all.sh` | unit benches of the acquisition path, the partition and the top |
 | `scripts/fourstate.sh` | four-state run in Icarus: no control output unknown after reset |
