@@ -28,11 +28,12 @@ OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 all: place views top_place
 
 # A stage runs again when the hash of its inputs changes, never for a date
-# alone. The signature file is rewritten only when that hash differs.
+# alone. The signature file is rewritten only when that hash differs, from a
+# file of the shell's own, so that makes side by side never share one.
 define signature
 	@mkdir -p $(dir $@)
-	@{ echo "RTL=$(RTL)"; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ echo "RTL=$(RTL)"; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 # run-time copies of the kit's views
@@ -246,25 +247,34 @@ check_floorplan_final: $(P)/final.odb
 	DESIGN=$(PARTITION) CHECKPOINT=$< $(OPENROAD) scripts/check_floorplan.tcl
 
 # Both levels to GDS with the partition's final views, the sign-off command
-# in full at each level, then the project's own checks. Every item runs even
-# when one before it fails, and the summary lists each outcome.
-SIGNOFF_ITEMS := signoff_$(PARTITION) signoff_$(TOP) check_floorplan_final vt_share clock_report \
-  flat_timing scan_shift power_ir metric_latency
+# in full at each level, then the project's own checks. The partition's
+# checks run beside the top's build, and the top's checks beside each other.
+# Every item runs even when one before it fails, and the summary lists each
+# outcome.
+PARTITION_ITEMS := signoff_$(PARTITION) check_floorplan_final metric_latency
+TOP_ITEMS := signoff_$(TOP) vt_share clock_report flat_timing scan_shift power_ir
+PARTITION_SIGNOFF_JOBS ?= 5
+TOP_SIGNOFF_JOBS ?= 8
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run
 SIGNOFF_ARGS ?=
 signoff_%: FORCE
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$*
 
+# one item of the summary, its output in its own log
+item_%: FORCE
+	@start=$$(date +%s); \
+	if $(MAKE) $* POWER_CHECKPOINT=final > $(BUILD)/signoff/$*.log 2>&1; then result=pass; else result=FAIL; fi; \
+	echo "$$result $* ($$(( $$(date +%s) - start )) s)" | tee -a $(BUILD)/signoff/summary.txt
+
 signoff: FORCE
-	$(MAKE) $(P)/final.gds views
-	$(MAKE) $(T)/final.gds
 	@mkdir -p $(BUILD)/signoff
 	@rm -f $(BUILD)/signoff/summary.txt
-	@for item in $(SIGNOFF_ITEMS); do \
-	  if $(MAKE) $$item POWER_CHECKPOINT=final > $(BUILD)/signoff/$$item.log 2>&1; then result=pass; else result=FAIL; fi; \
-	  echo "$$result $$item" | tee -a $(BUILD)/signoff/summary.txt; \
-	done
+	@date +%s > $(BUILD)/signoff/start
+	$(MAKE) $(P)/final.gds views
+	$(MAKE) -j 4 $(T)/final.gds $(addprefix item_,$(PARTITION_ITEMS)) SIGNOFF_JOBS=$(PARTITION_SIGNOFF_JOBS)
+	$(MAKE) -j 6 $(addprefix item_,$(TOP_ITEMS)) SIGNOFF_JOBS=$(TOP_SIGNOFF_JOBS)
+	@echo "wall time $$(( $$(date +%s) - $$(cat $(BUILD)/signoff/start) )) s" | tee -a $(BUILD)/signoff/summary.txt
 	@! grep -q '^FAIL' $(BUILD)/signoff/summary.txt
 
 .PHONY: scan_shift check_floorplan_final signoff
