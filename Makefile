@@ -227,10 +227,11 @@ STA := sta -no_init -no_splash -threads $(THREADS) -exit
 flat_timing: $(P)/final.odb $(T)/final.odb
 	$(STA) scripts/flat_timing.tcl
 
-# the partition first, since the top reads its insertion delay
+# the partition first, since the top reads its insertion delay; the top's
+# report runs even when the partition's fails
 clock_report: $(P)/final.odb $(T)/final.odb
-	DESIGN=$(PARTITION) $(OPENROAD) scripts/clock_report.tcl
-	DESIGN=$(TOP) $(OPENROAD) scripts/clock_report.tcl
+	DESIGN=$(PARTITION) $(OPENROAD) scripts/clock_report.tcl; partition=$$?; \
+	DESIGN=$(TOP) $(OPENROAD) scripts/clock_report.tcl && exit $$partition
 
 vt_share: $(P)/final.odb $(T)/final.odb
 	$(OPENROAD) scripts/vt_share.tcl
@@ -239,8 +240,8 @@ vt_share: $(P)/final.odb $(T)/final.odb
 
 # scan shift through every chain of the routed netlists
 scan_shift: $(P)/final.odb $(T)/final.odb
-	scripts/scan_shift.sh $(PARTITION)
-	scripts/scan_shift.sh $(TOP)
+	scripts/scan_shift.sh $(PARTITION); partition=$$?; \
+	scripts/scan_shift.sh $(TOP) && exit $$partition
 
 # floorplan and scan targets on the routed partition
 check_floorplan_final: $(P)/final.odb
@@ -261,11 +262,15 @@ SIGNOFF_ARGS ?=
 signoff_%: FORCE
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$*
 
-# one item of the summary, its output in its own log
+# One item of the summary, its output in its own log. A sign-off item
+# passes only on SIGNOFF PASS, since the command ends without error on an
+# OPEN verdict whose misses are all listed as pending.
 item_%: FORCE
 	@start=$$(date +%s); \
 	if $(MAKE) $* POWER_CHECKPOINT=final > $(BUILD)/signoff/$*.log 2>&1; then result=pass; else result=FAIL; fi; \
-	echo "$$result $* ($$(( $$(date +%s) - start )) s)" | tee -a $(BUILD)/signoff/summary.txt
+	verdict=$$(grep -m1 -o '^SIGNOFF [A-Z]*' $(BUILD)/signoff/$*.log); \
+	case $* in signoff_*) if [ "$$verdict" != "SIGNOFF PASS" ]; then result=FAIL; fi;; esac; \
+	echo "$$result $* ($$(( $$(date +%s) - start )) s)$${verdict:+, $$verdict}" | tee -a $(BUILD)/signoff/summary.txt
 
 signoff: FORCE
 	@mkdir -p $(BUILD)/signoff
