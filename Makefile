@@ -97,7 +97,7 @@ $(eval $(call stage,cts,$(P)/place.odb,))
 $(eval $(call stage,cts_repair,$(P)/cts.odb,))
 $(eval $(call stage,global_route,$(P)/cts_repair.odb,))
 $(eval $(call stage,route,$(P)/global_route.odb,))
-$(eval $(call stage,eco,$(P)/route.odb,flow/extract.tcl))
+$(eval $(call stage,eco,$(P)/route.odb,flow/extract.tcl flow/routed_parasitics.tcl))
 $(eval $(call stage,final,$(P)/$(FINAL_FROM).odb,))
 
 # layout stream from the routed DEF and the kit's cell layouts; the
@@ -249,11 +249,12 @@ check_floorplan_final: $(P)/final.odb
 
 # Both levels to GDS with the partition's final views, the sign-off command
 # in full at each level, then the project's own checks. The partition's
-# checks run beside the top's build, and the top's checks beside each other.
-# Every item runs even when one before it fails, and the summary lists each
-# outcome.
+# checks run beside the top's build, and the top's own checks one after
+# another beside the top's sign-off: all of them at once, beside a detailed
+# route, needed more than 48 GB. Every item runs even when one before it
+# fails, and the summary lists each outcome.
 PARTITION_ITEMS := signoff_$(PARTITION) check_floorplan_final metric_latency
-TOP_ITEMS := signoff_$(TOP) vt_share clock_report flat_timing scan_shift power_ir
+TOP_CHECKS := vt_share clock_report flat_timing scan_shift power_ir
 PARTITION_SIGNOFF_JOBS ?= 5
 TOP_SIGNOFF_JOBS ?= 8
 
@@ -272,14 +273,17 @@ item_%: FORCE
 	case $* in signoff_*) if [ "$$verdict" != "SIGNOFF PASS" ]; then result=FAIL; fi;; esac; \
 	echo "$$result $* ($$(( $$(date +%s) - start )) s)$${verdict:+, $$verdict}" | tee -a $(BUILD)/signoff/summary.txt
 
+top_checks: FORCE
+	@for item in $(TOP_CHECKS); do $(MAKE) --no-print-directory item_$$item; done
+
 signoff: FORCE
 	@mkdir -p $(BUILD)/signoff
 	@rm -f $(BUILD)/signoff/summary.txt
 	@date +%s > $(BUILD)/signoff/start
 	$(MAKE) $(P)/final.gds views
 	$(MAKE) -j 4 $(T)/final.gds $(addprefix item_,$(PARTITION_ITEMS)) SIGNOFF_JOBS=$(PARTITION_SIGNOFF_JOBS)
-	$(MAKE) -j 6 $(addprefix item_,$(TOP_ITEMS)) SIGNOFF_JOBS=$(TOP_SIGNOFF_JOBS)
+	$(MAKE) -j 2 item_signoff_$(TOP) top_checks SIGNOFF_JOBS=$(TOP_SIGNOFF_JOBS)
 	@echo "wall time $$(( $$(date +%s) - $$(cat $(BUILD)/signoff/start) )) s" | tee -a $(BUILD)/signoff/summary.txt
 	@! grep -q '^FAIL' $(BUILD)/signoff/summary.txt
 
-.PHONY: scan_shift check_floorplan_final signoff
+.PHONY: scan_shift check_floorplan_final signoff top_checks

@@ -51,6 +51,11 @@ $(eval $(call shared_top_stage,route,$(T)/global_route.odb))
 # stage from there
 $(eval $(call top_stage,abstract,$(T)/route.odb,$(VIEWS)/$(PARTITION).lef))
 
+# Repair on the routed wires: clock leaves, slew, setup, and hold with the
+# reset inputs timed as shift mode times them. It is not in the chain yet:
+# its first run had not finished its detailed route (runs/top-eco.rst).
+$(eval $(call top_stage,eco,$(T)/abstract.odb,flow/extract.tcl flow/routed_parasitics.tcl))
+
 $(T)/final.sig: $(T)/abstract.odb flow/final.tcl $(TOP_LOAD) FORCE
 	$(signature)
 
@@ -69,6 +74,7 @@ top_floorplan: $(T)/pdn.odb
 top_place: $(T)/place.odb
 top_cts: $(T)/cts_repair.odb
 top_final: $(T)/final.odb $(T)/final.gds
+top_eco: $(T)/eco.odb
 
 # early IR drop of the top grid, fed at the bumps
 $(T)/ir_early.sig: $(T)/pdn.odb scripts/ir_top_grid.tcl FORCE
@@ -80,4 +86,4 @@ $(T)/ir_early/ir_top_grid.txt: $(T)/ir_early.sig
 
 top_ir_early: $(T)/ir_early/ir_top_grid.txt
 
-.PHONY: top_floorplan top_place top_cts top_final top_ir_early
+.PHONY: top_floorplan top_place top_cts top_final top_eco top_ir_early

@@ -1,0 +1,246 @@
+# Repair of the routed top on its extracted wires, then a detailed route of
+# only the nets that the repair touched:
+# - clock leaves: sinks far from their leaf buffer get a buffer of their own
+#   beside them, and a leaf whose sinks still see a slow edge at the
+#   typical corner hands its farther half to a second buffer;
+# - slew, capacitance, setup and hold, with the reset inputs' hold timed as
+#   shift mode times them.
+source flow/top/setup.tcl
+source flow/routed_parasitics.tcl
+
+# Clock sinks farther than eco_clock_reach (um) from their leaf buffer get a
+# buffer of their own for each cluster of at most eco_clock_cluster across;
+# a leaf whose sinks see more than eco_clock_slew (ps) at the typical
+# corner, 10 ps under the sign-off's limit, is split in two.
+set eco_clock_reach 50
+set eco_clock_cluster 40
+set eco_clock_buffer BUFx12f_ASAP7_75t_SL
+set eco_clock_slew 50
+set eco_hold_margin 10
+
+# Three corners: slow for setup, fast for hold and typical for the clock
+# edges that the sign-off judges there.
+set ::clock_tree_built 1
+define_corners slow fast typical
+foreach {corner kit_corner} {slow SS fast FF typical TT} {
+  foreach vt {RVT LVT SLVT} {
+    foreach file [cell_liberty $kit_corner $vt] {
+      read_liberty -corner $corner $file
+    }
+  }
+  foreach name $macro_masters {
+    read_liberty -corner $corner [macro_liberty $name]
+  }
+  foreach name $synth_blackboxes {
+    read_liberty -corner $corner [block_liberty $name $kit_corner]
+  }
+}
+read_db $output_dir/abstract.odb
+set block [ord::get_db_block]
+
+# The functional constraints, with one change: shift mode bypasses the
+# reset synchronizers and times both reset inputs on their own clocks like
+# any other input, so their hold to the synchronizers' first stage, which
+# the functional constraints leave out, is timed here from a zero input
+# delay as in the shift constraints.
+set stream [open constraints/$design.func.sdc]
+set constraints [read $stream]
+close $stream
+set dropped [regsub -all -line {^set_false_path -hold -from \[get_ports (rst_n|axi_rst_n)\]$} $constraints "" constraints]
+if {$dropped != 2} {
+  error "expected the two reset inputs' hold exceptions in constraints/$design.func.sdc, found $dropped"
+}
+append constraints "\n" \
+  "set_input_delay {*}\$core_outside -min 0 \[get_ports rst_n\]\n" \
+  "set_input_delay {*}\$axi_outside -min 0 \[get_ports axi_rst_n\]\n"
+set eco_sdc $output_dir/eco.sdc
+set stream [open $eco_sdc w]
+puts $stream "# written by flow/top/eco.tcl from constraints/$design.func.sdc"
+puts -nonewline $stream $constraints
+close $stream
+read_sdc $eco_sdc
+source $platform_dir/setRC.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+unset_dont_use [get_lib_cells $hold_cells]
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+read_routed_parasitics abstract {slow fast typical}
+
+# what each instance and net looked like before the repair
+proc instance_state {inst} {
+  return [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+proc net_state {net} {
+  return [lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]]
+}
+set instances_before {}
+foreach inst [$block getInsts] {
+  dict set instances_before [$inst getName] [instance_state $inst]
+}
+set nets_before {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set nets_before [$net getName] [net_state $net]
+}
+
+set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers_clock -]
+global_route -start_incremental
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# the net's sinks as {distance x y iterm}, with the distance from its driver
+proc sinks_of {net} {
+  lassign [center [[driver_of $net] getInst]] driver_x driver_y
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [center [$iterm getInst]] x y
+    lappend sinks [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $iterm]
+  }
+  return $sinks
+}
+
+# the leaf nets of the clock trees: nets that reach a register's clock pin
+# from a clock buffer
+set leaf_nets {}
+foreach pin [all_registers -clock_pins] {
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  if {$net eq "NULL"} continue
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  dict set leaf_nets [$net getName] $net
+}
+
+# a new leaf buffer at the centre of the given sinks {distance x y iterm}
+set split_buffers 0
+proc clock_buffer_for {net_name sinks} {
+  set sum_x 0
+  set sum_y 0
+  set pins {}
+  foreach sink $sinks {
+    lassign $sink - x y iterm
+    incr sum_x $x
+    incr sum_y $y
+    lappend pins [get_pins [string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]]]
+  }
+  set location [list [ord::dbu_to_microns [expr {$sum_x / [llength $sinks]}]] \
+    [ord::dbu_to_microns [expr {$sum_y / [llength $sinks]}]]]
+  insert_buffer -net [get_nets $net_name] -load_pins $pins -buffer_cell $::eco_clock_buffer \
+    -location $location -buffer_name eco_clkbuf_$::split_buffers -net_name eco_clknet_$::split_buffers
+  incr ::split_buffers
+}
+
+# Sinks more than eco_clock_reach from their leaf buffer are grouped into
+# clusters of at most eco_clock_cluster across, each of which gets a buffer
+# at its centre.
+set reach [ord::microns_to_dbu $eco_clock_reach]
+set cluster_size [ord::microns_to_dbu $eco_clock_cluster]
+set split {}
+dict for {name net} $leaf_nets {
+  set far [lmap sink [sinks_of $net] { if {[lindex $sink 0] <= $reach} continue; lrange $sink 1 end }]
+  if {![llength $far]} continue
+  dict set split $name $net
+  set far [lsort -integer -index 1 [lsort -integer -index 0 $far]]
+  while {[llength $far]} {
+    lassign [lindex $far 0] seed_x seed_y
+    set members {}
+    set rest {}
+    foreach sink $far {
+      lassign $sink x y
+      if {abs($x - $seed_x) <= $cluster_size && abs($y - $seed_y) <= $cluster_size} {
+        lappend members [list 0 {*}$sink]
+      } else {
+        lappend rest $sink
+      }
+    }
+    set far $rest
+    clock_buffer_for $name $members
+  }
+}
+puts "clock leaves: [dict size $split] nets with far sinks, $::split_buffers buffers beside them"
+
+# A leaf net, not split above, whose sinks see more than eco_clock_slew at
+# the typical corner hands its farther half of sinks to a buffer at their
+# centre. Upsizing its buffer was not enough: a leaf of 22 sinks across the
+# strip's height went from 93 to 74 ps with the root buffer's cell, since
+# its wire takes most of the edge.
+set typical_keys(-scenes) typical
+set typical [sta::parse_scenes_or_all typical_keys]
+proc typical_slew {pin} {
+  set worst 0.0
+  foreach vertex [$pin vertices] {
+    foreach transition {rise fall} {
+      set worst [expr {max($worst, [$vertex slew_scenes_string $transition $::typical max 0 2])}]
+    }
+  }
+  return $worst
+}
+set slow_nets {}
+foreach pin [all_registers -clock_pins] {
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  if {$net eq "NULL" || ![dict exists $leaf_nets [$net getName]] || [dict exists $split [$net getName]]} continue
+  if {[typical_slew $pin] > $eco_clock_slew} {
+    dict set slow_nets [$net getName] $net
+  }
+}
+dict for {name net} $slow_nets {
+  set sinks [lsort -integer -index 0 [sinks_of $net]]
+  clock_buffer_for $name [lrange $sinks [expr {[llength $sinks] / 2}] end]
+}
+puts "clock leaves: [dict size $slow_nets] slow nets split in two"
+
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $eco_hold_margin
+detailed_placement
+check_placement -verbose
+
+# Every net whose pins changed or moved loses its wire, so that the router
+# takes it afresh.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $instances_before $name] && [dict get $instances_before $name] eq [instance_state $inst]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_state $net]} {
+    dict set touched $name $net
+  }
+}
+set destroyed 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco: [dict size $touched] nets touched, $destroyed wires removed for the router"
+
+global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+detailed_route -output_drc $report_dir/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+check_antennas -report_file $report_dir/eco_antennas.rpt
+global_connect
+
+report_summary eco
+write_checkpoint eco
