@@ -108,3 +108,8 @@ A fresh clone of commit a6971ba, which holds the top's new memory placement,
 grid, abstract stage and sign-off entries, passed in 31 min 36 s (1,896 s)
 at ``nice 10``, with an empty HOME, while the top's full sign-off run at
 ``-j 12`` took the machine for its first 15 minutes.
+
+A fresh clone of commit 0f1abd5, whose Makefile writes each stage signature
+through a file of the shell's own and holds the parallel ``signoff`` target
+and the top's repair stage, passed in 22 min 59 s (1,379 s) with an empty
+HOME, beside a run of the top's ``signoff`` at ``-j 5``.

@@ -48,3 +48,5 @@ cts repaired,fsync,5e38929,0.005,0.000,-0.071,,,3215.7
 global_route,fsync,5e38929,-0.011,-0.017,0.016,0,,3285.0
 route,fsync,5e38929,,,,0,0,3285.0
 sign-off (full),fsync,5e38929,0.006,,-0.010,0,0,3296.4
+sign-off (make signoff from a clean clone),fsync_subcarrier,4a7ba99,-0.021,-0.098,-0.010,0,0,7226.0
+eco before its route (own timing; route stopped),fsync,0f1abd5,0.001,0.000,0.011,,,3296.9
