@@ -1,0 +1,87 @@
+``make signoff`` from a clean clone
+===================================
+
+``make signoff`` was run on a fresh clone of commit 4a7ba99 (the flow of
+commits 5e38929 and c1ea87e with the parallel ``signoff`` target) into an
+empty build folder inside the clone, with an empty HOME::
+
+   env -i PATH=$PATH HOME=/tmp/empty_home_rel FLOW_HOME=/opt/orfs/flow PYTHON_EXE=$PYTHON_EXE \
+     make signoff THREADS=10 PARTITION_SIGNOFF_JOBS=4 TOP_SIGNOFF_JOBS=8
+
+It started at 03:39:46 and its summary gave a wall time of 16,693 s (4 h
+38 min). A repair run of the top at 4 threads (runs/top-eco.rst) shared the
+machine with it throughout.
+
+Stages
+------
+
+Times from the end of each stage's log:
+
+==========================================  ==========  ===================
+Step                                        Time        Ended
+==========================================  ==========  ===================
+Liberty copies, partition synthesis         2.5 min     03:42
+partition floorplan to global route         19.5 min    04:02
+partition detailed route                    52.6 min    04:54
+partition final stage, GDS                  1.9 min     04:56
+partition abstract and three timing views   2.0 min     04:58
+top synthesis to global route               19.8 min    05:18
+top detailed route                          2 h 19 min  07:37
+top abstract, final stage, GDS              1.2 min     07:39
+==========================================  ==========  ===================
+
+Both levels were at GDS 3 h 59 min after the start. The top's detailed route
+took 2 h 19 min at 10 threads, against 2 h 3 min when the machine was its
+own (runs/top-route.rst).
+
+Every figure of both levels came out as in the runs that the README names:
+the partition's final stage at -17.6 ps setup and -44.1 ps hold in the
+flow's own report with 53,485 cells, the top's at +138.4 and -62.2 ps with
+23,032 cells, the same scan chains, floorplan findings and clock figures.
+
+Items
+-----
+
+The partition's items ran beside the top's build, and the top's beside each
+other. The summary of commit 4a7ba99 counted a ``signoff`` item as passed
+when the command ended without error, which it does on an OPEN verdict whose
+misses are all pending; since commit 01b605d only SIGNOFF PASS passes, and
+the verdict stands in the summary.
+
+==============================  =========  ========================================
+Item                            Time       Outcome
+==============================  =========  ========================================
+``check_floorplan_final``       115 s      FAIL: correlator density, chain lengths
+``metric_latency``              483 s      pass, 14 cycles
+``signoff_fsync_subcarrier``    4,927 s    SIGNOFF OPEN, 25 passed; open: slack, clocks, electrical (counted as pass)
+``vt_share``                    18 s       pass, SLVT 0.89% of the block
+``clock_report``                106 s      FAIL at the partition, top not run
+``signoff_fsync``               338 s      killed, see below
+``scan_shift``                  581 s      pass, 8 and 40 chains
+``flat_timing``                 1,176 s    FAIL: SS func setup -87.9 ps
+``power_ir``                    2,356 s    FAIL: virus below workload, drop over 3%
+==============================  =========  ========================================
+
+The top's ``signoff`` run was killed by the kernel's out-of-memory killer
+338 s in, together with the repair run beside it (17 GB): the top's sign-off
+at ``-j 8``, the flat timing, the power sessions and that repair run
+together needed more than the machine's 48 GB. Its first checks had given
+the same verdicts as before (slack, electrical open; lock, size, structure,
+design, equivalence, parasitics, placement, crossings, corners, grid and
+macros passed).
+
+It was run again alone in the same clone with ``make item_signoff_fsync
+SIGNOFF_JOBS=5`` and took 5,714 s (95 min), DRC most of it (212 of 1,056
+windows): SIGNOFF OPEN, 26 checks passed, open on slack, clocks, electrical
+and levels, with the same figures as the full run of the flow of commit
+5e38929 (setup +5.7 ps at SS and hold +43.8 ps at SS in functional mode,
+hold -10.2 ps at FF in shift mode, 170.3 mW, IR 1.60% and 1.63%, 173 clock
+pins and 23 slew pins over). Its record check compared the 20 recorded
+figures with runs/signoff.csv and passed. The two parts put a whole run of
+the target at about 5 h 34 min at these settings: both levels at GDS after
+3 h 59 min, then the top's sign-off for 95 min, beside which the top's own
+checks took 71 min of items in that run (4,237 s in all).
+
+Not run here: ``make signoff`` in one piece with the top's sign-off in place,
+and with the target's later form (commit 0f1abd5), which runs the top's own
+checks one after another beside the top's sign-off.

@@ -25,7 +25,9 @@ violation and have their GDS, and each has had a full `signoff` run. The
 partition's run is open on slack, clocks and electrical. The top's run (flow
 of commit 5e38929, 53 min at `-j 12`) is SIGNOFF OPEN with 25 checks
 passed, open on a reset input's hold in shift mode, clock slew, 23 slew pins
-and the partition's own verdict. Nothing is signed off.
+and the partition's own verdict. Nothing is signed off. `make signoff` from
+a clean clone of commit 4a7ba99 rebuilt both levels to GDS in 3 h 59 min
+and gave every figure of those runs again (runs/make-signoff.rst).
 
 Closed:
 - The testbench passes all 10 listed runs on the RTL, and the sustained
@@ -77,15 +79,19 @@ Open (in `signoff/pending` where `signoff` judges it):
   are fixed by the ports), and the correlator region's density after routing
   (53.0%) lies 6.2 points under the whole partition's; the floorplan check
   fails on both.
-- Top slew: 23 pins over the 320 ps limit at SS, up to 513 ps on one net
-  and the two buffers that it drives; the global-route stage estimated four
-  pins over.
+- Top slew: 23 pins over the 320 ps limit at SS, up to 513 ps. The long
+  wires are `scan_in[6]` and `scan_in[7]`, driven by a BUFx2 from the south
+  half to `u_subcarrier_0` in the north, and `ctrl_pilot_x[35]`; the
+  global-route stage estimated four pins over.
 - Top hold in shift mode: -5.5 ps at SS and -10.2 ps at FF from `rst_n` to
   the first stage of the core reset synchronizer. Shift mode times that port
   against `core_clk`, and the flow repairs hold with the functional
   constraints, where a maximum delay bounds it.
-- Top clock slew: 238.2 ps at TT on the AXI read data registers near the
-  north edge, 173 of 3,883 register clock pins over 60 ps.
+- Top clock slew: 238.2 ps at TT on the AXI read data registers, 173 of
+  3,883 register clock pins over 60 ps on 12 leaf nets. The tree builder
+  placed the eight `axi_clk` leaf buffers in the channel between the
+  northern partitions, about 130 um from most of their sinks in the strip;
+  four `core_clk` leaves span the strip's height (runs/top-eco.rst).
 - Top clock balance (`scripts/clock_report.tcl`): the partitions' registers
   lie up to 76.0 ps after the top's core mean at SS (bar 30 ps), since each
   partition clock pin is reached 78 to 100 ps after the port and the
@@ -112,11 +118,28 @@ Open (in `signoff/pending` where `signoff` judges it):
   read 1 to 63 cycles later), the estimator's wait counter, a prediction off
   by a whole frame, and partition inputs that the top never drives to those
   values. The run `guard` is not listed, for its 24 s.
-- `make signoff` has not been timed end to end: a run from a clean clone was
-  stopped after 2 h 15 min in the partition's detailed route at 4 threads.
-  The top alone took about 2 h 45 min from synthesis to GDS at 8 to 10
-  threads, 2 h 3 min of it in detailed routing, and its full `signoff` run
-  53 min at `-j 12`.
+- `make signoff` from a clean clone of commit 4a7ba99 (10 threads, with a
+  4-thread run of another build beside it) reached GDS at both levels in
+  3 h 59 min and ended after 4 h 38 min (16,693 s). The top's `signoff`
+  item in it was killed by the kernel for memory after 338 s, when the
+  top's checks all ran at once beside that other run's detailed route; it
+  was run again alone in 95 min at `-j 5` with the same verdict and
+  figures (runs/make-signoff.rst), which puts a whole run at about 5 h 34
+  min. The target now runs the top's own checks one after another beside
+  the top's sign-off, and counts a sign-off item as passed only on SIGNOFF
+  PASS.
+- The repair stage on the routed top (`make top_eco`, `flow/top/eco.tcl`)
+  splits the clock leaves whose sinks lie far from their buffer, buffers the
+  long scan-input and pilot wires, and repairs the reset input's hold in
+  shift mode. Its first run repaired them in its own timing, and was killed
+  for memory in the third round of its detailed route after 3 h 50 min at 4
+  threads, which worked over the whole top as a full route does; it is not
+  in the chain, and its result has had no `signoff` run (runs/top-eco.rst).
+- Top tree balance: a delay of 70 ps at the root of the top's `core_clk`
+  register tree alone breaks setup by 65.7 ps on the status registers that
+  take core data on `axi_clk`, and hold by 48.6 ps on scan inputs (a
+  what-if in `sta`, runs/top-eco.rst). Both trees need the delay, with a
+  repair after it.
 
 ## Targets and results
 
@@ -154,7 +177,8 @@ this README.
 | Line and branch coverage | at least 90% | 97.7% and 96.9% (all RTL) | `signoff` coverage, runs/coverage.rst |
 | Scan chains | at most about 700 flops | 744 and 745 (8 chains) | `scripts/scan_shift.sh` |
 | Top | routed, signed off | routed with no violation, GDS written; full `signoff` run OPEN, 25 checks passed, setup +5.7 ps at SS, hold +7.3 ps at FF in functional mode | `signoff`, runs/top-route.rst |
-| CI time | aim at 20 minutes | 18 min 6 s (commit c028201), 21 min 16 s (commit 340d20a), 22 min 20 s (commit 686551e), 31 min 36 s beside a sign-off run (commit a6971ba), clean clones | `.ci/run`, runs/ci-empty-home.rst |
+| `make signoff` wall time | noted | both levels at GDS after 3 h 59 min, summary after 4 h 38 min (clean clone of commit 4a7ba99, 10 threads); the top's sign-off item, killed for memory there, 95 min again alone: about 5 h 34 min in all | `make signoff`, runs/make-signoff.rst |
+| CI time | aim at 20 minutes | 18 min 6 s (commit c028201), 21 min 16 s (commit 340d20a), 22 min 20 s (commit 686551e), 31 min 36 s beside a sign-off run (commit a6971ba), 22 min 59 s beside a sign-off run (commit 0f1abd5), clean clones | `.ci/run`, runs/ci-empty-home.rst |
 
 ## Tools
 
@@ -174,7 +198,8 @@ Nothing of the kit is copied into the repository; run-time copies go under
 | `make final` | the partition from synthesis to its routed database and GDS |
 | `make views` | the partition's abstract and its timing models at SS, TT and FF |
 | `make top_final` | the top from synthesis to its routed database and GDS, on the partition's views |
-| `make signoff` | both levels to GDS, `signoff` in full at each level, then the project's own checks, with a summary |
+| `make signoff` | both levels to GDS, `signoff` in full at each level beside the project's own checks, with a summary of each item's outcome, time and verdict, and the wall time |
+| `make top_eco` | the repair stage on the routed top (not in the chain yet) |
 | `make check_floorplan_final` | utilization, density, channels, pins, grid and chains of the routed partition |
 | `make flat_timing clock_report vt_share` | flat timing across the hierarchy, clock latency and skew, SLVT share |
 | `make scan_shift` | shift simulation through every chain of both routed netlists |
