@@ -92,7 +92,7 @@ of processor time in round 0, against 6 h 1 min for the full route's), so the
 stage costs about as much as the top's detailed route. Not run yet: the stage
 to its end, the final stage and GDS from it, and ``signoff`` on its result.
 
-After the stage's helpers were shared with the partition's repair stage
+After the stage's extraction step was shared with the partition's repair stage
 (``flow/routed_parasitics.tcl``), the stage was run once more on the same
 database with its routing commands replaced by no-ops, and gave the same
 counts up to the wire removal (23,119 cells, setup +1.0 ps, hold +10.5 ps in
