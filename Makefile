@@ -189,36 +189,30 @@ metric_latency:
 
 .PHONY: coverage metric_latency
 
-# Power of each level and static drop at every instance, for the power virus
-# and the sustained workload, on one checkpoint of both levels
-POWER_CHECKPOINT ?= place
-POWER_DIR := $(BUILD)/power
-POWER_OUT := $(POWER_DIR)/$(POWER_CHECKPOINT)
-POWER_RUNS := virus workload
-POWER_INSTANCES := u_subcarrier_0 u_subcarrier_1 u_subcarrier_2 u_subcarrier_3
-POWER_OPENROAD := openroad -no_init -no_splash -threads 4 -exit
+# Per-instance IR drop, power ratio and IR maps from the sign-off command's
+# runs of the power virus and of the sustained workload on the routed databases
+PARTITION_VIRUS_RUN ?= $(BUILD)/signoff/$(PARTITION)
+PARTITION_SUSTAINED_RUN ?= $(BUILD)/signoff/power_sustained_$(PARTITION)
+TOP_VIRUS_RUN ?= $(BUILD)/signoff/$(TOP)
+TOP_SUSTAINED_RUN ?= $(BUILD)/signoff/power_sustained_$(TOP)
+IR_MAPS_DIR ?= doc/images
 
-power_activity:
-	scripts/power_activity.sh $(POWER_RUNS)
+# the second workload's table is written even when the first one's fails
+ir_table:
+	$(PYTHON_EXE) scripts/ir_instances.py $(TOP_VIRUS_RUN) $(PARTITION_VIRUS_RUN) --out $(BUILD)/signoff/ir_table_virus.txt; virus=$$?; \
+	$(PYTHON_EXE) scripts/ir_instances.py $(TOP_SUSTAINED_RUN) $(PARTITION_SUSTAINED_RUN) --out $(BUILD)/signoff/ir_table_sustained.txt && exit $$virus
 
-define power_partition
-$(POWER_OUT)/$(1)/$(2).summary: power_activity FORCE
-	@mkdir -p $(POWER_OUT)/$(1)
-	DESIGN=$(PARTITION) CHECKPOINT=$(POWER_CHECKPOINT) WORKLOAD=$(1) INSTANCE=$(2) POWER_DIR=$(POWER_DIR) \
-	  $(POWER_OPENROAD) -log $(POWER_OUT)/$(1)/$(2).log scripts/power_level.tcl
-endef
-$(foreach run,$(POWER_RUNS),$(foreach instance,$(POWER_INSTANCES),$(eval $(call power_partition,$(run),$(instance)))))
+power_ratio:
+	$(PYTHON_EXE) scripts/power_ratio.py $(PARTITION_VIRUS_RUN) $(PARTITION_SUSTAINED_RUN) \
+	  --out $(BUILD)/signoff/power_ratio_$(PARTITION).txt; partition=$$?; \
+	$(PYTHON_EXE) scripts/power_ratio.py $(TOP_VIRUS_RUN) $(TOP_SUSTAINED_RUN) --partition $(PARTITION_VIRUS_RUN) $(PARTITION_SUSTAINED_RUN) \
+	  --out $(BUILD)/signoff/power_ratio_$(TOP).txt && exit $$partition
 
-$(POWER_OUT)/%/$(TOP).summary: $(foreach instance,$(POWER_INSTANCES),$(POWER_OUT)/%/$(instance).summary) FORCE
-	DESIGN=$(TOP) CHECKPOINT=$(POWER_CHECKPOINT) WORKLOAD=$* POWER_DIR=$(POWER_DIR) \
-	  $(POWER_OPENROAD) -log $(POWER_OUT)/$*/$(TOP).log scripts/power_level.tcl
+ir_maps:
+	$(PYTHON_EXE) scripts/ir_maps.py --workload virus $(PARTITION_VIRUS_RUN) $(TOP_VIRUS_RUN) \
+	  --workload sustained $(PARTITION_SUSTAINED_RUN) $(TOP_SUSTAINED_RUN) --out $(IR_MAPS_DIR)
 
-# two sessions at a time, of four threads each
-power_ir:
-	$(MAKE) -j 2 $(foreach run,$(POWER_RUNS),$(POWER_OUT)/$(run)/$(TOP).summary)
-	CHECKPOINT=$(POWER_CHECKPOINT) POWER_DIR=$(POWER_DIR) tclsh scripts/power_report.tcl
-
-.PHONY: power_activity power_ir
+.PHONY: ir_table power_ratio ir_maps
 
 # flat timing across the hierarchy, clock latency and skew at both levels,
 # and the SLVT share, on the routed databases
@@ -254,7 +248,7 @@ check_floorplan_final: $(P)/final.odb
 # route, needed more than 48 GB. Every item runs even when one before it
 # fails, and the summary lists each outcome.
 PARTITION_ITEMS := signoff_$(PARTITION) check_floorplan_final metric_latency
-TOP_CHECKS := vt_share clock_report flat_timing scan_shift power_ir
+TOP_CHECKS := vt_share clock_report flat_timing scan_shift ir_table power_ratio
 PARTITION_SIGNOFF_JOBS ?= 5
 TOP_SIGNOFF_JOBS ?= 8
 

@@ -76,14 +76,4 @@ top_cts: $(T)/cts_repair.odb
 top_final: $(T)/final.odb $(T)/final.gds
 top_eco: $(T)/eco.odb
 
-# early IR drop of the top grid, fed at the bumps
-$(T)/ir_early.sig: $(T)/pdn.odb scripts/ir_top_grid.tcl FORCE
-	$(signature)
-
-$(T)/ir_early/ir_top_grid.txt: $(T)/ir_early.sig
-	@mkdir -p $(T)/logs
-	IR_DB=$(T)/pdn.odb IR_OUT=$(T)/ir_early $(OPENROAD) -log $(T)/logs/ir_early.log scripts/ir_top_grid.tcl
-
-top_ir_early: $(T)/ir_early/ir_top_grid.txt
-
-.PHONY: top_floorplan top_place top_cts top_final top_eco top_ir_early
+.PHONY: top_floorplan top_place top_cts top_final top_eco

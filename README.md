@@ -103,13 +103,16 @@ Open (in `signoff/pending` where `signoff` judges it):
   with `scan_en` held at 0, which `signoff` and the partition's views leave
   out, and the miss stays listed until the script excludes them. Hold is
   met in every session (+3.9 ps at FF).
-- Power and IR on bench activity (`make power_ir`, routed databases): the
-  virus draws 248.8 mW and the sustained workload 255.0 mW for the whole
-  chip, since only registers and ports take simulated activity, and the
-  per-instance drop at 1.25 times each power reaches 4.66% at
-  `u_subcarrier_0` for the virus against 3%. The script's drop inside the
-  partition is about 2.7 times what `signoff` gives at the same power, which
-  is not traced (runs/power-and-ir.rst).
+- Power ratio and per-instance IR drop: the earlier estimate from bench
+  register activity is retired, since its drop inside the partition came
+  out about 2.7 times what `signoff` gives at the same power
+  (runs/power-and-ir.rst). The targets `make ir_table power_ratio` now
+  read the `signoff` runs of the power virus and of the sustained workload
+  at both levels. They have not yet been run on such a pair. On the two full
+  `signoff` runs in the table below, which ran the sustained workload, the
+  per-instance drop at 1.25 times the power is at most 2.55% (VDD at
+  `u_subcarrier_0`, 11.21 mV at the top and 3.08 mV in the partition)
+  against 3%. The IR maps of both workloads are not drawn yet.
 - The partition holds about 53,000 cells against the planned 24,000, at the
   shortest allowed correlation length (12).
 - Mutant survivors: loop corrections when the timing phase wraps just before
@@ -203,7 +206,8 @@ Nothing of the kit is copied into the repository; run-time copies go under
 | `make check_floorplan_final` | utilization, density, channels, pins, grid and chains of the routed partition |
 | `make flat_timing clock_report vt_share` | flat timing across the hierarchy, clock latency and skew, SLVT share |
 | `make scan_shift` | shift simulation through every chain of both routed netlists |
-| `make power_ir POWER_CHECKPOINT=final` | power per level and the per-instance IR table from bench activity |
+| `make ir_table power_ratio` | per-instance IR drop at 1.25 times the power and the ratio of virus to sustained cell power, from the `signoff` runs named by `PARTITION_VIRUS_RUN`, `PARTITION_SUSTAINED_RUN`, `TOP_VIRUS_RUN` and `TOP_SUSTAINED_RUN` |
+| `make ir_maps` | IR maps of the partition, the top and the whole block, per rail and workload, from the same runs into `doc/images/` |
 | `scripts/route_detours.py build/fsync/final.def` | routed nets much longer than their pins' half perimeter |
 | `make metric_latency` | pilot metric latency, from the partition's input port to the fused metric |
 | `tests/unit/run_all.sh` | unit benches of the acquisition path, the partition and the top |
