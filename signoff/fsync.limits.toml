@@ -58,3 +58,9 @@ output_ns = [0.0, 1.0]
 [[goal]]
 figure = "bench_aggregate_gbaud"
 min = 32.0
+
+# die fixed at RTL freeze: four partitions of 203.742 x 100.440 um, the strip and the margins, 214.110 x 474.930 um
+[[goal]]
+figure = "die_area_um2"
+min = 101680
+max = 101690

@@ -26,3 +26,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline fixed at RTL freeze from the frozen netlist at 56% partition utilization: 203.742 x 100.440 um
+[[goal]]
+figure = "die_area_um2"
+min = 20460
+max = 20465
