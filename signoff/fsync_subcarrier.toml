@@ -4,6 +4,8 @@ design = "designs/fsync_subcarrier.json"
 # the build folder, which the Makefile passes as -D build=$(BUILD)
 [vars]
 build = "build"
+# the power workload; the sustained one runs as -D workload=test=workload
+workload = "test=virus"
 
 [files]
 synth = "$build/fsync_subcarrier/synth.v"
@@ -29,6 +31,13 @@ model = ["sim/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.sv"]
+
+[power]
+# Power and drop are signed off on the power virus, over its measured
+# window, which the bench prints.
+workload = "$workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
