@@ -93,7 +93,7 @@ $(eval $(call stage,place,$(P)/global_place.odb,flow/scan_stitch.tcl))
 # of its own (flow/extract.tcl), which has not been run yet.
 FINAL_FROM := route
 
-$(eval $(call stage,cts,$(P)/place.odb,))
+$(eval $(call stage,cts,$(P)/place.odb,flow/clock_leaves.tcl))
 $(eval $(call stage,cts_repair,$(P)/cts.odb,))
 $(eval $(call stage,global_route,$(P)/cts_repair.odb,))
 $(eval $(call stage,route,$(P)/global_route.odb,))
@@ -138,6 +138,10 @@ $(P)/views/timing_%.sig: $(P)/$(VIEW_STAGE).odb flow/views.tcl $(LOAD) FORCE
 
 $(P)/views/$(PARTITION)_%.lib: $(P)/views/timing_%.sig
 	DESIGN=$(PARTITION) CORNER=$* $(OPENROAD) -log $(P)/logs/views_$*.log flow/views.tcl
+
+# each clock's mean insertion delay, written beside the timing model
+$(P)/views/$(PARTITION)_%.latency: $(P)/views/$(PARTITION)_%.lib
+	@test -f $@
 
 views: $(P)/views/$(PARTITION).lef $(foreach corner,$(CORNERS),$(P)/views/$(PARTITION)_$(corner).lib)
 
@@ -212,7 +216,26 @@ ir_maps:
 	$(PYTHON_EXE) scripts/ir_maps.py --workload virus $(PARTITION_VIRUS_RUN) $(TOP_VIRUS_RUN) \
 	  --workload sustained $(PARTITION_SUSTAINED_RUN) $(TOP_SUSTAINED_RUN) --out $(IR_MAPS_DIR)
 
-.PHONY: ir_table power_ratio ir_maps
+# The sustained workload's power and drop on the same routed netlists, as a
+# second run of the sign-off command's power and IR checks at each level.
+# The top counts each partition with the power of the partition's full
+# sign-off run, which is the virus; a run of two checks does not count
+# there (its partitions came out at no power at all). The top's sustained
+# run therefore gets the partition's sustained power as macro_mw, from a
+# configuration written here around the top's own.
+power_sustained_$(PARTITION): FORCE
+	signoff run signoff/$(PARTITION).toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) -D workload=test=workload \
+	  --only power,ir --out $(BUILD)/signoff/$@
+
+power_sustained_$(TOP): FORCE
+	@mkdir -p $(BUILD)/signoff
+	$(PYTHON_EXE) -c 'import json, sys; power = json.load(open(sys.argv[1]))["figures"]["power_mw"]; \
+	  print("# written by the Makefile from " + sys.argv[1] + "\ninclude = \"signoff/$(TOP).toml\"\n\n[power]\nmacro_mw.$(PARTITION) = %.3f" % power)' \
+	  $(BUILD)/signoff/power_sustained_$(PARTITION)/report.json > $(BUILD)/signoff/$(TOP)_sustained.toml
+	signoff run $(BUILD)/signoff/$(TOP)_sustained.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) -D workload=test=workload \
+	  --only power,ir --out $(BUILD)/signoff/$@
+
+.PHONY: ir_table power_ratio ir_maps power_sustained_$(PARTITION) power_sustained_$(TOP)
 
 # flat timing across the hierarchy, clock latency and skew at both levels,
 # and the SLVT share, on the routed databases
@@ -247,8 +270,8 @@ check_floorplan_final: $(P)/final.odb
 # another beside the top's sign-off: all of them at once, beside a detailed
 # route, needed more than 48 GB. Every item runs even when one before it
 # fails, and the summary lists each outcome.
-PARTITION_ITEMS := signoff_$(PARTITION) check_floorplan_final metric_latency
-TOP_CHECKS := vt_share clock_report flat_timing scan_shift ir_table power_ratio
+PARTITION_ITEMS := signoff_$(PARTITION) power_sustained_$(PARTITION) check_floorplan_final metric_latency
+TOP_CHECKS := vt_share clock_report flat_timing scan_shift power_sustained_$(TOP) ir_table power_ratio
 PARTITION_SIGNOFF_JOBS ?= 5
 TOP_SIGNOFF_JOBS ?= 8
 

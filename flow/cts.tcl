@@ -1,7 +1,8 @@
 source flow/load.tcl
+source flow/clock_leaves.tcl
 
 load_checkpoint place
-set_dont_use $dont_use
+set_layout_dont_use
 
 # Clock wires are estimated on M5, which carries the trunks, instead of
 # the kit's average clock wire, which is three times as resistive.
@@ -41,13 +42,14 @@ if {[info exists ::env(CTS_CLUSTERING)]} {
 # level-specific steps around the tree builder
 proc before_clock_tree {} {}
 proc after_clock_tree {} {}
+proc after_port_buffers {} {}
 foreach hook $clock_tree_hooks {
   source $hook
 }
 before_clock_tree
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable {*}$clustering -balance_levels
+  -sink_clustering_enable {*}$clustering -balance_levels {*}$clock_tree_options
 
 # each memory onto the leaf net whose driver lies nearest its clock pin
 proc nearest_leaf_net {root_net x y} {
@@ -117,6 +119,29 @@ foreach {pin net} $memory_clocks {
 }
 
 after_clock_tree
+
+# The tree's roots lie at the middle of their sinks, so the port's driver
+# would drive the long run to them. A strong buffer at each clock pin takes
+# it over, which shifts every branch alike.
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set name [get_full_name $source]
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL"} continue
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+    insert_buffer -net [[$bterm getNet] getName] -buffer_cell $clock_root_buffer \
+      -location [list $x $y] -buffer_name ${name}_port_buffer
+  }
+}
+
+after_port_buffers
+
+# The tree builder hangs some registers on branch nets whose buffer stands
+# beyond a memory, up to 80 um away, and their clock edge then breaks the
+# slew limit. Those far sinks get a buffer beside them.
+split_far_clock_sinks [clock_leaf_nets] $clock_sink_reach $clock_sink_cluster $clock_leaf_buffer cts
 
 detailed_placement
 check_placement -verbose

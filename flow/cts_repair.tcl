@@ -3,25 +3,9 @@ source flow/load.tcl
 # Port budgets now count from the tree's mean arrival, so the constraints
 # are read afresh, with both corners loaded.
 load_clocked_checkpoint cts
-set_dont_use $dont_use
+set_layout_dont_use
 # the kit's delay cells, barred with its other weak cells, serve hold repair
 unset_dont_use [get_lib_cells $hold_cells]
-
-# The tree's roots lie at the middle of their sinks, so the port's driver
-# would drive the long run to them. A strong buffer at each clock pin takes
-# it over, which shifts every branch alike.
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    set name [get_full_name $source]
-    set bterm [[ord::get_db_block] findBTerm $name]
-    if {$bterm eq "NULL"} continue
-    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
-    set x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
-    set y [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
-    insert_buffer -net [[$bterm getNet] getName] -buffer_cell $clock_root_buffer \
-      -location [list $x $y] -buffer_name ${name}_port_buffer
-  }
-}
 
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
@@ -30,7 +14,7 @@ estimate_parasitics -placement
 # functional constraints switch off, get their hold repair too.
 unset_case_analysis [get_ports {scan_en test_mode}]
 
-repair_design
+repair_design {*}$repair_design_options
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

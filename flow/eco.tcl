@@ -4,7 +4,7 @@ source flow/routed_parasitics.tcl
 # Repair on the routed wires' parasitics, the same extraction at both
 # corners, then route only what changed.
 load_clocked_checkpoint route
-set_dont_use $dont_use
+set_layout_dont_use
 unset_dont_use [get_lib_cells $hold_cells]
 unset_case_analysis [get_ports {scan_en test_mode}]
 read_routed_parasitics route {slow fast}

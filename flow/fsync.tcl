@@ -5,6 +5,9 @@ set clock_period 1000
 
 # Both resets are bounded by set_max_delay from the pin, with no input delay.
 set timing_exempt_ports {rst_n axi_rst_n}
+# their hold in shift mode, which repair times in every stage: port, and the
+# SDC variable that holds its clock and reference pin
+set shift_hold_inputs {rst_n core_outside axi_rst_n axi_outside}
 
 # scan
 set synchronizer_flops {*.stage_first* *.stage_second*}
@@ -36,9 +39,27 @@ set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_gate_cell ICGx2_ASAP7_75t_SL
 set clock_tree_hooks {flow/top/partition_clocks.tcl}
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-set clock_cluster_size 20
-set clock_cluster_diameter 40
+set clock_cluster_size 12
+set clock_cluster_diameter 20
+# long tree wires get repeaters, and clock nets are repaired inside the tree builder
+set clock_tree_options {-repair_clock_nets -distance_between_buffers 40}
+# sinks farther than this from their clock buffer get one beside them (um)
+set clock_sink_reach 30
+set clock_sink_cluster 20
+set clock_leaf_buffer BUFx8_ASAP7_75t_SL
+# the chain that delays the top's trees to the partitions' registers
+set clock_delay_buffer BUFx4_ASAP7_75t_SL
+set clock_delay_step 15
+set clock_delay_stages 12
+# The partitions' trees shrink less from SS to FF than the top's, which
+# carries more wire: aimed 10 ps late at SS, the top's registers lie within
+# about 10 ps of the partitions' at both corners.
+set clock_balance_offset 10
 set hold_margin 20
+# Repair aims 15% under the slew and capacitance limits. Wires longer than
+# 120 um get repeaters, which legalisation moves off the partitions into
+# the margins, channels and strip.
+set repair_design_options {-slew_margin 15 -cap_margin 15 -max_wire_length 120}
 
 # routing
 set routing_layers_clock {M4 M7}

@@ -47,9 +47,17 @@ set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_gate_cell ICGx2_ASAP7_75t_SL
 set clock_tree_hooks {}
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-set clock_cluster_size 20
-set clock_cluster_diameter 40
+set clock_cluster_size 12
+set clock_cluster_diameter 20
+# long tree wires get repeaters, and clock nets are repaired inside the tree builder
+set clock_tree_options {-repair_clock_nets -distance_between_buffers 40}
+# sinks farther than this from their clock buffer get one beside them (um)
+set clock_sink_reach 30
+set clock_sink_cluster 20
+set clock_leaf_buffer BUFx8_ASAP7_75t_SL
 set hold_margin 20
+# repair aims 15% under the slew and capacitance limits
+set repair_design_options {-slew_margin 15 -cap_margin 15}
 
 # routing
 set routing_layers_clock {M4 M6}

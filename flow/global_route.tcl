@@ -1,7 +1,7 @@
 source flow/load.tcl
 
 load_clocked_checkpoint cts_repair
-set_dont_use $dont_use
+set_layout_dont_use
 # the kit's delay cells, barred with its other weak cells, serve hold repair
 unset_dont_use [get_lib_cells $hold_cells]
 unset_case_analysis [get_ports {scan_en test_mode}]
@@ -16,16 +16,24 @@ set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers
 set_global_routing_layer_adjustment [join $routing_layers -] $routing_adjustment
 global_route -congestion_report_file $report_dir/congestion.rpt -verbose {*}$global_route_options
 
-# Repair runs on the routes' parasitics, and the design is then routed
-# afresh, since the incremental router stopped here on a negative edge usage
-# (GRT-0229).
-estimate_parasitics -global_routing
-repair_design
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
+# Repair runs on the routes' parasitics, and only the nets it changed are
+# routed again. A fresh global route after repair gave every net new
+# detours, and new slew violations with them: 26 repaired, 60 more after the
+# second route, up to 484 ps.
+proc repair_and_reroute {step} {
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+  uplevel #0 $step
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::report_dir/congestion_repair.rpt
+}
+repair_and_reroute {repair_design {*}$repair_design_options}
+repair_and_reroute {
+  repair_timing -setup -setup_margin 0
+  repair_timing -hold -hold_margin $hold_margin
+}
+repair_and_reroute {repair_design {*}$repair_design_options}
 check_placement -verbose
-global_route -congestion_report_file $report_dir/congestion_repair.rpt -verbose {*}$global_route_options
 
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 20 -format end > $report_dir/global_route_setup.rpt

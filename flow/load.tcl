@@ -81,7 +81,7 @@ proc load_clocked_checkpoint {stage} {
 # are not stitched yet are let pass. A partition's scan outputs have no arc
 # in its timing model until its chains are stitched.
 proc read_constraints {} {
-  set sdc constraints/$::design.func.sdc
+  set sdc [repair_constraints]
   utl::teeStringBegin
   read_sdc $sdc
   set messages [utl::teeStringEnd]
@@ -104,6 +104,35 @@ proc read_constraints {} {
   if {[llength $untimed]} {
     error "$sdc leaves [llength $untimed] items untimed, for example [lrange $untimed 0 4]"
   }
+}
+
+# The functional constraints, except that the inputs in shift_hold_inputs
+# get their hold timed from a zero input delay, as shift mode times them,
+# in place of the functional hold exception: test mode bypasses the reset
+# synchronizers, and their first stage's hold would otherwise be repaired
+# in no mode at all.
+proc repair_constraints {} {
+  set sdc constraints/$::design.func.sdc
+  if {![info exists ::shift_hold_inputs] || ![llength $::shift_hold_inputs]} {
+    return $sdc
+  }
+  set stream [open $sdc]
+  set constraints [read $stream]
+  close $stream
+  foreach {port clock_words} $::shift_hold_inputs {
+    set pattern "^set_false_path -hold -from \\\[get_ports $port\\\]\$"
+    if {[regsub -all -line $pattern $constraints "" constraints] != 1} {
+      error "$sdc: no hold exception on $port"
+    }
+    append constraints "\nset_input_delay {*}\$$clock_words -min 0 \[get_ports $port\]\n"
+  }
+  set repair_sdc $::output_dir/repair.sdc
+  file mkdir $::output_dir
+  set stream [open $repair_sdc w]
+  puts $stream "# written by flow/load.tcl from $sdc"
+  puts -nonewline $stream $constraints
+  close $stream
+  return $repair_sdc
 }
 
 # true when the port's driver, past any port buffers, is a partition pin
@@ -134,6 +163,12 @@ proc driven_by_partition {port_name} {
     }
   }
   return 0
+}
+
+# the cells that repair leaves alone in the layout stages
+proc set_layout_dont_use {} {
+  set_dont_use $::dont_use
+  unset_dont_use [get_lib_cells [lmap name $::scan_flop_sizes { string cat */ $name }]]
 }
 
 proc write_checkpoint {stage} {

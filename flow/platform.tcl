@@ -39,6 +39,10 @@ set tap_master TAPCELL_ASAP7_75t_R
 # DFFHQx4 has no scan twin, and the kit keeps the smallest cells and its own scan and gate cells out
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*}
 
+# Once the flops are swapped, repair may size a scan flop up: a flop in a
+# memory channel drives wires over the memories, where no buffer stands.
+set scan_flop_sizes {SDFHx2_ASAP7_75t_R SDFHx3_ASAP7_75t_R SDFHx4_ASAP7_75t_R}
+
 # delay cells for hold repair
 set hold_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}
 

@@ -42,7 +42,7 @@ $(T)/$(1).odb: $(T)/$(1).sig
 	DESIGN=$(TOP) GLOBAL_ROUTE_SETTINGS=flow/top/global_route_options.tcl $(OPENROAD) -log $(T)/logs/$(1).log flow/$(1).tcl
 endef
 
-$(eval $(call shared_top_stage,cts,$(T)/place.odb,flow/top/partition_clocks.tcl))
+$(eval $(call shared_top_stage,cts,$(T)/place.odb,flow/top/partition_clocks.tcl flow/clock_leaves.tcl $(VIEWS)/$(PARTITION)_SS.latency))
 $(eval $(call shared_top_stage,cts_repair,$(T)/cts.odb))
 $(eval $(call shared_top_stage,global_route,$(T)/cts_repair.odb,flow/top/global_route_options.tcl))
 $(eval $(call shared_top_stage,route,$(T)/global_route.odb))
@@ -54,7 +54,7 @@ $(eval $(call top_stage,abstract,$(T)/route.odb,$(VIEWS)/$(PARTITION).lef))
 # Repair on the routed wires: clock leaves, slew, setup, and hold with the
 # reset inputs timed as shift mode times them. It is not in the chain yet:
 # its first run had not finished its detailed route (runs/top-eco.rst).
-$(eval $(call top_stage,eco,$(T)/abstract.odb,flow/extract.tcl flow/routed_parasitics.tcl))
+$(eval $(call top_stage,eco,$(T)/abstract.odb,flow/extract.tcl flow/routed_parasitics.tcl flow/clock_leaves.tcl))
 
 $(T)/final.sig: $(T)/abstract.odb flow/final.tcl $(TOP_LOAD) FORCE
 	$(signature)

@@ -37,6 +37,13 @@ if {$stage eq "final"} {
 } else {
   estimate_parasitics -placement
 }
+# each clock's mean arrival at the registers, which the top's tree matches
+set stream [open $view_dir/${design}_$corner.latency w]
+foreach clock [all_clocks] {
+  puts $stream "[get_name $clock] [format %.1f [mean_clock_arrival [get_name $clock]]]"
+}
+close $stream
+
 set view $view_dir/${design}_$corner.lib
 write_timing_model -library_name ${design}_$corner -cell_name $design $view
 

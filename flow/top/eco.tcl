@@ -61,7 +61,7 @@ close $stream
 read_sdc $eco_sdc
 source $platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]
-set_dont_use $dont_use
+set_layout_dont_use
 unset_dont_use [get_lib_cells $hold_cells]
 unset_case_analysis [get_ports {scan_en test_mode}]
 
@@ -87,89 +87,9 @@ foreach net [$block getNets] {
 set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers_clock -]
 global_route -start_incremental
 
-proc center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-# the net's sinks as {distance x y iterm}, with the distance from its driver
-proc sinks_of {net} {
-  lassign [center [[driver_of $net] getInst]] driver_x driver_y
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    lassign [center [$iterm getInst]] x y
-    lappend sinks [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $iterm]
-  }
-  return $sinks
-}
-
-# the leaf nets of the clock trees: nets that reach a register's clock pin
-# from a clock buffer
-set leaf_nets {}
-foreach pin [all_registers -clock_pins] {
-  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-  if {$net eq "NULL"} continue
-  set driver [driver_of $net]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-  dict set leaf_nets [$net getName] $net
-}
-
-# a new leaf buffer at the centre of the given sinks {distance x y iterm}
-set split_buffers 0
-proc clock_buffer_for {net_name sinks} {
-  set sum_x 0
-  set sum_y 0
-  set pins {}
-  foreach sink $sinks {
-    lassign $sink - x y iterm
-    incr sum_x $x
-    incr sum_y $y
-    lappend pins [get_pins [string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]]]
-  }
-  set location [list [ord::dbu_to_microns [expr {$sum_x / [llength $sinks]}]] \
-    [ord::dbu_to_microns [expr {$sum_y / [llength $sinks]}]]]
-  insert_buffer -net [get_nets $net_name] -load_pins $pins -buffer_cell $::eco_clock_buffer \
-    -location $location -buffer_name eco_clkbuf_$::split_buffers -net_name eco_clknet_$::split_buffers
-  incr ::split_buffers
-}
-
-# Sinks more than eco_clock_reach from their leaf buffer are grouped into
-# clusters of at most eco_clock_cluster across, each of which gets a buffer
-# at its centre.
-set reach [ord::microns_to_dbu $eco_clock_reach]
-set cluster_size [ord::microns_to_dbu $eco_clock_cluster]
-set split {}
-dict for {name net} $leaf_nets {
-  set far [lmap sink [sinks_of $net] { if {[lindex $sink 0] <= $reach} continue; lrange $sink 1 end }]
-  if {![llength $far]} continue
-  dict set split $name $net
-  set far [lsort -integer -index 1 [lsort -integer -index 0 $far]]
-  while {[llength $far]} {
-    lassign [lindex $far 0] seed_x seed_y
-    set members {}
-    set rest {}
-    foreach sink $far {
-      lassign $sink x y
-      if {abs($x - $seed_x) <= $cluster_size && abs($y - $seed_y) <= $cluster_size} {
-        lappend members [list 0 {*}$sink]
-      } else {
-        lappend rest $sink
-      }
-    }
-    set far $rest
-    clock_buffer_for $name $members
-  }
-}
-puts "clock leaves: [dict size $split] nets with far sinks, $::split_buffers buffers beside them"
+source flow/clock_leaves.tcl
+set leaf_nets [clock_leaf_nets]
+set split [split_far_clock_sinks $leaf_nets $eco_clock_reach $eco_clock_cluster $eco_clock_buffer eco]
 
 # A leaf net, not split above, whose sinks see more than eco_clock_slew at
 # the typical corner hands its farther half of sinks to a buffer at their
@@ -197,7 +117,7 @@ foreach pin [all_registers -clock_pins] {
 }
 dict for {name net} $slow_nets {
   set sinks [lsort -integer -index 0 [sinks_of $net]]
-  clock_buffer_for $name [lrange $sinks [expr {[llength $sinks] / 2}] end]
+  clock_buffer_for $name [lrange $sinks [expr {[llength $sinks] / 2}] end] $eco_clock_buffer eco
 }
 puts "clock leaves: [dict size $slow_nets] slow nets split in two"
 

@@ -1,7 +1,7 @@
 source flow/top/setup.tcl
 
 load_checkpoint pdn
-set_dont_use $dont_use
+set_layout_dont_use
 set_routing_layers -signal [join $routing_layers -]
 set block [ord::get_db_block]
 

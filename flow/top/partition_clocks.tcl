@@ -45,3 +45,80 @@ proc after_clock_tree {} {
     puts "partition clock [$inst getName]/[[$pin getMTerm] getName] on $name from [$net getName]"
   }
 }
+
+# Far sinks get their own buffers first, which moves the top's mean arrival.
+proc after_port_buffers {} {
+  split_far_clock_sinks [clock_leaf_nets] $::clock_sink_reach $::clock_sink_cluster $::clock_leaf_buffer cts
+  balance_top_trees
+}
+
+# The partitions' registers sit at their pin's arrival plus the partition's
+# own mean insertion delay. The top's trees start at the same ports, so a
+# chain of buffers ahead of each tree's root delays the top's registers to
+# that mean, axi_clk by the same target, since its registers exchange data
+# with the core clock's at aligned edges.
+proc balance_top_trees {} {
+  global partition_clocks
+  set stream [open [file rootname [block_liberty [lindex $::synth_blackboxes 0] SS]].latency]
+  set inside [lindex [split [string trim [read $stream]]] 1]
+  close $stream
+
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set_propagated_clock [all_clocks]
+  set arrivals {}
+  foreach {pin net} $partition_clocks {
+    lappend arrivals [clock_arrival_ps [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]]
+  }
+  set partitions [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + $inside}]
+  set target [expr {$partitions + $::clock_balance_offset}]
+  puts [format "partition registers at %.1f ps: pins at %.1f ps and %.1f ps inside; top registers aimed at %.1f ps" \
+    $partitions [expr {$partitions - $inside}] $inside $target]
+
+  set block [ord::get_db_block]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set port_net [[$block findBTerm [get_full_name [lindex [get_property $clock sources] 0]]] getNet]
+    # past the port buffer
+    set loads [lmap iterm [$port_net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+    if {[llength $loads] == 1 && [string match *_port_buffer* [[[lindex $loads 0] getInst] getName]]} {
+      set port_net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+    }
+    set roots {}
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isInputSignal] && ![string match *_clock_buffer [[$iterm getInst] getName]]} {
+        lappend roots [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    set location [lmap value [center [[sta::sta_to_db_pin [lindex $roots 0]] getInst]] { ord::dbu_to_microns $value }]
+    set net_name [$port_net getName]
+    for {set stage 0} {$stage < $::clock_delay_stages} {incr stage} {
+      set mean [top_register_mean_ps $name]
+      if {$target - $mean < $::clock_delay_step / 2} break
+      insert_buffer -net [get_nets $net_name] -load_pins $roots -buffer_cell $::clock_delay_buffer \
+        -location $location -buffer_name ${name}_delay_$stage -net_name ${name}_delay_net_$stage
+      set net_name ${name}_delay_net_$stage
+      estimate_parasitics -placement
+    }
+    puts [format "%s: %d delay buffers, top registers at %.1f ps against %.1f ps" $name $stage [top_register_mean_ps $name] $target]
+  }
+  unset_propagated_clock [all_clocks]
+}
+
+proc clock_arrival_ps {pin} {
+  return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+}
+
+# mean arrival at the top's own registers of a clock
+proc top_register_mean_ps {clock_name} {
+  set values {}
+  foreach pin [all_registers -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {$master eq [lindex $::synth_blackboxes 0] || $master in $::macro_masters} continue
+    if {$clock_name ni [lmap clock [get_property $pin clocks] { get_name $clock }]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq ""} continue
+    lappend values [clock_arrival_ps $pin]
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}

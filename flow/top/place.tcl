@@ -1,14 +1,14 @@
 source flow/top/setup.tcl
 
 load_checkpoint resize
-set_dont_use $dont_use
+set_layout_dont_use
 
 # Global placement leaves some cells over the partitions, where detailed
 # placement moves them up to 50 um to the nearest row. Repair therefore runs
 # on the legal placement and is legalized again.
 detailed_placement
 estimate_parasitics -placement
-repair_design
+repair_design {*}$repair_design_options
 repair_timing -setup -setup_margin 0
 detailed_placement
 optimize_mirroring

@@ -2,7 +2,7 @@ source flow/top/setup.tcl
 source flow/scan_stitch.tcl
 
 load_checkpoint global_place
-set_dont_use $dont_use
+set_layout_dont_use
 stitch_scan_chains
 estimate_parasitics -placement
 

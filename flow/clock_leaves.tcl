@@ -1,0 +1,92 @@
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# the net's sinks as {distance x y iterm}, with the distance from its
+# driver; memories and partitions keep their place on the tree
+proc sinks_of {net} {
+  lassign [center [[driver_of $net] getInst]] driver_x driver_y
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+    lassign [center [$iterm getInst]] x y
+    lappend sinks [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $iterm]
+  }
+  return $sinks
+}
+
+# nets that reach a register's clock pin from a clock buffer, branch nets
+# of the tree among them
+proc clock_leaf_nets {} {
+  set leaf_nets {}
+  foreach pin [all_registers -clock_pins] {
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {$net eq "NULL"} continue
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    dict set leaf_nets [$net getName] $net
+  }
+  return $leaf_nets
+}
+
+# a new leaf buffer at the centre of the given sinks {distance x y iterm}
+set clock_leaf_buffers 0
+proc clock_buffer_for {net_name sinks buffer_cell prefix} {
+  set sum_x 0
+  set sum_y 0
+  set pins {}
+  foreach sink $sinks {
+    lassign $sink - x y iterm
+    incr sum_x $x
+    incr sum_y $y
+    lappend pins [get_pins [string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]]]
+  }
+  set location [list [ord::dbu_to_microns [expr {$sum_x / [llength $sinks]}]] \
+    [ord::dbu_to_microns [expr {$sum_y / [llength $sinks]}]]]
+  insert_buffer -net [get_nets $net_name] -load_pins $pins -buffer_cell $buffer_cell \
+    -location $location -buffer_name ${prefix}_clkbuf_$::clock_leaf_buffers -net_name ${prefix}_clknet_$::clock_leaf_buffers
+  incr ::clock_leaf_buffers
+}
+
+# Sinks more than reach (um) from their buffer are grouped into clusters of
+# at most cluster (um) across, each of which gets a buffer at its centre.
+# Returns the nets that were split.
+proc split_far_clock_sinks {leaf_nets reach cluster buffer_cell prefix} {
+  set reach [ord::microns_to_dbu $reach]
+  set cluster_size [ord::microns_to_dbu $cluster]
+  set split {}
+  set first $::clock_leaf_buffers
+  dict for {name net} $leaf_nets {
+    set far [lmap sink [sinks_of $net] { if {[lindex $sink 0] <= $reach} continue; lrange $sink 1 end }]
+    if {![llength $far]} continue
+    dict set split $name $net
+    set far [lsort -integer -index 1 [lsort -integer -index 0 $far]]
+    while {[llength $far]} {
+      lassign [lindex $far 0] seed_x seed_y
+      set members {}
+      set rest {}
+      foreach sink $far {
+        lassign $sink x y
+        if {abs($x - $seed_x) <= $cluster_size && abs($y - $seed_y) <= $cluster_size} {
+          lappend members [list 0 {*}$sink]
+        } else {
+          lappend rest $sink
+        }
+      }
+      set far $rest
+      clock_buffer_for $name $members $buffer_cell $prefix
+    }
+  }
+  puts "clock leaves: [dict size $split] nets with far sinks, [expr {$::clock_leaf_buffers - $first}] buffers beside them"
+  return $split
+}
