@@ -192,14 +192,16 @@ Tracking loop
 ~~~~~~~~~~~~~
 
 The loop runs while ``ctrl_track`` is 1. A load of ``ctrl_delay`` clears the
-timing NCO, the integrators, the pending slip and the frequency estimate, and
-so does ``ctrl_track`` at 0.
+timing NCO, the integrators, the pending slip and the frequency estimate in
+the cycle of ``ctrl_delay_load``, and so does ``ctrl_track`` at 0. From that
+cycle the loop works with the loaded delay, although the buffer reads with
+the old one until the next marked slot.
 
 The predicted pilot position is pred = (8·``ctrl_marker_slot`` - D + pending)
-mod N, where pending (-1, 0 or +1) is a slip that the NCO has asked for and
-that has not yet taken effect. The NCO phase φ is a signed 32-bit fraction of
-a symbol (2^32 is one symbol), so it wraps at ±0.5 symbol, and the estimated
-pilot position is pred + φ.
+mod N, where D is the delay that the loop works with and pending is a slip
+(-1, 0 or +1) that the NCO has asked for and that has not yet taken effect.
+The NCO phase φ is a signed 32-bit fraction of a symbol (2^32 is one symbol),
+so it wraps at ±0.5 symbol, and the estimated pilot position is pred + φ.
 
 A frame qualifies when ``peak_metric`` is at least ``TRACK_THRESHOLD`` and the
 peak lies within 4 symbols of pred, compared modulo N. For a qualified frame:
@@ -251,9 +253,11 @@ Rules at the edges of the loop:
 * "Within 4 symbols" means abs(wrapN(p - pred)) ≤ 4.
 * A frame that does not qualify keeps its per-cycle addition. Only the cycle
   of a qualified update skips it.
-* A load of ``ctrl_delay`` and the clears that go with it take effect at the
-  marked slot, and a load there overrides a pending slip. A slip uses pending
-  as it stood at the start of the marked slot.
+* A loaded delay reaches the buffer at the next marked slot, and a slip that
+  is pending there is made on it. The loop's first frame is the one after the
+  frame that completed CONFIRM, and it is judged against the loaded delay.
+  When its update comes before that marked slot, its slip lands on the load.
+  A slip uses pending as it stood at the start of the marked slot.
 * When a slip would take D outside 64 to 4,000, no slip is made and pending
   is kept.
 * The flag that the previous frame qualified and the previous phases θ' are
@@ -349,7 +353,8 @@ Rules at the edges of the estimator:
 * After the change to LOCK, a partition's ``peak_delay`` still shows the old
   delay until its load takes effect at its first marked slot. The estimator
   therefore keeps the deskews chosen at the lock until every partition has
-  shown the loaded delay, and only then follows D_i.
+  shown the delay of its first marked slot, which is the loaded delay or one
+  symbol from it, and only then follows D_i.
 * The expected fused position of a LOCK frame uses the delays from which
   that frame's deskews came.
 

@@ -133,7 +133,7 @@ class Block:
             self.deskew_schedule[frame + 2] = follow_deskews(delays)
             for subcarrier, delay in zip(self.subcarriers, delays):
                 subcarrier.marker_slot = self.marker_slot
-                subcarrier.load_value = delay
+                subcarrier.loop.load(delay)
                 subcarrier.marked = False
         for subcarrier in self.subcarriers:
             subcarrier.track = int(new == LOCK)

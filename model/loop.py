@@ -14,7 +14,17 @@ class TrackingLoop:
     def __init__(self, settings, delay=2048):
         self.settings = settings
         self.delay = delay
+        self.loaded = None
         self.slips = 0
+        self.clear()
+
+    # the delay that the loop works with, which a load replaces before the buffer takes it at the marked slot
+    @property
+    def base(self):
+        return self.delay if self.loaded is None else self.loaded
+
+    def load(self, delay):
+        self.loaded = saturate(delay, 64, 4000)
         self.clear()
 
     def clear(self):
@@ -44,7 +54,7 @@ class TrackingLoop:
 
     def prediction(self, marker_slot):
         symbols = self.settings.frame_symbols
-        return (8 * marker_slot - self.delay + self.pending) % symbols
+        return (8 * marker_slot - self.base + self.pending) % symbols
 
     def update(self, record, marker_slot):
         settings = self.settings
@@ -85,10 +95,13 @@ class TrackingLoop:
         return result
 
     def slip(self):
+        delay = self.base
         if self.pending:
-            self.delay -= self.pending
+            delay -= self.pending
             self.slips += 1
             self.pending = 0
+        self.delay = delay
+        self.loaded = None
 
 
 class Peak:

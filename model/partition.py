@@ -27,7 +27,6 @@ class Subcarrier:
         self.loop = TrackingLoop(settings)
         self.track = 0
         self.marker_slot = 0
-        self.load_value = None
         self.marked = False
         self.output_frequency = 0
         self.records = []
@@ -52,12 +51,7 @@ class Subcarrier:
         # marked slot
         marked = False
         if frame_slot == self.marker_slot:
-            if self.load_value is not None:
-                loop.delay = self.load_value
-                loop.clear()
-                self.load_value = None
-            else:
-                loop.slip()
+            loop.slip()
             if self.track:
                 marked = True
                 self.marked = True

@@ -310,6 +310,7 @@ module fsync_tb;
   bit latency_alive [LATENCIES];
   int loop_frames [4];
   int loop_slip_checks [4];
+  int load_slip [4];
 
   int lock_epoch = 0;
   int state_now = HUNT;
@@ -1208,22 +1209,26 @@ module fsync_tb;
     bit known;
     bit qualified;
     int alive;
+    int slip;
     frame = (slot - frame_origin) / frame_cycles;
     alive = 0;
     for (int n = 0; n < LATENCIES; n++) begin
       if (!latency_alive[n]) continue;
-      if (frame_slot_of(slot) == loop_marker_slot && slot != loop_start_slot) begin
+      if (frame_slot_of(slot) == loop_marker_slot && slot >= first_marker_slot) begin
         if (loop_frequency[i][n] != int'($signed(freq_sampled[i]))) latency_alive[n] = 1'b0;
+        slip = 0;
         if (loop_pending[i][n] != 0 && loop_delay[i][n] - loop_pending[i][n] >= 64 &&
             loop_delay[i][n] - loop_pending[i][n] <= 4000) begin
+          slip = loop_pending[i][n];
           loop_delay[i][n] -= loop_pending[i][n];
           loop_pending[i][n] = 0;
         end
         if (loop_delay[i][n] != delay_now[i]) latency_alive[n] = 1'b0;
         if (!latency_alive[n]) continue;
+        if (slot == first_marker_slot) load_slip[i] = slip;
       end
       qualified = 1'b0;
-      if (frame_slot_of(slot - n - 1) == frame_cycles - 1) begin
+      if (frame_slot_of(slot - n - 1) == frame_cycles - 1 && slot - n - 1 >= loop_start_slot) begin
         occurrence = occurrence_in_frame(i, (slot - n - 1 - frame_origin) / frame_cycles);
         known = 1'b1;
         if (occurrence >= 0 && occurrences[i][occurrence].present && !occurrence_clean(i, occurrence) &&
@@ -1239,7 +1244,7 @@ module fsync_tb;
       if (!qualified) loop_accumulate(i, n, loop_integrator[i][n]);
       alive++;
     end
-    if (frame_slot_of(slot) == loop_marker_slot && slot != loop_start_slot) loop_slip_checks[i]++;
+    if (frame_slot_of(slot) == loop_marker_slot && slot >= first_marker_slot) loop_slip_checks[i]++;
     if (frame_slot_of(slot) == frame_cycles - 1) loop_frames[i]++;
     if (alive == 0) begin
       fail($sformatf("subcarrier %0d: delay %0d and cr_freq %0d at the marked output slot %0d follow the tracking loop at no update latency from 1 to %0d cycles",
@@ -1248,17 +1253,54 @@ module fsync_tb;
     end
   endfunction
 
-  function automatic void loop_start(longint slot);
-    loop_start_slot = slot;
-    loop_marker_slot = frame_slot_of(slot);
+  // delays that the top loads at the change to LOCK, from the pilots of the frame that completed CONFIRM
+  function automatic bit lock_rule(longint frame, output int delays [4]);
+    int slot;
+    int position [4];
+    int relative [4];
+    int latest;
+    int late;
+    for (int i = 0; i < 4; i++) begin
+      slot = occurrence_in_frame(i, frame);
+      if (slot < 0 || !occurrence_clean(i, slot)) return 1'b0;
+      position[i] = stream_position(occurrences[i][slot].abs_index);
+    end
+    late = 0;
+    latest = 0;
+    for (int i = 0; i < 4; i++) begin
+      relative[i] = wrap_frame(position[i] - position[0]);
+      if (relative[i] > latest) begin
+        late = i;
+        latest = relative[i];
+      end
+    end
+    for (int i = 0; i < 4; i++)
+      delays[i] = 1792 + int'(posmod(-position[late], 8)) + ((latest - relative[i] > 511) ? 511 : latest - relative[i]);
+    return 1'b1;
+  endfunction
+
+  // The load clears the loop at the change to LOCK, so the model starts from zero with the frame in which the lock
+  // is seen and with the loaded delays, which take effect at the first marked slot together with any slip that
+  // the first frame asks for. Without a clean frame before the lock it starts from the delays that the first
+  // marked word shows.
+  function automatic void loop_start(longint marker_slot);
+    longint lock_frame;
+    int loaded [4];
+    bit known;
+    lock_frame = (longint'(lock_since_tick) - 4 - frame_origin) / frame_cycles;
+    loop_start_slot = frame_origin + lock_frame * frame_cycles;
+    if (loop_start_slot > marker_slot) loop_start_slot = marker_slot;
+    loop_marker_slot = frame_slot_of(marker_slot);
+    known = lock_rule(lock_frame - 1, loaded);
     for (int i = 0; i < 4; i++) begin
       loop_on[i] = 1'b1;
+      load_slip[i] = 0;
       for (int n = 0; n < LATENCIES; n++) begin
         loop_phase[i][n] = 0;
         loop_integrator[i][n] = 0;
         loop_pending[i][n] = 0;
         loop_frequency[i][n] = 0;
-        loop_delay[i][n] = delay_now[i];
+        loop_delay[i][n] = known ? loaded[i] : delay_now[i];
         loop_qualified[i][n] = 1'b0;
       end
     end
@@ -1271,21 +1313,20 @@ module fsync_tb;
     return text;
   endfunction
 
-  // The model starts at the lock's load and runs two slots behind the output checks, so that the delay of a
-  // marked word is settled.
+  // The model runs two slots behind the output checks, so that the delay of a marked word is settled.
   function automatic void run_loop_model(int slot);
     if (loop_blocked) return;
     if (cr_marker[0] && first_marker_slot < 0 && state_now != HUNT) first_marker_slot = slot;
     if (state_now != LOCK || first_marker_slot < 0 || slot - 2 < first_marker_slot) return;
     if (loop_start_slot < 0) begin
       loop_start(first_marker_slot);
-      loop_done_slot = first_marker_slot - 1;
+      loop_done_slot = loop_start_slot - 1;
     end
     while (loop_done_slot < slot - 2) begin
       loop_done_slot++;
       for (int i = 0; i < 4; i++) begin
         if (!loop_on[i]) continue;
-        if (frame_slot_of(loop_done_slot) == loop_marker_slot && loop_done_slot != loop_start_slot &&
+        if (frame_slot_of(loop_done_slot) == loop_marker_slot && loop_done_slot > first_marker_slot &&
             (delay_open[i] || delay_tentative[i])) begin
           loop_on[i] = 1'b0;
           continue;
@@ -1295,8 +1336,10 @@ module fsync_tb;
     end
   endfunction
 
-  // delays chosen at the change to LOCK
+  // Delays chosen at the change to LOCK. The first marked word shows them less the slip that the loop made on
+  // the load, which the loop model gives.
   function automatic void check_lock_delays(int slot);
+    int loaded [4];
     int minimum;
     int late;
     int late_slot;
@@ -1306,6 +1349,7 @@ module fsync_tb;
     bit matched;
     bit skew_matched;
     int skew;
+    for (int i = 0; i < 4; i++) loaded[i] = delay_now[i] + load_slip[i];
     late = latest_subcarrier();
     matched = 1'b0;
     for (int back = 0; back < 4; back++) begin
@@ -1314,12 +1358,12 @@ module fsync_tb;
       position = stream_position(occurrences[late][late_slot].abs_index);
       delay = 1792 + int'(posmod(-position, 8));
       marker_slot = int'(posmod((delay + position) / 8, frame_cycles));
-      if (delay_now[late] == delay && frame_slot_of(slot) == marker_slot) matched = 1'b1;
+      if (loaded[late] == delay && frame_slot_of(slot) == marker_slot) matched = 1'b1;
     end
     lock_delay_checks++;
-    minimum = delay_now[0];
-    for (int i = 1; i < 4; i++) if (delay_now[i] < minimum) minimum = delay_now[i];
-    for (int i = 0; i < 4; i++) lock_deskew[i] = delay_now[i] - minimum;
+    minimum = loaded[0];
+    for (int i = 1; i < 4; i++) if (loaded[i] < minimum) minimum = loaded[i];
+    for (int i = 0; i < 4; i++) lock_deskew[i] = loaded[i] - minimum;
     lock_deskew_known = 1'b1;
     while (early_deskew_subcarrier.size() > 0) begin
       deskew_checks++;
@@ -1331,8 +1375,8 @@ module fsync_tb;
       void'(early_deskew_value.pop_front());
     end
     if (!matched) begin
-      fail($sformatf("at lock: latest subcarrier %0d has delay %0d and marker slot %0d, not 1792 + ((-P) mod 8) and ((D + P) / 8) mod F",
-                     late, delay_now[late], frame_slot_of(slot)));
+      fail($sformatf("at lock: latest subcarrier %0d has loaded delay %0d and marker slot %0d, not 1792 + ((-P) mod 8) and ((D + P) / 8) mod F",
+                     late, loaded[late], frame_slot_of(slot)));
       return;
     end
     for (int i = 0; i < 4; i++) begin
@@ -1342,12 +1386,12 @@ module fsync_tb;
           if (latest_completed(late, back) < 0 || latest_completed(i, other) < 0) continue;
           skew = int'(posmod(occurrences[late][latest_completed(late, back)].abs_index -
                              occurrences[i][latest_completed(i, other)].abs_index, frame_symbols));
-          if (delay_now[i] - delay_now[late] == skew) skew_matched = 1'b1;
+          if (loaded[i] - loaded[late] == skew) skew_matched = 1'b1;
         end
       end
       if (!skew_matched)
-        fail($sformatf("at lock: subcarrier %0d delay %0d is not the latest's %0d plus its skew", i, delay_now[i],
-                       delay_now[late]));
+        fail($sformatf("at lock: subcarrier %0d loaded delay %0d is not the latest's %0d plus its skew", i, loaded[i],
+                       loaded[late]));
     end
   endfunction
 
@@ -1378,7 +1422,8 @@ module fsync_tb;
       end
     end
     if (lock_delays_slot >= 0 && !delay_tentative[0] && !delay_tentative[1] && !delay_tentative[2] &&
-        !delay_tentative[3]) begin
+        !delay_tentative[3] &&
+        (loop_blocked || state_now != LOCK || (loop_start_slot >= 0 && loop_done_slot >= lock_delays_slot))) begin
       check_lock_delays(lock_delays_slot);
       lock_delays_slot = -1;
     end
@@ -1434,6 +1479,7 @@ module fsync_tb;
       end
       if (state == LOCK) begin
         lock_entries++;
+        for (int i = 0; i < 4; i++) load_slip[i] = 0;
         lock_since_edge = edge_count;
         lock_since_tick = tick;
         lock_delays_pending = 1'b1;
@@ -2326,6 +2372,43 @@ module fsync_tb;
     expect_slips(3, 2, 3, "four-symbol step");
     if (lock_exits != 0) fail("lock lost while the pilots drifted");
     if (fused_checks < 3) fail($sformatf("only %0d fused checks", fused_checks));
+  endtask
+
+  // Every pilot moves one symbol later from the first frame seen in LOCK, the frame after the one that completed
+  // CONFIRM. With the marker slot at 51 the loads reach the buffers in the frame after the lock, after that frame's
+  // update, and at KP_SHIFT 1 its error of one symbol has wrapped the NCO by then, so the slip lands on the load. At
+  // 256 cycles a frame the first marked word carries the moved pilot, which is then in lane 0 from the first marker.
+  task automatic test_load_window();
+    longint lock_frame;
+    int loaded [4];
+    wait_state(CONFIRM, 12);
+    for (int i = 0; i < 4; i++) shift_pilot(i, 1, 0, 3);
+    wait_state(LOCK, 6);
+    lock_frame = input_frame();
+    if (!lock_rule(lock_frame - 1, loaded)) fail("no clean pilots in the frame that completed CONFIRM");
+    for (int i = 0; i < 4; i++) begin
+      exact_from[i] = next_pilot[i];
+      judge_from[i] = next_pilot[i];
+      if (stream_position(next_pilot[i]) != start_position[i] + 1)
+        fail($sformatf("subcarrier %0d: the first pilot after the lock is at %0d, not moved one symbol from %0d", i,
+                       stream_position(next_pilot[i]), start_position[i]));
+    end
+    wait_frames(12);
+
+    if (late_loads != 1) fail("the loads took effect before the peak of the frame after the lock");
+    for (int i = 0; i < 4; i++) begin
+      $display("load_window: subcarrier %0d loaded %0d, delay %0d with a slip of %0d on the load, markers exact %0d of %0d",
+               i, loaded[i], delay_now[i], load_slip[i], markers_exact[i], marker_count[i]);
+      if (load_slip[i] != 1 || delay_now[i] != loaded[i] - 1)
+        fail($sformatf("subcarrier %0d: delay %0d after the load of %0d, expected one slip to %0d on the load", i,
+                       delay_now[i], loaded[i], loaded[i] - 1));
+      if (loads[i] != 1) fail($sformatf("subcarrier %0d: %0d loads", i, loads[i]));
+      expect_slips(i, 0, 0, "after the load");
+      if (markers_exact[i] != marker_count[i] || markers_exact[i] < 10 || tolerated_markers[i] != 0)
+        fail($sformatf("subcarrier %0d: %0d of %0d markers exact, %0d one symbol early, %0d late, expected every marker on the moved pilot",
+                       i, markers_exact[i], marker_count[i], markers_early[i], markers_late[i]));
+    end
+    if (lock_exits != 0) fail("lock lost after the pilots moved");
   endtask
 
   task automatic test_invalid();
@@ -3492,6 +3575,11 @@ module fsync_tb;
         minimum_span = 4;
         watchdog_cycles = 220000;
       end
+      "load_window": begin
+        frame = 256;
+        start_position = '{661, 656, 615, 505};
+        loop_setting = 32'h00030E01;
+      end
       "aimed": begin
         start_position = '{400, 408, 333, 250};
         positive_byte = 8'h3C;
@@ -3571,6 +3659,7 @@ module fsync_tb;
       "ramp": test_ramp();
       "aimed": test_aimed();
       "guard": test_guard();
+      "load_window": test_load_window();
       default: ;
     endcase
     finish_run();

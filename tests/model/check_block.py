@@ -215,6 +215,41 @@ def check_step_while_locked(moved):
     expect(final.fused_position == base + 24 + (moved == 3), f'{label}: fused position {final.fused_position}')
 
 
+def check_step_after_lock():
+    # every pilot moves one symbol later in the first frame seen in LOCK, whose update comes before the marked
+    # slot of the loads, so the slip that it asks for lands on the load
+    settings = Settings(kp_shift=1)
+    frame_cycles = settings.frame_cycles
+    frames = 14
+    base = 789
+    positions = [[base + 8 * index] * frames for index in range(4)]
+    for index in range(4):
+        for frame in range(6, frames):
+            positions[index][frame] += 1
+    block, outputs, _ = run(settings, positions)
+    status = block.frames
+    locked = lock_frame(block)
+    expect(locked == 5, f'lock decided on frame {locked}')
+    if locked != 5:
+        return
+    marker_slot = status[locked].marker_slot
+    loads = [1792 + (-(base + 24)) % 8 + 8 * (3 - index) for index in range(4)]
+    first = (locked + 2) * frame_cycles + marker_slot
+    expect(marker_slot == 70, f'marker slot {marker_slot}')
+    expect(not any(output.marker for slot in outputs[:first] for output in slot), 'no marker before the loads')
+    for index, subcarrier in enumerate(block.subcarriers):
+        output = outputs[first][index]
+        expect(outputs[first - 1][index].delay == 2048 and output.delay == loads[index] - 1,
+               f'subcarrier {index}: delay {output.delay} at the first marked slot, load {loads[index]}')
+        expect(subcarrier.loop.slips == 1 and subcarrier.delay == loads[index] - 1,
+               f'subcarrier {index}: {subcarrier.loop.slips} slips, delay {subcarrier.delay}')
+    for slot in range(first, len(outputs), frame_cycles):
+        for index, output in enumerate(outputs[slot]):
+            expect(output.marker and lane_code(output.data, 0) == pilot_code(settings, index),
+                   f'slot {slot} subcarrier {index}: lane 0 of a marked word is pilot symbol 0')
+    expect(all(s.state == LOCK and s.misses == 0 for s in status[locked:]), 'lock held')
+
+
 def check_invalid_words():
     settings = Settings()
     invalid = {600, 601, 777, 1800 + 1}
@@ -305,6 +340,7 @@ def main():
     check_estimator_rules()
     check_step_while_locked(2)
     check_step_while_locked(3)
+    check_step_after_lock()
     check_invalid_words()
     check_restart_and_enable()
     check_limit()

@@ -233,22 +233,35 @@ def check_marked_slot():
     marker_slot = 10
     word = 0
 
-    # a load overrides a pending slip and clears the loop
+    # a load clears the loop when it arrives, and takes effect at the marked slot
     subcarrier = marked_subcarrier(settings, marker_slot, 2000)
     loop = subcarrier.loop
     loop.pending = 1
     loop.phase = 12345
     loop.integrator = 1000
     loop.frequency = 77
-    subcarrier.load_value = 1800
+    loop.load(1800)
+    expect((loop.phase, loop.integrator, loop.pending, loop.frequency) == (0, 0, 0, 0), 'load clears when it arrives')
+    expect(loop.prediction(marker_slot) == (8 * marker_slot - 1800) % settings.frame_symbols,
+           'loop predicts from the loaded delay')
     outputs = [subcarrier.step(slot, word, 1) for slot in range(marker_slot)]
-    expect(loop.phase == 12345 + marker_slot * 1000 and loop.delay == 2000, 'loop runs on until the marked slot')
+    expect(all(item.delay == 2000 for item in outputs), 'buffer keeps the old delay until the marked slot')
     output = subcarrier.step(marker_slot, word, 1)
-    expect(output.delay == 1800 and loop.slips == 0, 'load overrides the pending slip')
-    expect((loop.phase, loop.integrator, loop.pending, loop.frequency) == (0, 0, 0, 0),
-           'load clears at the marked slot')
+    expect(output.delay == 1800 and loop.slips == 0, 'loaded delay at the marked slot')
     expect(output.frequency == 0 and not any(item.frequency for item in outputs),
            'out_freq takes the cleared estimate at the marked word')
+
+    # a frame that qualifies between the load and the marked slot slips the loaded delay there
+    subcarrier = marked_subcarrier(Settings(kp_shift=1), marker_slot + 40, 2000)
+    loop = subcarrier.loop
+    loop.load(1800)
+    peak = Peak((8 * (marker_slot + 40) - 1800 + 1) % settings.frame_symbols, 200)
+    peak.frame = 0
+    subcarrier.updates[20] = peak
+    outputs = [subcarrier.step(slot, word, 1) for slot in range(marker_slot + 40)]
+    expect(loop.pending == 1 and all(item.delay == 2000 for item in outputs), 'slip pending before the marked slot')
+    output = subcarrier.step(marker_slot + 40, word, 1)
+    expect((output.delay, loop.slips, loop.pending) == (1799, 1, 0), 'slip made on the loaded delay')
 
     # a carry in the marked slot waits for the next one
     subcarrier = marked_subcarrier(settings, marker_slot, 2000)
