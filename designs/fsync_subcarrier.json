@@ -64,7 +64,8 @@
       "+test=invalid",
       "+test=frame_edge",
       "+test=ramp",
-      "+test=aimed"
+      "+test=aimed",
+      "+test=load_window"
     ]
   },
   "spec": "doc/specification.rst",

@@ -47,20 +47,31 @@ def pair(virus_run, sustained_run):
     sustained = run_summary(sustained_run)
     if virus["design"] != sustained["design"]:
         raise RunError(f"the runs are of {virus['design']} and {sustained['design']}")
+    if "virus" not in virus["workload"] or "virus" in sustained["workload"]:
+        raise RunError(f"{virus['run']} ran {virus['workload']} and {sustained['run']} ran {sustained['workload']}, "
+                       "not the virus and the sustained workload")
     if virus["workload"] == sustained["workload"]:
         raise RunError(f"both runs are {virus['workload']}, so there is no ratio to take")
     return virus, sustained
 
 
 # The top's report counts each partition copy at its own run's power, rounded
-# to 10 uW, so the partition runs given must be those that the top read.
-def check_partition(top, partition):
+# to 10 uW, so the partition runs given must be those that the top read. A
+# top run that names no such power took the partition's as macro_mw, and its
+# macro power then holds the copies and the same other macros as the run
+# that names it.
+def check_partition(top, partition, other_macros_mw):
     name = partition["design"]
-    if name not in top["blocks"]:
+    if name in top["blocks"]:
+        counted = top["blocks"][name]
+    elif other_macros_mw is not None:
+        counted = (top["macro_mw"] - other_macros_mw) / COPIES
+    else:
         raise RunError(f"{top['run']}: the power check does not say what each {name} counts with")
-    if abs(top["blocks"][name] - partition["power_mw"]) > 0.006:
-        raise RunError(f"{top['run']} counts each {name} at {top['blocks'][name]:.2f} mW, "
+    if abs(counted - partition["power_mw"]) > 0.006:
+        raise RunError(f"{top['run']} counts each {name} at {counted:.2f} mW, "
                        f"{partition['run']} gives {partition['power_mw']:.2f} mW")
+    return top["macro_mw"] - COPIES * counted
 
 
 def describe(label, run):
@@ -82,19 +93,22 @@ def main():
     try:
         virus, sustained = pair(arguments.virus_run, arguments.sustained_run)
         lines += [describe("virus run", virus), describe("sustained run", sustained)]
-        rows = [(f"{virus['design']} cells", virus["cells_mw"], sustained["cells_mw"])]
+        rows = [(f"{virus['design']} cells", virus["cells_mw"], sustained["cells_mw"], True)]
         if arguments.partition:
             partition_virus, partition_sustained = pair(*arguments.partition)
-            check_partition(virus, partition_virus)
-            check_partition(sustained, partition_sustained)
+            other_macros_mw = check_partition(virus, partition_virus, None)
+            check_partition(sustained, partition_sustained, other_macros_mw)
             lines += [describe("partition virus", partition_virus),
                       describe("partition sustained", partition_sustained)]
-            rows[0] = (f"{virus['design']} own cells", virus["cells_mw"], sustained["cells_mw"])
+            # The virus's complementing words leave the metrics, and with them the
+            # top's own datapath, nearly still, so that row is recorded and not
+            # held (specification, Workloads). The rule holds on the netlists.
+            rows[0] = (f"{virus['design']} own cells", virus["cells_mw"], sustained["cells_mw"], False)
             rows.append((f"{partition_virus['design']} cells", partition_virus["cells_mw"],
-                         partition_sustained["cells_mw"]))
+                         partition_sustained["cells_mw"], True))
             rows.append((f"whole block cells ({virus['design']} + {COPIES} x {partition_virus['design']})",
                          virus["cells_mw"] + COPIES * partition_virus["cells_mw"],
-                         sustained["cells_mw"] + COPIES * partition_sustained["cells_mw"]))
+                         sustained["cells_mw"] + COPIES * partition_sustained["cells_mw"], True))
     except RunError as error:
         lines.append(f"FAIL: {error}")
         status = 2
@@ -102,20 +116,24 @@ def main():
         width = max(len(row[0]) for row in rows) + 2
         lines += ["", f"{'figure':<{width}}{'virus mW':>10}{'sustained mW':>14}{'ratio':>8}  verdict"]
         misses = 0
-        for label, virus_mw, sustained_mw in rows:
+        held = sum(row[3] for row in rows)
+        for label, virus_mw, sustained_mw, is_held in rows:
             if sustained_mw <= 0.0:
                 lines.append(f"{label:<{width}}{virus_mw:>10.2f}{sustained_mw:>14.2f}{'':>8}  FAIL, no sustained power")
                 misses += 1
                 continue
-            verdict = "pass" if virus_mw > sustained_mw else "MISS"
-            misses += verdict != "pass"
+            if is_held:
+                verdict = "pass" if virus_mw > sustained_mw else "MISS"
+                misses += verdict != "pass"
+            else:
+                verdict = "recorded"
             lines.append(f"{label:<{width}}{virus_mw:>10.2f}{sustained_mw:>14.2f}{virus_mw / sustained_mw:>8.3f}  {verdict}")
         lines.append("")
         if misses:
-            lines.append(f"FAIL: the virus does not exceed the sustained workload in {misses} of {len(rows)}")
+            lines.append(f"FAIL: the virus does not exceed the sustained workload in {misses} of {held}")
             status = 1
         else:
-            lines.append(f"PASS: the virus exceeds the sustained workload in {len(rows)} of {len(rows)}")
+            lines.append(f"PASS: the virus exceeds the sustained workload in {held} of {held}")
             status = 0
 
     text = "\n".join(lines) + "\n"
