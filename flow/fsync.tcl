@@ -51,9 +51,9 @@ set clock_leaf_buffer BUFx8_ASAP7_75t_SL
 set clock_delay_buffer BUFx4_ASAP7_75t_SL
 set clock_delay_step 15
 set clock_delay_stages 12
-# The partitions' trees shrink less from SS to FF than the top's, which
-# carries more wire: aimed 10 ps late at SS, the top's registers lie within
-# about 10 ps of the partitions' at both corners.
+# The top's trees shrink more from SS to FF than the partitions': aimed 10 ps
+# late at SS, the top's registers lie within 25 ps of the partitions' at both
+# corners on placement estimates.
 set clock_balance_offset 10
 set hold_margin 20
 # Repair aims 15% under the slew and capacitance limits. Wires longer than
