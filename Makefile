@@ -19,7 +19,7 @@ TOP := fsync
 RTL := $(RTL_DIR)/fsync_pkg.sv $(sort $(filter-out $(RTL_DIR)/fsync_pkg.sv,$(wildcard $(RTL_DIR)/*.sv)))
 
 YOSYS := yosys
-OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 
 .DELETE_ON_ERROR:
 .SECONDARY:

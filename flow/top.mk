@@ -39,13 +39,19 @@ $(T)/$(1).sig: $(2) flow/$(1).tcl $(3) $(TOP_LOAD) FORCE
 
 $(T)/$(1).odb: $(T)/$(1).sig
 	@mkdir -p $(T)/logs $(T)/reports
-	DESIGN=$(TOP) GLOBAL_ROUTE_SETTINGS=flow/top/global_route_options.tcl $(OPENROAD) -log $(T)/logs/$(1).log flow/$(1).tcl
+	DESIGN=$(TOP) GLOBAL_ROUTE_SETTINGS=flow/top/global_route_options.tcl $$(OPENROAD) -log $(T)/logs/$(1).log flow/$(1).tcl
 endef
 
 $(eval $(call shared_top_stage,cts,$(T)/place.odb,flow/top/partition_clocks.tcl flow/clock_leaves.tcl $(VIEWS)/$(PARTITION)_SS.latency))
 $(eval $(call shared_top_stage,cts_repair,$(T)/cts.odb))
 $(eval $(call shared_top_stage,global_route,$(T)/cts_repair.odb,flow/top/global_route_options.tcl))
 $(eval $(call shared_top_stage,route,$(T)/global_route.odb))
+
+# The top's detailed route works over the whole die, five times the
+# partition's area, and is most of the top's time: it takes more threads
+# (17 GB at 10).
+TOP_ROUTE_THREADS ?= 12
+$(T)/route.odb: THREADS = $(TOP_ROUTE_THREADS)
 
 # the partition's own abstract back in the routed database, then the final
 # stage from there
