@@ -86,18 +86,16 @@ $(eval $(call stage,pdn,$(P)/floorplan.odb,))
 $(eval $(call stage,global_place,$(P)/pdn.odb,))
 $(eval $(call stage,place,$(P)/global_place.odb,flow/scan_stitch.tcl))
 
-# The final stage starts from the routed database. The repair on the routed
-# wires (eco) rerouted the whole partition and ran out of memory beside the
-# other runs, so it is not in the chain. Its extraction had reordered every
-# wire in its session before the detailed route; it now extracts in a session
-# of its own (flow/extract.tcl), which has not been run yet.
-FINAL_FROM := route
+# The final stage starts from the repair of the last residuals on the routed
+# wires, which extracts in a session of its own (flow/extract.tcl) and
+# routes again only the nets it touched.
+FINAL_FROM := eco
 
 $(eval $(call stage,cts,$(P)/place.odb,flow/clock_leaves.tcl))
 $(eval $(call stage,cts_repair,$(P)/cts.odb,))
 $(eval $(call stage,global_route,$(P)/cts_repair.odb,))
 $(eval $(call stage,route,$(P)/global_route.odb,))
-$(eval $(call stage,eco,$(P)/route.odb,flow/extract.tcl flow/routed_parasitics.tcl))
+$(eval $(call stage,eco,$(P)/route.odb,flow/extract.tcl flow/routed_parasitics.tcl flow/eco_nets.tcl))
 $(eval $(call stage,final,$(P)/$(FINAL_FROM).odb,))
 
 # layout stream from the routed DEF and the kit's cell layouts; the

@@ -1,25 +1,30 @@
 source flow/load.tcl
 source flow/routed_parasitics.tcl
+source flow/eco_nets.tcl
 
-# Repair on the routed wires' parasitics, the same extraction at both
-# corners, then route only what changed.
+# Repair of the last residuals on the routed wires' parasitics, the same
+# extraction at both corners. Only the nets that the repair touched are
+# routed again.
 load_clocked_checkpoint route
 set_layout_dont_use
 unset_dont_use [get_lib_cells $hold_cells]
 unset_case_analysis [get_ports {scan_en test_mode}]
 read_routed_parasitics route {slow fast}
+record_layout_state
 
 set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers_clock -]
 global_route -start_incremental
-repair_design
+repair_design {*}$repair_design_options
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
+release_touched_wires
 global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
 
 detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
 check_antennas -report_file $report_dir/eco_antennas.rpt
+global_connect
 
 report_summary eco
 write_checkpoint eco

@@ -60,7 +60,7 @@ $(eval $(call top_stage,abstract,$(T)/route.odb,$(VIEWS)/$(PARTITION).lef))
 # Repair on the routed wires: clock leaves, slew, setup, and hold with the
 # reset inputs timed as shift mode times them. It is not in the chain yet:
 # its first run had not finished its detailed route (runs/top-eco.rst).
-$(eval $(call top_stage,eco,$(T)/abstract.odb,flow/extract.tcl flow/routed_parasitics.tcl flow/clock_leaves.tcl))
+$(eval $(call top_stage,eco,$(T)/abstract.odb,flow/extract.tcl flow/routed_parasitics.tcl flow/clock_leaves.tcl flow/eco_nets.tcl))
 
 $(T)/final.sig: $(T)/abstract.odb flow/final.tcl $(TOP_LOAD) FORCE
 	$(signature)

@@ -67,22 +67,8 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 
 read_routed_parasitics abstract {slow fast typical}
 
-# what each instance and net looked like before the repair
-proc instance_state {inst} {
-  return [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-}
-proc net_state {net} {
-  return [lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]]
-}
-set instances_before {}
-foreach inst [$block getInsts] {
-  dict set instances_before [$inst getName] [instance_state $inst]
-}
-set nets_before {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  dict set nets_before [$net getName] [net_state $net]
-}
+source flow/eco_nets.tcl
+record_layout_state
 
 set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers_clock -]
 global_route -start_incremental
@@ -127,35 +113,7 @@ repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 check_placement -verbose
 
-# Every net whose pins changed or moved loses its wire, so that the router
-# takes it afresh.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $instances_before $name] && [dict get $instances_before $name] eq [instance_state $inst]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_state $net]} {
-    dict set touched $name $net
-  }
-}
-set destroyed 0
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-puts "eco: [dict size $touched] nets touched, $destroyed wires removed for the router"
+release_touched_wires
 
 global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
 detailed_route -output_drc $report_dir/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
