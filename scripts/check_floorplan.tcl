@@ -163,8 +163,10 @@ foreach cell $cells {
 set region_area [expr {[microns [expr {$buffer_left - [$core xMin]}]] * [microns [expr {[$core yMax] - [$core yMin]}]]}]
 set density [expr {$placed_area / $free_area}]
 set correlator_density [expr {$correlator_area / $region_area}]
+# Only a correlator denser than the rest loads the grid beyond its straps,
+# so the bound is one-sided.
 if {$placed} {
-  verdict correlator_density [expr {abs($correlator_density - $density) <= 0.05}] [format "correlator region %.1f%%, whole partition %.1f%% as placed (within 5 points)" \
+  verdict correlator_density [expr {$correlator_density - $density <= 0.05}] [format "correlator region %.1f%%, whole partition %.1f%% as placed (at most 5 points above)" \
     [expr {100 * $correlator_density}] [expr {100 * $density}]]
 } else {
   verdict correlator_density 0 "cells are not placed yet"
@@ -347,6 +349,9 @@ proc scan_loads {net} {
   return [list $inputs $outputs]
 }
 
+# A pattern may take 10 us to load at the 100 MHz shift, so a chain holds at
+# most 1,000 flops.
+set chain_limit 1000
 if {!$stitched} {
   skip scan_chains "no scan input is connected yet, so no chain is traced"
 } else {
@@ -373,11 +378,11 @@ if {!$stitched} {
     if {$end ne "scan_out\[$chain\]"} {
       lappend problems "chain $chain ends at '$end'"
     }
-    if {$length > $scan_chain_limit} {
+    if {$length > $chain_limit} {
       lappend problems "chain $chain holds $length flops"
     }
   }
-  verdict scan_chains [expr {![llength $problems] && [tcl::mathop::+ {*}$lengths] == $stitched}] "lengths $lengths of $stitched stitched flops [lrange $problems 0 3]"
+  verdict scan_chains [expr {![llength $problems] && [tcl::mathop::+ {*}$lengths] == $stitched}] "lengths $lengths of $stitched stitched flops, at most $chain_limit a chain [lrange $problems 0 3]"
 }
 
 puts "floorplan check: $failures failed"
