@@ -415,16 +415,30 @@ pass data between the domains. Flat timing across the hierarchy, a project
 script, is the judge of both.
 
 The partition's tree is built from SLVT buffers on M4 to M6, its sinks
-clustered in groups of 20 within 40 um, and each clock gate is the kit's
-SLVT ``ICGx2``, whose shorter branch leaves the enable paths more time than
-the smallest gate. The four buffer memories are taken off the clock while the
-tree is built and are then each hung on the register leaf net whose buffer
-lies nearest their clock pin, so that they are clocked with the registers
-and not ahead of them. A strong buffer at the clock pin drives the run to
-the roots of the tree. At the top, the deskew memories are treated alike,
-and each partition's clock pin is driven by a buffer of its own at the pin,
-fed from the clock port, so that the pin sees the clock about one partition
-tree ahead of the top's registers.
+clustered in groups of at most 12 within 20 um, with a repeater every 40 um
+of tree wire, and each clock gate is the kit's SLVT ``ICGx2``, whose shorter
+branch leaves the enable paths more time than the smallest gate. Wire delay
+shrinks less from SS to FF than cell delay, so a register at the end of a
+long leaf wire is early against the mean at SS and late at FF, and a port
+register there narrows its port's window at both corners. Every register
+farther than 30 um from its clock buffer therefore gets a buffer of its own
+beside it after the tree is built. The four buffer memories are taken off the
+clock while the tree is built and are then each hung on the register leaf
+net whose buffer lies nearest their clock pin, so that they are clocked with
+the registers and not ahead of them. A strong buffer at the clock pin drives
+the run to the roots of the tree, and the partition's flow writes the mean
+arrival at its registers beside each timing model.
+
+At the top, the deskew memories are treated alike, and each partition's clock
+pin is driven by a buffer of its own at the pin, fed from the clock port, so
+that the pin sees the clock about one partition tree ahead of the top's
+registers. A chain of buffers ahead of the root of each of the top's trees
+then delays the top's registers to the partitions' registers, which lie at
+their pin's arrival plus the partition's written insertion delay. Both trees
+take the same target, 10 ps after the partitions at SS, because the top's
+trees shrink more from SS to FF than the partitions' (by a third against a
+quarter on placement estimates), which would leave the top's registers early
+at FF.
 
 Resets
 ~~~~~~
@@ -500,12 +514,30 @@ Top chains       Flip-flops                                      Clock
 38 and 39        top, AXI domain                                 axi_clk
 ===============  ==============================================  ==========
 
-A chain holds flip-flops of one clock domain only, and at most about 700 of
-them. The partition's 8 chains therefore take up to about 5,600 flip-flops
-and the top's six core chains up to 4,200. The AXI domain holds about 700
-(the pilot registers alone are 512 bits), which two chains carry with room
-to spare. Chain lengths follow from the frozen netlist, and the scan shift
-simulation reports them.
+A chain holds flip-flops of one clock domain only. The tester shifts at
+100 MHz and loads all 40 chains at once, so a pattern takes 10 ns for each
+flip-flop of the longest chain. The requirements set no test time. This
+specification assumes 2,000 patterns for stuck-at and transition faults with
+full scan and no compression, and budgets 20 ms of shift a die for them, so
+one pattern may take 10 µs to load. A chain therefore holds at most 1,000
+flip-flops, and each clock domain of a level needs at least its flip-flops
+over 1,000 chains, rounded up. If the chip's test plan sets another budget,
+the bar follows from it in the same way.
+
+=================  ==========  =============  ======  =============
+Domain             Flip-flops  Chains needed  Chains  Longest chain
+=================  ==========  =============  ======  =============
+partition          5,955       6              8       745
+top, core_clk      3,195       4              6       533
+top, axi_clk       684         1              2       342
+=================  ==========  =============  ======  =============
+
+The partition's 8 chains are fixed by its ports, and with 744 or 745
+flip-flops each they meet the bar. The block loads a pattern in 7.45 µs. A
+budget under that would need a ninth chain in every partition, and so new
+scan ports at both levels. The lengths are those of the scan shift
+simulation of both routed netlists (``make scan_shift``), and the floorplan
+check holds every partition chain to the bar.
 
 Chains are stitched by placement. The flip-flops that drive clock-gate
 enables and synchronous resets are spread over different chains, as
