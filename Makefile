@@ -262,14 +262,54 @@ scan_shift: $(P)/final.odb $(T)/final.odb
 check_floorplan_final: $(P)/final.odb
 	DESIGN=$(PARTITION) CHECKPOINT=$< $(OPENROAD) scripts/check_floorplan.tcl
 
+# Hand-off views of both levels, each as stage:source:name in the hand-off
+# folder. They are copied with nothing rebuilt, so that they stay the files
+# that the sign-off runs judged.
+HANDOFF := $(BUILD)/handoff
+MODES := func shift
+comma := ,
+HANDOFF_VIEWS := final:$(P)/final.gds:$(PARTITION)/$(PARTITION).gds \
+  final:$(P)/final.v:$(PARTITION)/$(PARTITION).v \
+  views:$(VIEWS)/$(PARTITION).lef:$(PARTITION)/$(PARTITION).lef \
+  $(foreach corner,$(CORNERS),views:$(VIEWS)/$(PARTITION)_$(corner).lib:$(PARTITION)/$(PARTITION)_$(corner).lib) \
+  top_final:$(T)/final.gds:$(TOP)/$(TOP).gds \
+  top_final:$(T)/final.v:$(TOP)/$(TOP).v
+
+# parasitics a corner from the sign-off runs, and constraints by mode as
+# each routed level resolves them (flow/handoff_sdc.tcl)
+HANDOFF_VIEWS += $(foreach corner,$(CORNERS),signoff_$(PARTITION):$(PARTITION_VIRUS_RUN)/parasitics/$(corner).spef:$(PARTITION)/$(PARTITION)_$(corner).spef \
+  signoff_$(TOP):$(TOP_VIRUS_RUN)/parasitics/$(corner).spef:$(TOP)/$(TOP)_$(corner).spef)
+HANDOFF_SDC := $(foreach level,$(PARTITION) $(TOP),$(foreach mode,$(MODES),handoff_sdc:constraints/$(level).$(mode).sdc:$(level)/$(level).$(mode).sdc))
+
+# IR maps of both workloads
+IR_MAPS := $(foreach level,partition top block,$(foreach rail,vdd vss,ir_$(level)_$(rail)))
+HANDOFF_MAPS := $(foreach map,$(IR_MAPS),ir_maps:$(PARTITION_VIRUS_RUN)$(comma)$(TOP_VIRUS_RUN):ir_maps/$(map)_virus.png \
+  ir_maps:$(PARTITION_SUSTAINED_RUN)$(comma)$(TOP_SUSTAINED_RUN):ir_maps/$(map)_sustained.png)
+
+handoff: FORCE
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/$(PARTITION) $(HANDOFF)/$(TOP)
+	status=0; for view in $(HANDOFF_VIEWS); do \
+	  IFS=: read -r stage source name <<< "$$view"; \
+	  cp $$source $(HANDOFF)/$$name || status=1; \
+	done; \
+	for level in $(PARTITION) $(TOP); do for mode in $(MODES); do \
+	  DESIGN=$$level MODE=$$mode HANDOFF_SDC=$(HANDOFF)/$$level/$$level.$$mode.sdc \
+	    $(OPENROAD) -log $(BUILD)/$$level/logs/handoff_sdc_$$mode.log flow/handoff_sdc.tcl > /dev/null || status=1; \
+	done; done; exit $$status
+	$(MAKE) --no-print-directory ir_maps IR_MAPS_DIR=$(HANDOFF)/ir_maps
+	$(PYTHON_EXE) scripts/handoff_manifest.py $(HANDOFF) $(HANDOFF_VIEWS) $(HANDOFF_SDC) $(HANDOFF_MAPS)
+
 # Both levels to GDS with the partition's final views, the sign-off command
 # in full at each level, then the project's own checks. The partition's
 # checks run beside the top's build, and the top's own checks one after
 # another beside the top's sign-off: all of them at once, beside a detailed
-# route, needed more than 48 GB. Every item runs even when one before it
-# fails, and the summary lists each outcome.
+# route, needed more than 48 GB. The IR table, the power ratio and the
+# hand-off come last, because they read the top's sign-off run. Every item
+# runs even when one before it fails, and the summary lists each outcome.
 PARTITION_ITEMS := signoff_$(PARTITION) power_sustained_$(PARTITION) check_floorplan_final metric_latency
-TOP_CHECKS := vt_share clock_report flat_timing scan_shift power_sustained_$(TOP) ir_table power_ratio
+TOP_CHECKS := vt_share clock_report flat_timing scan_shift power_sustained_$(TOP)
+LAST_ITEMS := ir_table power_ratio handoff
 PARTITION_SIGNOFF_JOBS ?= 5
 TOP_SIGNOFF_JOBS ?= 8
 
@@ -298,7 +338,8 @@ signoff: FORCE
 	$(MAKE) $(P)/final.gds views
 	$(MAKE) -j 4 $(T)/final.gds $(addprefix item_,$(PARTITION_ITEMS)) SIGNOFF_JOBS=$(PARTITION_SIGNOFF_JOBS)
 	$(MAKE) -j 2 item_signoff_$(TOP) top_checks SIGNOFF_JOBS=$(TOP_SIGNOFF_JOBS)
+	@for item in $(LAST_ITEMS); do $(MAKE) --no-print-directory item_$$item; done
 	@echo "wall time $$(( $$(date +%s) - $$(cat $(BUILD)/signoff/start) )) s" | tee -a $(BUILD)/signoff/summary.txt
 	@! grep -q '^FAIL' $(BUILD)/signoff/summary.txt
 
-.PHONY: scan_shift check_floorplan_final signoff top_checks
+.PHONY: scan_shift check_floorplan_final handoff signoff top_checks

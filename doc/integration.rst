@@ -100,45 +100,57 @@ mode of the block. ``scan_out`` is low until the chains are stitched.
 Hand-off views
 --------------
 
-The Makefile is to build the following views from a clean checkout.
+``make handoff`` collects the views of the signed-off databases into
+``build/handoff``, with a folder for each level and one for the IR maps. It
+is the last item of ``make signoff``, so one clean rebuild gives the design
+and its views together. Nothing is rebuilt for it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 22 62
+   :widths: 14 22 64
 
    * - View
      - Cells
      - Content
    * - GDS
      - ``fsync``, ``fsync_subcarrier``
-     - layout, with the partitions merged into the top. Bump pads are not
-       drawn.
+     - layout of the routed design, with the partition merged into the
+       top. Bump pads are not drawn.
    * - LEF
-     - ``fsync``, ``fsync_subcarrier``
-     - abstract with pins by edge, obstructions and supply pins (the top's
-       on M9 at the bump squares, the partition's on M6)
+     - ``fsync_subcarrier``
+     - abstract with pins by edge, obstructions and supply pins on M6, as
+       the top places it
    * - Liberty
-     - ``fsync``, ``fsync_subcarrier``
-     - timing models at SS and FF, each written in a session of its own
-       corner
+     - ``fsync_subcarrier``
+     - timing models at SS, TT and FF, each written in a session of its own
+       corner from the routed parasitics
    * - netlist
      - ``fsync``, ``fsync_subcarrier``
      - Verilog of the routed design, scan stitched
    * - SPEF
      - ``fsync``, ``fsync_subcarrier``
-     - parasitics extracted from the routed databases
+     - the parasitics that ``signoff`` extracted at SS, TT and FF in its
+       run on the routed database; the top's hold its own nets, with the
+       partitions as macros
    * - SDC
      - ``fsync``, ``fsync_subcarrier``
-     - constraints for each mode, ``func`` and ``shift``
-   * - bump pattern
-     - ``fsync``
-     - list of bump positions and rails in the block's coordinates
-   * - partition abstract
-     - ``fsync_subcarrier``
-     - its LEF and Liberty, as the top uses them
+     - the constraints of each mode (``func``, ``shift``) as written by the
+       timer on the routed level, so that each port delay names the
+       register it counts from (chosen at SS)
    * - IR maps
-     - ``fsync``, ``fsync_subcarrier``
+     - ``fsync``, ``fsync_subcarrier``, whole block
      - static drop per rail for the power virus and the sustained workload
+
+ASAP7 has one set of extraction rules, so the three SPEF files of a level
+hold the same parasitics. The top has no LEF abstract or Liberty model of
+its own in the hand-off, and the bump pattern is the one given in the
+specification (Power grid and IR drop).
+
+``MANIFEST.tsv`` has a row for every file, with its path in the folder, its
+size in bytes, its SHA-256, the make target that wrote it, its source and
+the commit of the checkout. The commit ends in ``-dirty`` when a tracked
+file differed from it. The manifest is written only when every expected
+file is present and not empty.
 
 What is built
 -------------

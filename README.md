@@ -208,6 +208,7 @@ Nothing of the kit is copied into the repository; run-time copies go under
 | `make scan_shift` | shift simulation through every chain of both routed netlists |
 | `make ir_table power_ratio` | per-instance IR drop at 1.25 times the power and the ratio of virus to sustained cell power, from the `signoff` runs named by `PARTITION_VIRUS_RUN`, `PARTITION_SUSTAINED_RUN`, `TOP_VIRUS_RUN` and `TOP_SUSTAINED_RUN` |
 | `make ir_maps` | IR maps of the partition, the top and the whole block, per rail and workload, from the same runs into `doc/images/` |
+| `make handoff` | GDS, netlist, SPEF per corner and SDC per mode of both levels, the partition's LEF and Liberty, and the IR maps, taken from the routed databases and the `signoff` runs into `build/handoff/` with a manifest (`MANIFEST.tsv`), as the last item of `make signoff` |
 | `scripts/route_detours.py build/fsync/final.def` | routed nets much longer than their pins' half perimeter |
 | `make metric_latency` | pilot metric latency, from the partition's input port to the fused metric |
 | `tests/unit/run_all.sh` | unit benches of the acquisition path, the partition and the top |
