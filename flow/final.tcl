@@ -20,9 +20,14 @@ write_verilog $output_dir/final.v
 write_def $output_dir/final.def
 write_checkpoint final
 
-# parasitics from the routed wires
+# Parasitics from the routed wires, read back into each corner: read only
+# by the extractor, the partition's report gave +60.0 ps of setup and -11.2
+# ps of hold, against +3.8 and +11.5 with the file read into both corners.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $output_dir/final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $output_dir/final.spef
+}
 
 report_checks -path_delay max -group_path_count 20 -format end > $report_dir/final_setup.rpt
 report_checks -path_delay min -group_path_count 20 -format end > $report_dir/final_hold.rpt
