@@ -93,12 +93,12 @@ testbench run named here passes on the RTL.
      - A project script holds the sustained workload's drop, at 1.25 times
        its own power, to the same limits at every level and instance. The
        ratio of the two powers is recorded per level.
-     - ``make power_ir`` (the record of power and IR at both levels), on
-       placed databases: it solves both workloads at every instance and
-       rail and prints their power ratio. It runs, and fails: with simulated
-       activity on registers and ports only, the virus and the sustained
-       workload come out nearly equal, and the per-instance drop is over
-       3%. Not run on the routed databases.
+     - ``make ir_table power_ratio``, on the ``signoff`` runs of the power
+       virus and of the sustained workload at both levels. On the partition
+       of the full run of commit 7ecc3a8 the virus draws 31.37 mW of cell
+       power against 28.56 mW (1.098), with 0.495% and 0.471% of drop
+       (runs/power-ratio.rst). The top's pair and the per-instance table
+       have not been run on the current flow.
    * - R7
      - The kit's Liberty views carry placeholder internal and leakage power,
        about 2.8 mW for ``fakeram_256x128`` and 5.5 mW for

@@ -76,8 +76,11 @@ times the power-virus power) counts from the bumps, and the drop in the
 bumps and the package is the chip's.
 
 The macro power used for the analysis is an estimate of 12 mW a partition
-and 4.8 mW at the top, 52.8 mW in all. The block's total power comes from the
-power-virus and sustained-workload runs, which do not exist yet.
+and 4.8 mW at the top, 52.8 mW in all. On the partition of the flow of
+commit 7ecc3a8, the power virus draws 43.37 mW with 0.495% of static drop
+and the sustained workload 40.70 mW with 0.471% (runs/power-ratio.rst). The
+top's figures for both workloads on the current flow, and with them the
+block's total, are not measured yet.
 
 Modes and test
 --------------
@@ -156,19 +159,17 @@ What is built
 -------------
 
 The flow takes the partition from synthesis to GDS (``make final``): scan
-chains stitched by placement, clock tree, routing, fill, extraction, the
-routed netlist, SPEF and the layout, and from the routed database its LEF and
-timing models at SS, TT and FF, each written in a session of its own corner
-from constraints without input drivers. Those models hold the partition's
-propagated clock tree in their arcs, about 224 ps of insertion at SS and 158
-ps at FF. The top's stages to GDS run on those views, and the top drives each
-partition's clock pin from its clock port through a buffer of its own, ahead
-of its own registers. The top is routed and has its GDS, and its
-``signoff`` run feeds the grid at the 36 bumps of the plan, with 1.60% of
-static drop on VDD and 1.63% on VSS at 170 mW. Nothing is signed off yet, and
-no figure in these notes is a sign-off result. The outline, die size and
+chains stitched by placement, clock tree, routing, a repair of the last
+residuals on the routed wires, fill, extraction, the routed netlist, SPEF
+and the layout, and from the routed database its LEF and timing models at
+SS, TT and FF, each written in a session of its own corner from
+constraints without input drivers. Those models hold the partition's
+propagated clock tree in their arcs, 224.6 ps of mean insertion at SS and
+157.9 ps at FF on the flow of commit 7ecc3a8. The top's stages run on those
+views, and the top delays its own trees so that its registers meet the
+partitions' mean arrival. With the current flow the top stops at its
+global route (runs/top-global-route-edge.rst), so the block has no layout
+of the current flow and nothing is signed off. The outline, die size and
 bump count are fixed at the RTL freeze of commit 86883b4 (die 214.110 by
-474.930 um). Two figures that the chip needs are still open: the skew
-allowed between ``clk`` and ``axi_clk`` at the block's pins, and the block's
-clock insertion delay, which the top's tree does not yet balance against the
-partitions'.
+474.930 um). The skew allowed between ``clk`` and ``axi_clk`` at the
+block's pins is still open.

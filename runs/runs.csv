@@ -50,3 +50,10 @@ route,fsync,5e38929,,,,0,0,3285.0
 sign-off (full),fsync,5e38929,0.006,,-0.010,0,0,3296.4
 sign-off (make signoff from a clean clone),fsync_subcarrier,4a7ba99,-0.021,-0.098,-0.010,0,0,7226.0
 eco before its route (own timing; route stopped),fsync,0f1abd5,0.001,0.000,0.011,,,3296.9
+global_route,fsync_subcarrier,7ecc3a8,0.0001,0.000,0.0129,0,,7270.2
+route,fsync_subcarrier,7ecc3a8,,,,0,0,
+eco,fsync_subcarrier,7ecc3a8,0.0041,0.000,0.0110,,0,7278.8
+sign-off (make signoff from a clean clone),fsync_subcarrier,7ecc3a8,-0.0059,,0.0177,0,0,7278.8
+sustained power and IR (--only power,ir),fsync_subcarrier,7ecc3a8,,,,,,
+global_route (stopped by GRT-0232),fsync,7ecc3a8,,,,,,
+global_route with congestion allowed (trial),fsync,7ecc3a8,0.0021,0.000,0.0061,134,,3660.3

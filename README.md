@@ -18,101 +18,75 @@ integration notes are `doc/integration.rst`.
 
 ## Status
 
-The block is in its first full physical pass, and the RTL is frozen at
-commit 86883b4 with the outline fixed from its netlist (partition 203.742 ×
-100.440 um, die 214.110 × 474.930 um). Both levels are routed with no
-violation and have their GDS, and each has had a full `signoff` run. The
-partition's run is open on slack, clocks and electrical. The top's run (flow
-of commit 5e38929, 53 min at `-j 12`) is SIGNOFF OPEN with 25 checks
-passed, open on a reset input's hold in shift mode, clock slew, 23 slew pins
-and the partition's own verdict. Nothing is signed off. `make signoff` from
-a clean clone of commit 4a7ba99 rebuilt both levels to GDS in 3 h 59 min
-and gave every figure of those runs again (runs/make-signoff.rst).
+The RTL is frozen at commit 86883b4 and the outline is fixed from its
+netlist (partition 203.742 × 100.440 um, die 214.110 × 474.930 um). Nothing
+is signed off. The last full run is `make signoff` from a clean clone of
+commit 7ecc3a8 (8 threads, build folder outside the clone); the flow files
+that its stages read are unchanged up to commit 6ba8b38. It took the
+partition to GDS and its views in 2 h 38 min, and stopped at the top's
+global route (runs/partition-eco.rst, runs/top-global-route-edge.rst).
 
-Closed:
-- The testbench passes all 10 listed runs on the RTL, and the sustained
-  workload delivers 32.0 GBd.
-- Mutants: 26 of 30 caught at the top (86.7%, bar 85%) and 17 of 20 in
-  control logic (85%, bar 70%); 27 of 30 (90%) and 14 of 20 (70%) at the
+The partition's `signoff` run in it (`-j 5`, 53 min) is SIGNOFF FAIL with
+26 checks passed and two failed:
+- slack: setup at SS in functional mode is -5.9 ps on one endpoint, from
+  `ctrl_frame_start` to `u_acquisition.u_quantizer.word_valid`. The flow's
+  repair sessions count the `ctrl_` input delays from a different register
+  than `signoff` does (runs/partition-eco.rst). Hold is met everywhere
+  (+17.7 ps at FF).
+- record: `runs/signoff.csv` holds the figures of the earlier run; the
+  closure run is to write it (`SIGNOFF_ARGS=--record`).
+
+Closed in that run or on its databases:
+- Partition electrical: no slew or capacitance pin over its limit at any
+  corner (118 pins before); clock slew at TT 42.8 ps (bar 60 ps); port
+  registers within 33.3 ps of the mean (bar 50 ps).
+- Partition routing, DRC, LVS, equivalence, gate-level simulation,
+  crossings, grid, macros, power and IR drop: all pass. Power virus 43.37
+  mW (cells 31.37 mW), IR drop 0.443% on VDD and 0.495% on VSS against
+  0.6%. The sustained workload on the same netlist (second run, `--only
+  power,ir`) draws 40.70 mW (cells 28.56 mW) with 0.471% of drop: the virus
+  draws 1.098 times the sustained workload's cell power
+  (`scripts/power_ratio.py`, pass).
+- Partition scan shift through all 8 chains (`scripts/scan_shift.sh`),
+  floorplan check on the routed database (chains of 744 and 745 flops
+  against the 1,000 derived from the shift time, correlator density an
+  upper bound) and metric latency (14 cycles, bar 16) pass.
+- The testbench passes all its listed runs at both levels, among them
+  `load_window`, which shows that the tracking loop must clear at the delay
+  load as the RTL does; the sustained workload delivers 32.0 GBd. Mutants:
+  26 of 30 caught at the top (86.7%) and 17 of 20 in control logic (85%);
+  27 of 30 (90%) and 14 of 20 (70%) at the partition. Coverage 97.7% of
+  lines and 96.9% of branches over all RTL, 96.0% and 95.2% in the
   partition.
-- Coverage by `signoff`: 97.7% of lines and 96.9% of branches over all RTL,
-  96.0% and 95.2% in the partition, with no exclusion. It runs in CI.
-- Scan: every flop but the reset synchronizers is a scan flop, the
-  partition's 8 chains are stitched by placement, and a shift simulation of
-  the routed partition netlist passes on all 8 chains, and one of the
-  routed top netlist of the flow of commit 5e38929, with the routed
-  partition in all four instances, passes on all 40 chains.
-- The routed partition passes 25 checks of its full `signoff` run (commit
-  c1ea87e's flow, 65 min at `-j 4`): among them routing, DRC (0 markers),
-  LVS, power (38.85 mW with the four memories at 3.0 mW each), IR drop
-  (0.44% against 0.6%) and the record.
-- The top's setup and hold in functional mode, capacitance, port skew, IR
-  drop (1.60% on VDD and 1.63% on VSS against 1.8%), crossings, routing, DRC,
-  LVS and the macro views pass in its full `signoff` run
-  (runs/top-route.rst). The setup miss of 1.2 ns in the previous pass came
-  from nets that the global router had led up to 500 um round the strip's
-  congestion at the deskew memories, which now stand in back-to-back pairs
-  west of the partitions' north pins (129 detoured nets before, 15 after).
-  The top's M8 and M9 straps are 1.8 um wide every 3 um, and each bump pad
-  feeds its straps at a point every 2 um.
-- Metric latency 14 cycles (bar 16); SLVT share 0.78% of the partition,
-  1.94% of the top's own cells and 0.89% of the whole block
-  (`scripts/vt_share.tcl` on both routed databases).
-- `make ci` passes with an empty HOME.
+- `make ci` passes from a clean clone with an empty HOME (commit 7ecc3a8,
+  36 min beside the full run, 4 threads).
 
-Open (in `signoff/pending` where `signoff` judges it):
-- Partition setup: -21.4 ps on 14 `ctrl_` port registers at SS; hold: -10.4
-  ps on 20 at FF. Their clock leaf is late at FF, and the window between the
-  ports' 0 and 700 ps input delays is narrower than the SS to FF spread of a
-  path that carries hold cells.
-- Partition clocks: five `peak_phase` port registers lie 52 ps from the mean
-  arrival (bar 50 ps, the plan's own aim 30 ps), and 20 register clock pins
-  see 88 ps of slew at TT (bar 60 ps).
-- Partition slew: 118 pins over the 320 ps limit on 26 nets. The repair
-  stage on the routed wires (`flow/eco.tcl`) is not in the chain: its first
-  run rerouted the whole partition, since its extraction had reordered every
-  wire; it now extracts in a session of its own, and a trial of it still
-  left 1,990 violations after its first routing round when it was stopped
-  (runs/partition-route.rst).
-  A change to the partition now reruns the top, whose views follow it.
-- The partition's chains hold 744 or 745 flops against about 700 (8 chains
-  are fixed by the ports), and the correlator region's density after routing
-  (53.0%) lies 6.2 points under the whole partition's; the floorplan check
-  fails on both.
-- Top slew: 23 pins over the 320 ps limit at SS, up to 513 ps. The long
-  wires are `scan_in[6]` and `scan_in[7]`, driven by a BUFx2 from the south
-  half to `u_subcarrier_0` in the north, and `ctrl_pilot_x[35]`; the
-  global-route stage estimated four pins over.
-- Top hold in shift mode: -5.5 ps at SS and -10.2 ps at FF from `rst_n` to
-  the first stage of the core reset synchronizer. Shift mode times that port
-  against `core_clk`, and the flow repairs hold with the functional
-  constraints, where a maximum delay bounds it.
-- Top clock slew: 238.2 ps at TT on the AXI read data registers, 173 of
-  3,883 register clock pins over 60 ps on 12 leaf nets. The tree builder
-  placed the eight `axi_clk` leaf buffers in the channel between the
-  northern partitions, about 130 um from most of their sinks in the strip;
-  four `core_clk` leaves span the strip's height (runs/top-eco.rst).
-- Top clock balance (`scripts/clock_report.tcl`): the partitions' registers
-  lie up to 76.0 ps after the top's core mean at SS (bar 30 ps), since each
-  partition clock pin is reached 78 to 100 ps after the port and the
-  partition adds its 223.5 ps; the top's tree is not built to that latency
-  yet. Port registers of `axi_clk` lie up to 51.0 ps from their mean.
-- Flat timing of the routed top (`make flat_timing`) misses setup by 87.9 ps
-  at SS in functional mode, from `scan_in[4]` to the first scan flop of a
-  chain in `u_subcarrier_0`. The script times scan inputs into scan-in pins
-  with `scan_en` held at 0, which `signoff` and the partition's views leave
-  out, and the miss stays listed until the script excludes them. Hold is
-  met in every session (+3.9 ps at FF).
-- Power ratio and per-instance IR drop: the earlier estimate from bench
-  register activity is retired, since its drop inside the partition came
-  out about 2.7 times what `signoff` gives at the same power
-  (runs/power-and-ir.rst). The targets `make ir_table power_ratio` now
-  read the `signoff` runs of the power virus and of the sustained workload
-  at both levels. They have not yet been run on such a pair. On the two full
-  `signoff` runs in the table below, which ran the sustained workload, the
-  per-instance drop at 1.25 times the power is at most 2.55% (VDD at
-  `u_subcarrier_0`, 11.21 mV at the top and 3.08 mV in the partition)
-  against 3%. The IR maps of both workloads are not drawn yet.
+Open:
+- Partition setup on the `ctrl_` inputs (above). A trial repair stage that
+  reads the routed parasitics before the constraints, so that the register
+  the input delays count from is picked on routed clock wires, and repairs
+  setup with a 25 ps margin, is committed with its figures in
+  runs/partition-eco.rst.
+- Partition port registers: `scripts/clock_report.tcl` holds them to the
+  plan's 30 ps and fails at +33.3 ps (SS) and +30.4 ps (FF) on
+  `out_data[128]`; `signoff`'s bar of 50 ps is met.
+- Partition repair on the routed wires: it kept the routing of 54,205 of
+  54,660 nets, but the router also rerouted 50 untouched neighbours while it
+  cleared the spacing of the new wires, so `scripts/eco_wires.py` fails on
+  it; its detailed route still visits the whole die (41 min at 8 threads).
+- Top global route: the stage stops with GRT-0232 in its third incremental
+  reroute. Its final congestion lies in 134 cells of the routing grid at
+  the east edge of the partition north of the strip (x 203 to 208 um, y 280
+  to 350 um), where repeaters of long wires stand in the 5 um east margin
+  and their routes cut across the partition, which has no horizontal layer
+  for the top. Allowed to finish with that congestion, the stage gave +2.1
+  ps of setup and +6.1 ps of hold on its own estimates. The top has not been
+  routed with the current flow, so none of the top's classes (clock slew,
+  tree balance, slew, shift-mode hold, flat timing) has a result yet.
+- Top figures in the table below are from the earlier flow of commit
+  5e38929. The power ratio at the top and of the whole block, the
+  per-instance IR table, the IR maps, the hand-off views (`make handoff`)
+  and the release have not been run on the current flow.
 - The partition holds about 53,000 cells against the planned 24,000, at the
   shortest allowed correlation length (12).
 - Mutant survivors: loop corrections when the timing phase wraps just before
@@ -121,67 +95,52 @@ Open (in `signoff/pending` where `signoff` judges it):
   read 1 to 63 cycles later), the estimator's wait counter, a prediction off
   by a whole frame, and partition inputs that the top never drives to those
   values. The run `guard` is not listed, for its 24 s.
-- `make signoff` from a clean clone of commit 4a7ba99 (10 threads, with a
-  4-thread run of another build beside it) reached GDS at both levels in
-  3 h 59 min and ended after 4 h 38 min (16,693 s). The top's `signoff`
-  item in it was killed by the kernel for memory after 338 s, when the
-  top's checks all ran at once beside that other run's detailed route; it
-  was run again alone in 95 min at `-j 5` with the same verdict and
-  figures (runs/make-signoff.rst), which puts a whole run at about 5 h 34
-  min. The target now runs the top's own checks one after another beside
-  the top's sign-off, and counts a sign-off item as passed only on SIGNOFF
-  PASS.
-- The repair stage on the routed top (`make top_eco`, `flow/top/eco.tcl`)
-  splits the clock leaves whose sinks lie far from their buffer, buffers the
-  long scan-input and pilot wires, and repairs the reset input's hold in
-  shift mode. Its first run repaired them in its own timing, and was killed
-  for memory in the third round of its detailed route after 3 h 50 min at 4
-  threads, which worked over the whole top as a full route does; it is not
-  in the chain, and its result has had no `signoff` run (runs/top-eco.rst).
-- Top tree balance: a delay of 70 ps at the root of the top's `core_clk`
-  register tree alone breaks setup by 65.7 ps on the status registers that
-  take core data on `axi_clk`, and hold by 48.6 ps on scan inputs (a
-  what-if in `sta`, runs/top-eco.rst). Both trees need the delay, with a
-  repair after it.
+- Run time: the partition's first detailed route took 62 min at 8 threads
+  (peak 17.7 GB, 13,221 violations after its first pass at 27% routing
+  usage), and its repair stage 41 min more; the cause of the partition's
+  slow first pass is not found. The earlier top's detailed route took 2 h
+  3 min at 10 threads.
 
 ## Targets and results
 
-Partition figures come from the routed partition of the flow of commit
-91e14a0, with its final stage of commit c1ea87e, on the frozen RTL of commit
-86883b4, and from its full `signoff` run of that flow (runs/partition-route.rst).
-Top figures come from the flow of commit 5e38929 and its full `signoff` run
-(runs/top-route.rst). Bench,
-mutant and coverage figures come from the bench of the commit that carries
-this README.
+Partition figures come from the full `make signoff` from a clean clone of
+commit 7ecc3a8 (flow unchanged up to commit 6ba8b38) and its partition
+`signoff` runs: the power virus in `build/signoff/fsync_subcarrier`, the
+sustained workload in `build/signoff/power_sustained_fsync_subcarrier`
+(runs/partition-eco.rst, runs/partition-tree-and-slew.rst). Top figures come
+from the earlier flow of commit 5e38929 and its full `signoff` run
+(runs/top-route.rst), which ran the sustained workload; the current flow has
+not routed the top. Bench, mutant and coverage figures come from the bench
+of the commit that carries this README.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Aggregate throughput | 32.0 GBd | 32.0 GBd | bench `+test=workload` |
 | Metric latency | at most 16 cycles | 14 | `make metric_latency`, runs/coverage.rst |
-| Partition setup at SS, placed | WNS no worse than -50 ps | +8.8 ps, TNS 0, scan stitched | `make place`, runs/partition-route.rst |
+| Partition setup at SS, placed | WNS no worse than -50 ps | +9.0 ps, TNS 0, scan stitched | `make place` (flow's own estimate) |
 | Top setup at SS, placed | WNS no worse than -50 ps | -51.7 ps on the routed partition's views, on a scan output path | `make top_place`, runs/top-route.rst |
 | Top setup and hold, routed | no negative slack | met in functional mode at SS, TT and FF; hold in shift mode -10.2 ps at FF on one reset input | `signoff` slack, runs/top-route.rst |
 | Top static IR drop | 1.8% share | 1.60% VDD, 1.63% VSS (11.4 mV), fed at the 36 bumps | `signoff` ir |
 | Top power | | 170.3 mW with the four partitions at 38.85 mW each (TT, sustained workload) | `signoff` power |
-| Partition setup at SS, routed | no negative slack | -21.4 ps, 14 endpoints | `signoff`, runs/partition-route.rst |
-| Partition hold at FF, routed | no negative slack | -10.4 ps, 20 endpoints | `signoff`, runs/partition-route.rst |
-| Partition insertion delay at SS | about 250 ps at most | 223.5 ps mean (210 to 288) | `make clock_report`, runs/flat-timing.rst |
-| Partition port registers | within 30 ps of the mean | up to 52 ps | `make clock_report`, `signoff` clocks |
-| Partition cells | about 24,000 (estimate) | 50,412 synthesized, 53,485 routed | `signoff` size |
-| Partition utilization (plan's definition) | 56% | 56.0%, correlator region 53.0% | `make check_floorplan_final` |
+| Partition setup at SS, routed | no negative slack | -5.9 ps, 1 endpoint (`ctrl_frame_start` to `word_valid`) | `signoff` slack, runs/partition-eco.rst |
+| Partition hold at FF, routed | no negative slack | +17.7 ps (func and shift) | `signoff` slack |
+| Partition insertion delay at SS | about 250 ps at most | 224.6 ps mean (202.8 to 312.3) | `scripts/clock_report.tcl` |
+| Partition port registers | within 30 ps of the mean (plan), 50 ps (`signoff`) | 33.3 ps at SS, 30.4 ps at FF (`out_data[128]`) | `scripts/clock_report.tcl`, `signoff` clocks |
+| Partition cells | about 24,000 (estimate) | 50,412 synthesized, 53,751 routed | `signoff` size |
+| Partition utilization (plan's definition) | 56% | 56.0% | `make check_floorplan_final` |
 | Partition outline | fixed at RTL freeze | 203.742 × 100.440 um (20,463.8 um²), frozen | specification, RTL freeze |
 | Die | fixed at RTL freeze | 214.110 × 474.930 um (101,687 um²), frozen | specification, RTL freeze |
-| Partition power | | 38.9 mW (`signoff` power) | `signoff` |
-| Partition static IR drop | 0.6% share | 0.44% (3.08 mV) | `signoff` ir |
-| SLVT share | at most 32% | 0.78% partition, 1.94% top, 0.89% block | `scripts/vt_share.tcl` on both routed databases |
-| Partition routing, DRC, LVS | clean | clean (0 markers) | `signoff` routing, drc, lvs, runs/partition-route.rst |
+| Partition power | virus above sustained | virus 43.37 mW (cells 31.37), sustained 40.70 mW (cells 28.56), ratio 1.098 | `signoff` power, runs/power-ratio.rst |
+| Partition static IR drop | 0.6% share | virus 0.443% VDD, 0.495% VSS (3.46 mV); sustained 0.471% | `signoff` ir |
+| SLVT share | at most 32% | 1.2% of the partition's cells (flow's count); 1.94% top and 0.89% block on the earlier databases | final stage report, `scripts/vt_share.tcl` |
+| Partition routing, DRC, LVS | clean | clean | `signoff` routing, drc, lvs |
 | Mutants, all | at least 85% of 30 | 86.7% top, 90% partition | `signoff` mutants |
 | Mutants, control | at least 70% of 20 | 85% top, 70% partition | `signoff` mutants |
 | Line and branch coverage | at least 90% | 97.7% and 96.9% (all RTL) | `signoff` coverage, runs/coverage.rst |
-| Scan chains | at most about 700 flops | 744 and 745 (8 chains) | `scripts/scan_shift.sh` |
+| Scan chains | at most 1,000 flops (from the shift time) | 744 and 745 (8 chains), shift passes | `make check_floorplan_final`, `scripts/scan_shift.sh` |
 | Top | routed, signed off | routed with no violation, GDS written; full `signoff` run OPEN, 25 checks passed, setup +5.7 ps at SS, hold +7.3 ps at FF in functional mode | `signoff`, runs/top-route.rst |
-| `make signoff` wall time | noted | both levels at GDS after 3 h 59 min, summary after 4 h 38 min (clean clone of commit 4a7ba99, 10 threads); the top's sign-off item, killed for memory there, 95 min again alone: about 5 h 34 min in all | `make signoff`, runs/make-signoff.rst |
-| CI time | aim at 20 minutes | 18 min 6 s (commit c028201), 21 min 16 s (commit 340d20a), 22 min 20 s (commit 686551e), 31 min 36 s beside a sign-off run (commit a6971ba), 22 min 59 s beside a sign-off run (commit 0f1abd5), clean clones | `.ci/run`, runs/ci-empty-home.rst |
+| `make signoff` wall time | about 4 h | partition to GDS and views in 2 h 38 min, its `signoff` run 53 min beside the top; the top stopped at global route (clean clone of commit 7ecc3a8, 8 threads) | `make signoff`, runs/partition-eco.rst |
+| CI time | aim at 20 minutes | 18 min 6 s (commit c028201), 21 min 16 s (commit 340d20a), 22 min 20 s (commit 686551e), 31 min 36 s beside a sign-off run (commit a6971ba), 22 min 59 s beside a sign-off run (commit 0f1abd5), 36 min at 4 threads beside a full `make signoff` (commit 7ecc3a8), clean clones | `.ci/run`, runs/ci-empty-home.rst |
 
 ## Tools
 
