@@ -1,0 +1,112 @@
+Partition repair on the routed wires
+====================================
+
+The repair stage on the routed partition (``flow/eco.tcl``) is back in the
+chain, and the final stage starts from it. It extracts the routed wires in
+a session of its own, repairs slew, setup and hold on those parasitics,
+legalizes the new cells, and removes the wires of every net whose pins or
+cells changed before the router runs again. This record covers its first
+run in a full ``make signoff`` (clean clone of commit 7ecc3a8, 8 threads,
+``build/`` under ``/var/cache/fsync-run1``) and a trial of a setup margin on
+the same routed database.
+
+What it changed
+---------------
+
+From its log::
+
+   [INFO RSZ-0034] Found 16 slew violations.
+   [INFO RSZ-0038] Inserted 7 buffers in 8 nets.
+   [INFO RSZ-0094] Found 3 endpoints with setup violations.
+   [INFO RSZ-0046] Found 173 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 67 hold buffers.
+   eco: 405 nets touched, 331 wires removed for the router
+
+The hold endpoints were under the 20 ps margin, not under zero: the worst
+was +5.0 ps before the repair and +11.0 ps after it.
+
+Wires kept
+----------
+
+``scripts/eco_wires.py`` compares the nets of two DEFs of one level and
+fails when a net whose pins and cells are unchanged was routed again. On
+the routed database before the stage (written from ``route.odb``) against
+the final DEF::
+
+   54660 nets, 405 with new or changed pins or cells, 54205 with the same routing, 50 routed again without a change
+     rerouted: _01511_
+     ...
+     rerouted: clk
+     rerouted: clk_regs
+   FAIL: nets routed again that the ECO did not touch
+
+The router kept the routing of 54,205 nets and took the 405 touched nets
+afresh. It also ripped up and rerouted 50 untouched neighbours, among them
+segments of the clock trunk, while it cleared the spacing violations that
+the new wires made (1,320 after its first pass, then 89, 71, 1 and 0). The
+script fails on that, and the item stays open: the detailed router has no
+mode that leaves every other wire in place. The script was seen to pass on
+a DEF against itself and to fail on a copy with one net's first via moved
+by 36 nm.
+
+The detailed router's passes still visit the whole die, so the stage took
+40 min 44 s of routing at 8 threads (peak 20.2 GB), about two thirds of the
+partition's first detailed route (62 min), although it kept 99% of the
+wires.
+
+Final report
+------------
+
+The final stage extracted the routed wires in its own session, which
+annotates only one of its two corners. Its report gave +60.0 ps of setup
+and -11.2 ps of hold at FF on ``u_symbol_buffer.hold_word[*]/SI``. A session
+of the fast corner alone, with the same SPEF, gave +31.9 ps on the worst of
+those endpoints, and sign-off passed hold at every corner and mode. The
+final stage now reads the written SPEF into each corner; on the same
+database its report gives +3.8 ps of setup and +11.5 ps of hold, in line
+with the repair stage's own +4.1 and +11.0.
+
+Setup at the ``ctrl_`` inputs
+-----------------------------
+
+Sign-off's one miss on the partition was at SS in functional mode::
+
+   fail setup/func/SS: -0.005937 ns (at least 0), ctrl_frame_start to u_acquisition.u_quantizer.word_valid$_SDFF_PN0_/D; 1 of 12465 endpoints miss
+
+The input delay counts from the register nearest the mean arrival. In
+sign-off's SS session that register is clocked at 241.5 ps. The flow's
+repair sessions load the slow and the fast corner together, so the same
+rule picks the register nearest the mean at both corners, clocked at 225.6
+ps at SS. Every ``ctrl_`` input then arrives about 16 to 25 ps earlier in the
+flow than in sign-off. The same path read -14.6 ps in a session of the SS
+corner alone and +9.9 ps with both corners loaded (flow extraction, final
+database).
+
+Two changes to the repair stage were tried on the same routed database,
+each followed by the final stage and ``signoff --only slack,electrical`` on
+its result (build folders under ``/tmp``):
+
+==========================================  ===========  =============  ==================
+Repair stage                                own setup    final report   ``signoff`` setup
+                                            after repair setup          at SS, func
+==========================================  ===========  =============  ==================
+as in the full run (margin 0)               +4.1 ps      +3.8 ps        -5.9 ps
+setup margin 25 ps                          +25.6 ps     +8.9 ps        -7.1 ps
+margin 25 ps, parasitics read before the    +25.8 ps     +9.5 ps        -6.5 ps
+constraints
+==========================================  ===========  =============  ==================
+
+Every row misses on the same endpoint, and electrical passes in every row.
+The margin repaired 38 and then 25 other endpoints (31 and 21 cells resized,
+most of them to a faster threshold voltage). With the routed parasitics
+read before the constraints, a two-corner session picks the same origin
+register as sign-off (``minus[44]``, 241.5 ps at SS) and reads -6.4 ps on
+the endpoint, as sign-off does. The repair stage keeps both changes.
+
+Why the repair left this endpoint is not found. In its session the worst
+endpoint before repair was ``track`` at +4.1 ps, and every endpoint stood
+above +25 ps after it; on the rerouted result the same kind of session
+reads -6.4 ps on ``word_valid``. The repair times the nets that it changes
+on estimates until they are routed, and its hold repair follows its setup
+repair; either may account for the gap of about 30 ps, and neither has
+been checked.

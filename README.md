@@ -62,11 +62,12 @@ Closed in that run or on its databases:
   36 min beside the full run, 4 threads).
 
 Open:
-- Partition setup on the `ctrl_` inputs (above). A trial repair stage that
+- Partition setup on the `ctrl_` inputs (above). The repair stage now
   reads the routed parasitics before the constraints, so that the register
-  the input delays count from is picked on routed clock wires, and repairs
-  setup with a 25 ps margin, is committed with its figures in
-  runs/partition-eco.rst.
+  the input delays count from is the one `signoff` picks, and repairs setup
+  with a 25 ps margin. On the same routed database that left the endpoint at
+  -6.5 ps in `signoff` (runs/partition-eco.rst); why the repair passes it
+  by is not found.
 - Partition port registers: `scripts/clock_report.tcl` holds them to the
   plan's 30 ps and fails at +33.3 ps (SS) and +30.4 ps (FF) on
   `out_data[128]`; `signoff`'s bar of 50 ps is met.
