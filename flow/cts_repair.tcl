@@ -2,7 +2,10 @@ source flow/load.tcl
 
 # Port budgets now count from the tree's mean arrival, so the constraints
 # are read afresh, with both corners loaded.
-load_clocked_checkpoint cts
+load_clocked_checkpoint cts {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 set_layout_dont_use
 # the kit's delay cells, barred with its other weak cells, serve hold repair
 unset_dont_use [get_lib_cells $hold_cells]

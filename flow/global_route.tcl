@@ -1,20 +1,23 @@
 source flow/load.tcl
 
-load_clocked_checkpoint cts_repair
-set_layout_dont_use
-# the kit's delay cells, barred with its other weak cells, serve hold repair
-unset_dont_use [get_lib_cells $hold_cells]
-unset_case_analysis [get_ports {scan_en test_mode}]
-
 # level-specific router options
 set global_route_options {}
 if {[info exists ::env(GLOBAL_ROUTE_SETTINGS)]} {
   source $::env(GLOBAL_ROUTE_SETTINGS)
 }
 
-set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers_clock -]
-set_global_routing_layer_adjustment [join $routing_layers -] $routing_adjustment
-global_route -congestion_report_file $report_dir/congestion.rpt -verbose {*}$global_route_options
+# the first route ahead of the constraints, whose port delays then count
+# from a register picked on the routed clock wires
+load_clocked_checkpoint cts_repair {
+  set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers_clock -]
+  set_global_routing_layer_adjustment [join $routing_layers -] $routing_adjustment
+  global_route -congestion_report_file $report_dir/congestion.rpt -verbose {*}$global_route_options
+  estimate_parasitics -global_routing
+}
+set_layout_dont_use
+# the kit's delay cells, barred with its other weak cells, serve hold repair
+unset_dont_use [get_lib_cells $hold_cells]
+unset_case_analysis [get_ports {scan_en test_mode}]
 
 # Repair runs on the routes' parasitics, and only the nets it changed are
 # routed again. A fresh global route after repair gave every net new

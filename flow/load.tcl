@@ -67,10 +67,18 @@ proc read_corner_libraries {} {
   }
 }
 
-proc load_clocked_checkpoint {stage} {
+# The constraints pick the register that port delays count from, among the
+# registers nearest the mean clock arrival, when they are read. A stage
+# therefore estimates its wires first (the script in parasitics): picked on
+# bare pins, the register sat 16 ps earlier than the one that sign-off picks
+# on the routed partition, and every ctrl_ input path was repaired 16 ps
+# short (runs/partition-eco.rst).
+proc load_clocked_checkpoint {stage {parasitics {}}} {
   set ::clock_tree_built 1
   read_corner_libraries
   read_db $::output_dir/$stage.odb
+  source $::platform_dir/setRC.tcl
+  uplevel #0 $parasitics
   read_constraints
   set_propagated_clock [all_clocks]
 }
