@@ -9,9 +9,20 @@ source flow/eco_nets.tcl
 # The port delays count from the register nearest the mean clock arrival,
 # which the constraints pick when they are read. The parasitics are read
 # first, so that the pick sees the routed clock wires.
+#
+# The nets that the repair changes have no extracted parasitics, and with no
+# estimate behind the extraction the timer read them as bare pins (EST-0027).
+# So judged, the full run's repair took the ctrl_frame_start input path from
+# +31.4 ps to the -5.9 ps that sign-off read. The global routes' estimate
+# goes under the extraction, so that every changed net is estimated afresh
+# from its incremental global route.
 set clock_tree_built 1
 read_corner_libraries
 read_db $output_dir/route.odb
+source $platform_dir/setRC.tcl
+set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers_clock -]
+global_route -start_incremental
+estimate_parasitics -global_routing
 read_routed_parasitics route {slow fast}
 read_constraints
 set_propagated_clock [all_clocks]
@@ -20,13 +31,9 @@ unset_dont_use [get_lib_cells $hold_cells]
 unset_case_analysis [get_ports {scan_en test_mode}]
 record_layout_state
 
-set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers_clock -]
-global_route -start_incremental
 repair_design {*}$repair_design_options
-# This session picks the register that port delays count from across both
-# corners, up to 25 ps earlier at SS than the one that sign-off picks in its
-# own SS session, so setup is repaired with that margin.
-repair_timing -setup -setup_margin 25
+# margin for the changed nets, which are estimated and not yet extracted
+repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
