@@ -34,6 +34,69 @@ set place_density 0.6
 set port_buffer_top BUFx4_ASAP7_75t_L
 set tie_separation 5
 
+# Every legalization at the top keeps logic and repair buffers out of the
+# east margin beside the partitions, where a cell has pins that only a
+# horizontal step over the partition reaches, and the partitions leave the
+# top no horizontal layer: such cells overflowed 134 cells of the routing
+# grid (runs/top-global-route-edge.rst). Cells that land there, other than
+# port buffers, are moved into the nearer channel, further west each round
+# where the channel's east end is full, and legalized again. A
+# placement blockage can't serve, since the legalizer's own check then fails
+# every endcap in the margin. Repeaters over the middle of a partition lie
+# up to 50 um from the nearest row, so a cell may move 120 um upright,
+# against the legalizer's default of 100 rows.
+proc margin_intruders {} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach partition [$block getInsts] {
+    if {[[$partition getMaster] getName] ni $::synth_blackboxes} continue
+    set box [$partition getBBox]
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] ne "PLACED"} continue
+      lassign [$inst getLocation] x y
+      if {$x < [$box xMax] || $y < [$box yMin] || $y >= [$box yMax]} continue
+      set port 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [llength [$net getBTerms]]} {
+          set port 1
+        }
+      }
+      if {!$port} {
+        lappend found $inst $box
+      }
+    }
+  }
+  return $found
+}
+
+if {[info commands detailed_placement] ne "" && [info commands legalize_in_rows] eq ""} {
+  rename detailed_placement legalize_in_rows
+  proc detailed_placement {args} {
+    legalize_in_rows -max_displacement {30 120} {*}$args
+    for {set round 0} {$round < 5} {incr round} {
+      set intruders [margin_intruders]
+      if {![llength $intruders]} break
+      foreach {inst box} $intruders {
+        lassign [$inst getLocation] x y
+        set x [expr {[$box xMax] - [ord::microns_to_dbu [expr {5.0 + 15.0 * $round}]]}]
+        set step [ord::microns_to_dbu 1.08]
+        if {[$box yMax] - $y < $y - [$box yMin]} {
+          $inst setLocation $x [expr {[$box yMax] + $step}]
+        } else {
+          $inst setLocation $x [expr {[$box yMin] - $step - [[$inst getMaster] getHeight]}]
+        }
+      }
+      puts "[expr {[llength $intruders] / 2}] cells moved out of the east margin beside the partitions"
+      legalize_in_rows -max_displacement {30 120} {*}$args
+    }
+    set left [expr {[llength [margin_intruders]] / 2}]
+    if {$left} {
+      puts "$left cells left in the east margin beside the partitions"
+    }
+  }
+}
+
 # clock tree
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_gate_cell ICGx2_ASAP7_75t_SL

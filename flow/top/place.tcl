@@ -7,30 +7,6 @@ set_layout_dont_use
 # placement moves them up to 50 um to the nearest row. Repair therefore runs
 # on the legal placement and is legalized again.
 detailed_placement
-
-# Repair buffers stay out of the east margin beside the partitions. A
-# repeater that legalization moves there from a long wire over a partition
-# has pins that only a horizontal step over the partition reaches, and the
-# partitions leave the top no horizontal layer: 134 cells of the routing
-# grid overflowed so (runs/top-global-route-edge.rst). The port buffers
-# already in the margin are held where they are.
-set block [ord::get_db_block]
-set core [$block getCoreArea]
-set margin_cells 0
-foreach partition [instances_of $partition_name] {
-  set box [$partition getBBox]
-  odb::dbBlockage_create $block [$box xMax] [$box yMin] [$core xMax] [$box yMax]
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    lassign [$inst getLocation] x y
-    if {$x >= [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-      $inst setPlacementStatus FIRM
-      incr margin_cells
-    }
-  }
-}
-puts "$margin_cells cells held in the east margin beside the partitions"
-
 estimate_parasitics -placement
 repair_design {*}$repair_design_options
 repair_timing -setup -setup_margin 0
