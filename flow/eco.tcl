@@ -13,16 +13,17 @@ source flow/eco_nets.tcl
 # The nets that the repair changes have no extracted parasitics, and with no
 # estimate behind the extraction the timer read them as bare pins (EST-0027).
 # So judged, the full run's repair took the ctrl_frame_start input path from
-# +31.4 ps to the -5.9 ps that sign-off read. The global routes' estimate
-# goes under the extraction, so that every changed net is estimated afresh
-# from its incremental global route.
+# +31.4 ps to the -5.9 ps that sign-off read. The placement estimate goes
+# under the extraction, so that every changed net is estimated afresh. The
+# global routes can't serve: after detailed routing some no longer reach
+# every pin, and repair stops on them (RSZ-0074).
 set clock_tree_built 1
 read_corner_libraries
 read_db $output_dir/route.odb
 source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers_clock -]
 global_route -start_incremental
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 read_routed_parasitics route {slow fast}
 read_constraints
 set_propagated_clock [all_clocks]

@@ -103,10 +103,40 @@ read before the constraints, a two-corner session picks the same origin
 register as sign-off (``minus[44]``, 241.5 ps at SS) and reads -6.4 ps on
 the endpoint, as sign-off does. The repair stage keeps both changes.
 
-Why the repair left this endpoint is not found. In its session the worst
-endpoint before repair was ``track`` at +4.1 ps, and every endpoint stood
-above +25 ps after it; on the rerouted result the same kind of session
-reads -6.4 ps on ``word_valid``. The repair times the nets that it changes
-on estimates until they are routed, and its hold repair follows its setup
-repair; either may account for the gap of about 30 ps, and neither has
-been checked.
+Cause
+-----
+
+The repair stage's log holds the answer::
+
+   [WARNING EST-0027] no estimated parasitics. Using wire load models.
+
+It read the extracted parasitics but had no estimate of its own, so every
+net that its repair changed was timed as bare pins until it was routed
+again. On the routed database before the repair, in a session that reads
+the extraction before the constraints (so that it picks sign-off's
+register), the path stood at +31.4 ps. After the repair and its reroute,
+sign-off read -5.9 ps on the falling edge:
+
+============================================  =============  ==========
+``ctrl_frame_start`` to ``word_valid``        routed         sign-off,
+                                              database       after repair
+============================================  =============  ==========
+load on ``place3424`` (BUFx3)                 12.5 fF        17.1 fF
+``place3424`` to ``_91090_/Y``                52.6 ps        92.9 ps
+data arrival at SS                            1109.2 ps      1156.8 ps
+slack                                         +31.4 ps       -5.9 ps
+============================================  =============  ==========
+
+The repair added a load to the net of ``place3424`` and the router took
+that net afresh; the stage itself saw no wire on it.
+
+The repair stage now estimates every net from the placement before it
+reads the extraction, which then replaces the estimate on every net it
+covers, and the nets that the repair changes are estimated afresh. An
+estimate from the global routes under the extraction gave the same +31.4
+ps and the same worst slack (+4.05 ps) as the extraction alone, but repair
+then stopped on a net whose guides no longer reach every pin after
+detailed routing (``RSZ-0074 Failed to build tree from global routes``). The setup margin falls to 10 ps, for the estimates of the changed
+nets. The stages before routing estimate their wires before they read the
+constraints too (``flow/load.tcl``), so that their port delays count from
+a register picked on wire delays.

@@ -40,8 +40,55 @@ margin's vertical tracks are full, the router takes M7 over the partition's
 edge instead and then needs a horizontal step back to the pin, which only
 the partition's area offers.
 
-Not done: no change to the stage has been tried beyond allowing the
-congestion, and no detailed route has been run on that result. The causes
-to work on are the repeaters and top cells that placement puts in the east
-margin beside the northern partitions, and the 20 ps hold margin that put
-290 buffers on the pilot crossings.
+Fix
+---
+
+Every legalization at the top now moves cells other than port buffers out
+of the east margin beside the partitions, into the nearer channel, and
+legalizes again (``flow/fsync.tcl``, around the legalizer). A placement
+blockage over the margin was tried first and failed in the legalizer's own
+check (``DPL-0004 Placed in rows check failed (4264)``), because the
+endcaps and port buffers that stand in the margin then lie in a blockage.
+Repeaters that repair puts over the middle of a partition lie up to 50 um
+from the nearest row, and with the default reach of 100 rows three of them
+could not be placed (``DPL-0036``), so the top's legalizations may move a
+cell 120 um upright.
+
+A first version moved the cells to the margin's end only: 31 cells went
+back into the margin at every round, and the stage still stopped, on one
+cell of the routing grid::
+
+   violation type: Horizontal congestion
+   	srcs: net:net9356
+   	comment: capacity:0 usage:1 overflow:1
+   	bbox = (208.0500, 303.2400) - (208.6200, 303.8100) on Layer -
+
+Moved 5 um into the channel and a further 15 um west each round, every
+cell stayed out after one round (100 at placement, 6 after the tree, 64
+after its repair, 90 and 84 in the global-route stage).
+
+Result
+------
+
+The stages from placement to global route on the same partition views
+(the run of 7ecc3a8), flow of commit bdc1559, 6 threads:
+
+=============================  ===============  =====================
+Global-route stage             before           after
+=============================  ===============  =====================
+cells of the grid overflowed   134 (GRT-0232)   0
+usage after the first route    16.56%           16.54%
+wirelength after first route   435,371 um       434,984 um
+setup at SS (own estimate)     +2.1 ps          +25.1 ps
+hold at FF (own estimate)      +6.1 ps          +16.8 ps
+cells                          24,041           24,172
+slew or capacitance misses     not reported     0
+=============================  ===============  =====================
+
+The figures before are those of the copy with congestion allowed in every
+call of the router.
+
+The stage took 24 min, most of it in the incremental reroute after hold
+repair (294 hold buffers, 301 endpoints under the 20 ps margin). Not
+checked yet: whether the detailed router finds the margins' vertical
+tracks enough, and the timing after extraction.
