@@ -41,7 +41,7 @@ check_placement -verbose
 release_touched_wires
 global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
 
-detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+route_released_wires -output_drc $report_dir/eco_drc.rpt -verbose 1
 check_antennas -report_file $report_dir/eco_antennas.rpt
 global_connect
 

@@ -52,3 +52,35 @@ proc release_touched_wires {} {
   }
   puts "eco: [dict size $touched] nets touched, $destroyed wires removed for the router"
 }
+
+# The detailed router can stop on a pin left with no access point
+# (DRT-1231), on a net that the repair did not touch. That net loses its
+# wire too, and the route runs again.
+proc route_released_wires {args} {
+  set block [ord::get_db_block]
+  for {set round 0} {$round < 3} {incr round} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$args} error]
+    set messages [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set released 0
+    foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $messages] {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "no pin $pin in the database"
+      }
+      set wire [[$iterm getNet] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr released
+      }
+    }
+    if {!$released} {
+      error $error
+    }
+    puts "eco: $released more wires removed for pins without an access point"
+  }
+  error "detailed route still stops on pins without an access point"
+}
