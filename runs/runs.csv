@@ -57,3 +57,9 @@ sign-off (make signoff from a clean clone),fsync_subcarrier,7ecc3a8,-0.0059,,0.0
 sustained power and IR (--only power,ir),fsync_subcarrier,7ecc3a8,,,,,,
 global_route (stopped by GRT-0232),fsync,7ecc3a8,,,,,,
 global_route with congestion allowed (trial),fsync,7ecc3a8,0.0021,0.000,0.0061,134,,3660.3
+cts_repair (stages from the floorplan on the synthesis of 7ecc3a8),fsync_subcarrier,afcc2d4,0.0054,0.000,0.0181,,,7224.1
+global_route,fsync_subcarrier,afcc2d4,-0.0013,-0.0013,0.0148,0,,7239.2
+eco (stopped by RSZ-0074 at its first repair),fsync_subcarrier,6ceebeb,,,,,,
+eco (stopped by DRT-1231 after 40 min of routing),fsync_subcarrier,f352ee5,,,,,,
+global_route (trial: cells moved to the margin's end; stopped by GRT-0232),fsync,uncommitted draft of bdc1559,,,,1,,
+global_route (on the partition views of 7ecc3a8),fsync,bdc1559,0.0251,0.000,0.0168,0,,3689.7

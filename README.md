@@ -21,20 +21,36 @@ integration notes are `doc/integration.rst`.
 The RTL is frozen at commit 86883b4 and the outline is fixed from its
 netlist (partition 203.742 × 100.440 um, die 214.110 × 474.930 um). Nothing
 is signed off. The last full run is `make signoff` from a clean clone of
-commit 7ecc3a8 (8 threads, build folder outside the clone); the flow files
-that its stages read are unchanged up to commit 6ba8b38. It took the
+commit 7ecc3a8 (8 threads, build folder outside the clone). It took the
 partition to GDS and its views in 2 h 38 min, and stopped at the top's
 global route (runs/partition-eco.rst, runs/top-global-route-edge.rst).
 
 The partition's `signoff` run in it (`-j 5`, 53 min) is SIGNOFF FAIL with
 26 checks passed and two failed:
 - slack: setup at SS in functional mode is -5.9 ps on one endpoint, from
-  `ctrl_frame_start` to `u_acquisition.u_quantizer.word_valid`. The flow's
-  repair sessions count the `ctrl_` input delays from a different register
-  than `signoff` does (runs/partition-eco.rst). Hold is met everywhere
-  (+17.7 ps at FF).
+  `ctrl_frame_start` to `u_acquisition.u_quantizer.word_valid`. Hold is met
+  everywhere (+17.7 ps at FF).
 - record: `runs/signoff.csv` holds the figures of the earlier run; the
   closure run is to write it (`SIGNOFF_ARGS=--record`).
+
+Since that run the flow has changed at the causes of both stops. Each
+change was tried on copies of that run's databases (build folders outside
+the clone, stages run one by one from the commits named):
+- Top global route (commit bdc1559): every legalization at the top moves
+  logic and repair buffers out of the east margin beside the partitions,
+  whose repeaters had overflowed 134 cells of the routing grid. The stage
+  now ends with no overflow, +25.1 ps of setup and +16.8 ps of hold on its
+  own estimates (runs/top-global-route-edge.rst).
+- Partition `ctrl_` miss (commits afcc2d4 to 5d63531): the repair stage on
+  the routed wires timed every net that it changed as bare pins
+  (`EST-0027`), and so took the path from +31.4 ps on the routed database
+  to -5.9 ps in `signoff`. It now estimates the changed nets from the
+  placement under the extraction, and the stages before routing estimate
+  their wires before their constraints pick the register that port delays
+  count from (runs/partition-eco.rst). The repair stage also routes again
+  when the detailed router stops on a pin without an access point
+  (`DRT-1231`), which stopped its first run on these commits after 40
+  minutes of routing.
 
 Closed in that run or on its databases:
 - Partition electrical: no slew or capacitance pin over its limit at any
@@ -62,28 +78,20 @@ Closed in that run or on its databases:
   36 min beside the full run, 4 threads).
 
 Open:
-- Partition setup on the `ctrl_` inputs (above). The repair stage now
-  reads the routed parasitics before the constraints, so that the register
-  the input delays count from is the one `signoff` picks, and repairs setup
-  with a 25 ps margin. On the same routed database that left the endpoint at
-  -6.5 ps in `signoff` (runs/partition-eco.rst); why the repair passes it
-  by is not found.
+- Partition setup on the `ctrl_` inputs: the cause is fixed in the flow
+  (above), and no `signoff` run has judged a partition built with the fix
+  yet.
 - Partition port registers: `scripts/clock_report.tcl` holds them to the
   plan's 30 ps and fails at +33.3 ps (SS) and +30.4 ps (FF) on
   `out_data[128]`; `signoff`'s bar of 50 ps is met.
 - Partition repair on the routed wires: it kept the routing of 54,205 of
-  54,660 nets, but the router also rerouted 50 untouched neighbours while it
-  cleared the spacing of the new wires, so `scripts/eco_wires.py` fails on
-  it; its detailed route still visits the whole die (41 min at 8 threads).
-- Top global route: the stage stops with GRT-0232 in its third incremental
-  reroute. Its final congestion lies in 134 cells of the routing grid at
-  the east edge of the partition north of the strip (x 203 to 208 um, y 280
-  to 350 um), where repeaters of long wires stand in the 5 um east margin
-  and their routes cut across the partition, which has no horizontal layer
-  for the top. Allowed to finish with that congestion, the stage gave +2.1
-  ps of setup and +6.1 ps of hold on its own estimates. The top has not been
-  routed with the current flow, so none of the top's classes (clock slew,
-  tree balance, slew, shift-mode hold, flat timing) has a result yet.
+  54,660 nets in the full run, but the router also rerouted 50 untouched
+  neighbours while it cleared the spacing of the new wires, so
+  `scripts/eco_wires.py` fails on it; its detailed route still visits the
+  whole die (41 min at 8 threads in the full run).
+- Top: routed with the current flow only as far as global route (above);
+  none of the top's classes (clock slew, tree balance, slew, shift-mode
+  hold, flat timing) has a result on the current flow yet.
 - Top figures in the table below are from the earlier flow of commit
   5e38929. The power ratio at the top and of the whole block, the
   per-instance IR table, the IR maps, the hand-off views (`make handoff`)
