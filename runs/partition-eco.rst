@@ -140,3 +140,43 @@ detailed routing (``RSZ-0074 Failed to build tree from global routes``). The set
 nets. The stages before routing estimate their wires before they read the
 constraints too (``flow/load.tcl``), so that their port delays count from
 a register picked on wire delays.
+
+Rebuilt partition
+-----------------
+
+The partition was rebuilt from its floorplan on the synthesis of the full
+run, with the flow of commit afcc2d4 up to the detailed route and of
+commit 5d63531 for the repair stage and after (8 threads, then 6 beside the
+top's detailed route; build folder outside the clone). The repair stage's
+first run on commit 6ceebeb stopped on ``RSZ-0074`` and its second, on
+commit f352ee5, on ``DRT-1231`` after 40 minutes of routing::
+
+   [ERROR DRT-1231] Pin u_symbol_buffer.hold_word\[184\]$_DFF_P_/SI does not have access point
+   [ERROR DRT-1231] Pin u_symbol_buffer.hold_word\[244\]$_DFF_P_/SI does not have access point
+
+On commit 5d63531 the stage removed those two nets' wires and routed
+again, which cost a second full detailed route (about 45 minutes).
+
+=========================================  ===============  ===============
+                                           full run         rebuilt
+                                           (7ecc3a8)        (5d63531)
+=========================================  ===============  ===============
+global route, setup / hold (estimates)     +0.1 / +12.9 ps  -1.3 / +14.8 ps
+repair: nets touched                       405              480
+repair: hold buffers                       67               55
+repair, own setup / hold                   +4.1 / +11.0 ps  +12.0 / +12.1 ps
+final report, setup / hold                 +3.8 / +11.5 ps  +3.5 / +4.2 ps
+``signoff`` setup at SS, func              -5.9 ps          +11.6 ps
+``signoff`` hold at FF                     +17.7 ps         +12.6 ps
+``signoff`` electrical                     pass             pass
+``scripts/eco_wires.py``                   FAIL, 50 nets    FAIL, 48 nets
+=========================================  ===============  ===============
+
+The rebuilt partition's ``signoff`` figures come from ``signoff --only
+slack,electrical,clocks`` (``build/signoff/fsync_subcarrier_timing``, 8
+jobs), which is no sign-off: it judged every corner and mode of slack and
+passed all but the pending row of the old miss, under which nothing fails
+now. Of the 48 untouched nets that the router took again, two are the
+nets that the stage released for ``DRT-1231``. The full ``signoff`` run and
+the project's other checks were not run on the rebuilt partition, and the
+top was built on the views of the full run's partition, not this one.

@@ -52,6 +52,22 @@ the clone, stages run one by one from the commits named):
   (`DRT-1231`), which stopped its first run on these commits after 40
   minutes of routing.
 
+Results of those trials, none of them a full `signoff` run:
+- The rebuilt partition (commits afcc2d4 to 5d63531) meets setup at every
+  corner and mode, +11.6 ps at SS, and hold, +12.6 ps at FF, with no slew
+  or capacitance miss (`signoff --only slack,electrical,clocks`,
+  runs/partition-eco.rst).
+- The top (commit bdc1559, on the full run's partition views) routed with
+  no violation in 3 h 6 min at 8 threads (peak 25.5 GB), and its GDS was
+  written. `signoff --only slack,electrical,clocks` passes setup everywhere
+  (+15.8 ps at SS) and fails hold at FF by 4.3 ps on two AXI write-data
+  registers, slew at SS on 2 pins (up to 495 ps), and clock slew at TT on
+  48 pins (up to 78.1 ps against 60 ps). The partitions' registers lie
+  within 20.3 ps of the top's mean clock arrival (`scripts/clock_report.tcl`,
+  was 76 ps); its AXI port registers do not (79.3 ps at SS against the
+  plan's 30 ps), and those are the registers that miss hold
+  (runs/top-detailed-route.rst).
+
 Closed in that run or on its databases:
 - Partition electrical: no slew or capacitance pin over its limit at any
   corner (118 pins before); clock slew at TT 42.8 ps (bar 60 ps); port
@@ -78,9 +94,8 @@ Closed in that run or on its databases:
   36 min beside the full run, 4 threads).
 
 Open:
-- Partition setup on the `ctrl_` inputs: the cause is fixed in the flow
-  (above), and no `signoff` run has judged a partition built with the fix
-  yet.
+- Partition: the rebuilt partition has not had a full `signoff` run, nor
+  the project's own checks; `runs/signoff.csv` is not renewed.
 - Partition port registers: `scripts/clock_report.tcl` holds them to the
   plan's 30 ps and fails at +33.3 ps (SS) and +30.4 ps (FF) on
   `out_data[128]`; `signoff`'s bar of 50 ps is met.
@@ -89,9 +104,15 @@ Open:
   neighbours while it cleared the spacing of the new wires, so
   `scripts/eco_wires.py` fails on it; its detailed route still visits the
   whole die (41 min at 8 threads in the full run).
-- Top: routed with the current flow only as far as global route (above);
-  none of the top's classes (clock slew, tree balance, slew, shift-mode
-  hold, flat timing) has a result on the current flow yet.
+- Top: hold at FF (-4.3 ps, 2 endpoints from `s_axi_wvalid`), slew at SS
+  (2 pins) and clock slew at TT (48 pins, 78.1 ps) miss in `signoff`; the
+  AXI port registers sit 79.3 ps from the mean. The repair stage on the
+  routed top (`flow/top/eco.tcl`) is not in the chain and was not run. No
+  full `signoff` run, flat timing, scan shift, power and IR pair, IR maps or
+  hand-off has been run on the current top.
+- The top's detailed route took 3 h 6 min (2 h 3 min for the earlier top
+  at 10 threads), so a `make signoff` from a clean clone does not fit in six
+  hours yet.
 - Top figures in the table below are from the earlier flow of commit
   5e38929. The power ratio at the top and of the whole block, the
   per-instance IR table, the IR maps, the hand-off views (`make handoff`)
@@ -118,8 +139,10 @@ commit 7ecc3a8 (flow unchanged up to commit 6ba8b38) and its partition
 sustained workload in `build/signoff/power_sustained_fsync_subcarrier`
 (runs/partition-eco.rst, runs/partition-tree-and-slew.rst). Top figures come
 from the earlier flow of commit 5e38929 and its full `signoff` run
-(runs/top-route.rst), which ran the sustained workload; the current flow has
-not routed the top. Bench, mutant and coverage figures come from the bench
+(runs/top-route.rst), which ran the sustained workload, except where a row
+names the routed top of commit bdc1559 (runs/top-detailed-route.rst). Rows
+that name the rebuilt partition come from its build with commits afcc2d4 to
+5d63531 (runs/partition-eco.rst). Bench, mutant and coverage figures come from the bench
 of the commit that carries this README.
 
 | Target | Specification | Measured | Run |
@@ -128,11 +151,11 @@ of the commit that carries this README.
 | Metric latency | at most 16 cycles | 14 | `make metric_latency`, runs/coverage.rst |
 | Partition setup at SS, placed | WNS no worse than -50 ps | +9.0 ps, TNS 0, scan stitched | `make place` (flow's own estimate) |
 | Top setup at SS, placed | WNS no worse than -50 ps | -51.7 ps on the routed partition's views, on a scan output path | `make top_place`, runs/top-route.rst |
-| Top setup and hold, routed | no negative slack | met in functional mode at SS, TT and FF; hold in shift mode -10.2 ps at FF on one reset input | `signoff` slack, runs/top-route.rst |
+| Top setup and hold, routed | no negative slack | setup +15.8 ps at SS; hold -4.3 ps at FF on 2 endpoints in both modes (routed top of commit bdc1559); the earlier top missed hold in shift mode by 10.2 ps | `signoff --only slack,electrical,clocks`, runs/top-detailed-route.rst |
 | Top static IR drop | 1.8% share | 1.60% VDD, 1.63% VSS (11.4 mV), fed at the 36 bumps | `signoff` ir |
 | Top power | | 170.3 mW with the four partitions at 38.85 mW each (TT, sustained workload) | `signoff` power |
-| Partition setup at SS, routed | no negative slack | -5.9 ps, 1 endpoint (`ctrl_frame_start` to `word_valid`) | `signoff` slack, runs/partition-eco.rst |
-| Partition hold at FF, routed | no negative slack | +17.7 ps (func and shift) | `signoff` slack |
+| Partition setup at SS, routed | no negative slack | +11.6 ps on the partition rebuilt with commits afcc2d4 to 5d63531; -5.9 ps, 1 endpoint, in the full run | `signoff --only slack,electrical,clocks` and `signoff`, runs/partition-eco.rst |
+| Partition hold at FF, routed | no negative slack | +12.6 ps rebuilt; +17.7 ps in the full run (func and shift) | `signoff` slack |
 | Partition insertion delay at SS | about 250 ps at most | 224.6 ps mean (202.8 to 312.3) | `scripts/clock_report.tcl` |
 | Partition port registers | within 30 ps of the mean (plan), 50 ps (`signoff`) | 33.3 ps at SS, 30.4 ps at FF (`out_data[128]`) | `scripts/clock_report.tcl`, `signoff` clocks |
 | Partition cells | about 24,000 (estimate) | 50,412 synthesized, 53,751 routed | `signoff` size |
@@ -141,13 +164,13 @@ of the commit that carries this README.
 | Die | fixed at RTL freeze | 214.110 × 474.930 um (101,687 um²), frozen | specification, RTL freeze |
 | Partition power | virus above sustained | virus 43.37 mW (cells 31.37), sustained 40.70 mW (cells 28.56), ratio 1.098 | `signoff` power, runs/power-ratio.rst |
 | Partition static IR drop | 0.6% share | virus 0.443% VDD, 0.495% VSS (3.46 mV); sustained 0.471% | `signoff` ir |
-| SLVT share | at most 32% | 1.2% of the partition's cells (flow's count); 1.94% top and 0.89% block on the earlier databases | final stage report, `scripts/vt_share.tcl` |
+| SLVT share | at most 32% | 1.2% of the partition's cells; 2.87% of the top's and 1.36% of the whole block on the routed top of commit bdc1559 | `scripts/vt_share.tcl` |
 | Partition routing, DRC, LVS | clean | clean | `signoff` routing, drc, lvs |
 | Mutants, all | at least 85% of 30 | 86.7% top, 90% partition | `signoff` mutants |
 | Mutants, control | at least 70% of 20 | 85% top, 70% partition | `signoff` mutants |
 | Line and branch coverage | at least 90% | 97.7% and 96.9% (all RTL) | `signoff` coverage, runs/coverage.rst |
 | Scan chains | at most 1,000 flops (from the shift time) | 744 and 745 (8 chains), shift passes | `make check_floorplan_final`, `scripts/scan_shift.sh` |
-| Top | routed, signed off | routed with no violation, GDS written; full `signoff` run OPEN, 25 checks passed, setup +5.7 ps at SS, hold +7.3 ps at FF in functional mode | `signoff`, runs/top-route.rst |
+| Top | routed, signed off | routed with no violation and GDS written (commit bdc1559, on the full run's partition views), no full `signoff` run; the earlier top's full run was OPEN with 25 checks passed | runs/top-detailed-route.rst, runs/top-route.rst |
 | `make signoff` wall time | about 4 h | partition to GDS and views in 2 h 38 min, its `signoff` run 53 min beside the top; the top stopped at global route (clean clone of commit 7ecc3a8, 8 threads) | `make signoff`, runs/partition-eco.rst |
 | CI time | aim at 20 minutes | 18 min 6 s (commit c028201), 21 min 16 s (commit 340d20a), 22 min 20 s (commit 686551e), 31 min 36 s beside a sign-off run (commit a6971ba), 22 min 59 s beside a sign-off run (commit 0f1abd5), 36 min at 4 threads beside a full `make signoff` (commit 7ecc3a8), clean clones | `.ci/run`, runs/ci-empty-home.rst |
 
