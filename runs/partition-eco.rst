@@ -180,3 +180,10 @@ now. Of the 48 untouched nets that the router took again, two are the
 nets that the stage released for ``DRT-1231``. The full ``signoff`` run and
 the project's other checks were not run on the rebuilt partition, and the
 top was built on the views of the full run's partition, not this one.
+
+The clocks check of that run passed, and ``scripts/clock_report.tcl`` on
+the rebuilt partition puts its 1,048 port registers within 15.8 ps of the
+mean arrival at SS and 15.2 ps at FF (33.3 and 30.4 ps in the full run),
+with a mean insertion delay of 221.5 ps (204.3 to 268.5 ps). The clock
+tree stage's own script did not change, and why the spread narrowed was
+not checked.

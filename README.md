@@ -55,8 +55,11 @@ the clone, stages run one by one from the commits named):
 Results of those trials, none of them a full `signoff` run:
 - The rebuilt partition (commits afcc2d4 to 5d63531) meets setup at every
   corner and mode, +11.6 ps at SS, and hold, +12.6 ps at FF, with no slew
-  or capacitance miss (`signoff --only slack,electrical,clocks`,
-  runs/partition-eco.rst).
+  or capacitance miss, and passes the clocks check
+  (`signoff --only slack,electrical,clocks`, runs/partition-eco.rst). Its
+  port registers lie within 15.8 ps of the mean clock arrival at SS and
+  15.2 ps at FF (`scripts/clock_report.tcl`, plan 30 ps; 33.3 ps in the
+  full run), with a mean insertion delay of 221.5 ps (204.3 to 268.5).
 - The top (commit bdc1559, on the full run's partition views) routed with
   no violation in 3 h 6 min at 8 threads (peak 25.5 GB), and its GDS was
   written. `signoff --only slack,electrical,clocks` passes setup everywhere
@@ -96,14 +99,11 @@ Closed in that run or on its databases:
 Open:
 - Partition: the rebuilt partition has not had a full `signoff` run, nor
   the project's own checks; `runs/signoff.csv` is not renewed.
-- Partition port registers: `scripts/clock_report.tcl` holds them to the
-  plan's 30 ps and fails at +33.3 ps (SS) and +30.4 ps (FF) on
-  `out_data[128]`; `signoff`'s bar of 50 ps is met.
-- Partition repair on the routed wires: it kept the routing of 54,205 of
-  54,660 nets in the full run, but the router also rerouted 50 untouched
-  neighbours while it cleared the spacing of the new wires, so
-  `scripts/eco_wires.py` fails on it; its detailed route still visits the
-  whole die (41 min at 8 threads in the full run).
+- Partition repair on the routed wires: the router also reroutes untouched
+  neighbours while it clears the spacing of the new wires (50 nets in the
+  full run, 48 in the rebuilt partition), so `scripts/eco_wires.py` fails
+  on it; its detailed route still visits the whole die (41 min at 8
+  threads in the full run, about 45 min a pass in the rebuilt one).
 - Top: hold at FF (-4.3 ps, 2 endpoints from `s_axi_wvalid`), slew at SS
   (2 pins) and clock slew at TT (48 pins, 78.1 ps) miss in `signoff`; the
   AXI port registers sit 79.3 ps from the mean. The repair stage on the
@@ -156,8 +156,8 @@ of the commit that carries this README.
 | Top power | | 170.3 mW with the four partitions at 38.85 mW each (TT, sustained workload) | `signoff` power |
 | Partition setup at SS, routed | no negative slack | +11.6 ps on the partition rebuilt with commits afcc2d4 to 5d63531; -5.9 ps, 1 endpoint, in the full run | `signoff --only slack,electrical,clocks` and `signoff`, runs/partition-eco.rst |
 | Partition hold at FF, routed | no negative slack | +12.6 ps rebuilt; +17.7 ps in the full run (func and shift) | `signoff` slack |
-| Partition insertion delay at SS | about 250 ps at most | 224.6 ps mean (202.8 to 312.3) | `scripts/clock_report.tcl` |
-| Partition port registers | within 30 ps of the mean (plan), 50 ps (`signoff`) | 33.3 ps at SS, 30.4 ps at FF (`out_data[128]`) | `scripts/clock_report.tcl`, `signoff` clocks |
+| Partition insertion delay at SS | about 250 ps at most | 221.5 ps mean (204.3 to 268.5) on the rebuilt partition; 224.6 ps (202.8 to 312.3) in the full run | `scripts/clock_report.tcl` |
+| Partition port registers | within 30 ps of the mean (plan), 50 ps (`signoff`) | 15.8 ps at SS, 15.2 ps at FF on the rebuilt partition; 33.3 ps at SS in the full run | `scripts/clock_report.tcl`, `signoff` clocks |
 | Partition cells | about 24,000 (estimate) | 50,412 synthesized, 53,751 routed | `signoff` size |
 | Partition utilization (plan's definition) | 56% | 56.0% | `make check_floorplan_final` |
 | Partition outline | fixed at RTL freeze | 203.742 × 100.440 um (20,463.8 um²), frozen | specification, RTL freeze |
