@@ -167,9 +167,27 @@ constraints without input drivers. Those models hold the partition's
 propagated clock tree in their arcs, 224.6 ps of mean insertion at SS and
 157.9 ps at FF on the flow of commit 7ecc3a8. The top's stages run on those
 views, and the top delays its own trees so that its registers meet the
-partitions' mean arrival. With the current flow the top stops at its
-global route (runs/top-global-route-edge.rst), so the block has no layout
-of the current flow and nothing is signed off. The outline, die size and
+partitions' mean arrival. The top of commit bdc1559 is routed on the views
+of the partition of commit 7ecc3a8 (runs/top-detailed-route.rst); nothing
+is signed off.
+
+The timing models were judged against flat timing on that route
+(``scripts/flat_timing.tcl``: the top and all four partition netlists with
+their extracted parasitics, one session a corner and mode). At the 6,880
+partition pins compared, flat timing read slack lower than the views by at
+most the figures below, so the models are optimistic there by as much.
+
+=====  =========================================  =========================================
+       setup                                      hold
+=====  =========================================  =========================================
+SS     169.0 ps, ``u_subcarrier_1/ctrl_pilot_y``  41.4 ps, ``u_subcarrier_2/peak_valid``
+FF     59.6 ps, ``u_subcarrier_1/ctrl_pilot_y``   24.8 ps, ``u_subcarrier_3/peak_phase_y``
+=====  =========================================  =========================================
+
+The cause of the gap at ``ctrl_pilot_y[50]`` was not traced. Flat timing
+met setup everywhere (+5.4 ps at SS, inside a partition) and missed hold
+at FF by 4.3 ps on the same two AXI registers as the top timed on the
+views. The outline, die size and
 bump count are fixed at the RTL freeze of commit 86883b4 (die 214.110 by
 474.930 um). The skew allowed between ``clk`` and ``axi_clk`` at the
 block's pins is still open.

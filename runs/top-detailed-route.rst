@@ -68,3 +68,24 @@ The picture in ``doc/images/fsync_routed.png`` is drawn from this route's
 database by ``scripts/layout_picture.py`` with the partition's abstract and
 the M7 straps, so that the cells of the strip, the channels and the margins
 show between them.
+
+Flat timing and scan shift
+--------------------------
+
+``scripts/flat_timing.tcl`` ran on this route for the first time (the top
+and the four instances of the full run's partition, each with its SPEF; a
+session a corner and mode, 4 threads, about 28 minutes in all)::
+
+   session    setup ps   setup TNS   hold ps    hold TNS  views su  views ho
+   SS_func         5.4         0.0      35.3         0.0      15.8      51.4
+   FF_func       307.8         0.0      -4.3        -8.3     307.8      -4.3
+   TT_func       200.1         0.0      16.1         0.0     200.1      16.1
+   flat timing: 2 failed
+   FAIL FF_func hold -4.3 ps
+   FAIL FF_shift hold -4.3 ps
+
+At the partition pins, flat slack fell below the views' by up to 169.0 ps
+of setup (``u_subcarrier_1/ctrl_pilot_y[50]``, flat 208.4 ps against 377.4)
+and 41.4 ps of hold at SS, and 59.6 and 24.8 ps at FF; the cause was not
+traced. ``scripts/scan_shift.sh fsync`` shifted through all 40 chains of the
+routed top (with the partitions' netlists) and passed.

@@ -69,7 +69,12 @@ Results of those trials, none of them a full `signoff` run:
   within 20.3 ps of the top's mean clock arrival (`scripts/clock_report.tcl`,
   was 76 ps); its AXI port registers do not (79.3 ps at SS against the
   plan's 30 ps), and those are the registers that miss hold
-  (runs/top-detailed-route.rst).
+  (runs/top-detailed-route.rst). Flat timing (`scripts/flat_timing.tcl`,
+  first run on routed databases) agrees on the worst slacks, and finds the
+  partition's timing models optimistic by up to 169.0 ps of setup and 41.4
+  ps of hold at some partition pins (`doc/integration.rst`). Scan shift
+  through all 40 chains of the routed top passes, and the SLVT share is
+  2.87% at the top and 1.36% for the block.
 
 Closed in that run or on its databases:
 - Partition electrical: no slew or capacitance pin over its limit at any
@@ -108,8 +113,10 @@ Open:
   (2 pins) and clock slew at TT (48 pins, 78.1 ps) miss in `signoff`; the
   AXI port registers sit 79.3 ps from the mean. The repair stage on the
   routed top (`flow/top/eco.tcl`) is not in the chain and was not run. No
-  full `signoff` run, flat timing, scan shift, power and IR pair, IR maps or
-  hand-off has been run on the current top.
+  full `signoff` run, power and IR pair, IR maps or hand-off has been run on
+  the current top.
+- The partition's timing models differ from flat timing by up to 169.0 ps
+  of setup at `ctrl_pilot_y[50]`; the cause is not traced.
 - The top's detailed route took 3 h 6 min (2 h 3 min for the earlier top
   at 10 threads), so a `make signoff` from a clean clone does not fit in six
   hours yet.
