@@ -63,3 +63,10 @@ eco (stopped by RSZ-0074 at its first repair),fsync_subcarrier,6ceebeb,,,,,,
 eco (stopped by DRT-1231 after 40 min of routing),fsync_subcarrier,f352ee5,,,,,,
 global_route (trial: cells moved to the margin's end; stopped by GRT-0232),fsync,uncommitted draft of bdc1559,,,,1,,
 global_route (on the partition views of 7ecc3a8),fsync,bdc1559,0.0251,0.000,0.0168,0,,3689.7
+eco (routed again after DRT-1231),fsync_subcarrier,5d63531,0.0120,0.000,0.0121,,0,7247.7
+final (flow's report),fsync_subcarrier,5d63531,0.0035,0.000,0.0042,,0,7247.7
+signoff --only slack electrical clocks (rebuilt partition),fsync_subcarrier,5d63531,0.0116,,0.0126,,,
+route (on the partition views of 7ecc3a8; 3 h 6 min at 8 threads),fsync,bdc1559,,,,,0,
+final (flow's report),fsync,bdc1559,0.0158,0.000,-0.0060,,0,3689.7
+signoff --only slack electrical clocks,fsync,bdc1559,0.0158,,-0.0043,,,
+flat timing (scripts/flat_timing.tcl),fsync,bdc1559,0.0054,,-0.0043,,,
