@@ -70,3 +70,4 @@ route (on the partition views of 7ecc3a8; 3 h 6 min at 8 threads),fsync,bdc1559,
 final (flow's report),fsync,bdc1559,0.0158,0.000,-0.0060,,0,3689.7
 signoff --only slack electrical clocks,fsync,bdc1559,0.0158,,-0.0043,,,
 flat timing (scripts/flat_timing.tcl),fsync,bdc1559,0.0054,,-0.0043,,,
+signoff --only power ir (power virus),fsync,bdc1559,,,,,,

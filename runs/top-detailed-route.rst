@@ -89,3 +89,24 @@ of setup (``u_subcarrier_1/ctrl_pilot_y[50]``, flat 208.4 ps against 377.4)
 and 41.4 ps of hold at SS, and 59.6 and 24.8 ps at FF; the cause was not
 traced. ``scripts/scan_shift.sh fsync`` shifted through all 40 chains of the
 routed top (with the partitions' netlists) and passed.
+
+Power and drop on the power virus
+---------------------------------
+
+``signoff --only power,ir`` on this route (``build/signoff/fsync_power``, 6
+jobs, 29 minutes), with each partition counted at the 43.37 mW of the full
+run's partition on the power virus::
+
+   PASS  power        4 of 4 items passed, 704 s
+   FAIL  ir           1 of 2 items passed, 1021 s
+           fail drop/VSS: 1.8199 % (at most 1.8), 12.7 mV at u_subcarrier_0 (107.055, 418.356)
+   figures: power_mw=188.49
+
+VDD drops 1.791% (12.5 mV at the same spot). The earlier top's 1.60% and
+1.63% were on the sustained workload. The worst drop lies inside the
+northern partition, the farthest from the strip. The partition itself
+dropped 0.495% of its 0.6% share on the virus, so the block's 2.4% holds
+with a split of 0.5% and 1.9%; the item is listed as pending until straps
+or vias at the northern partition have been tried. The sustained
+workload's pair at the top, the IR maps and the per-instance table were not
+run.

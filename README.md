@@ -74,7 +74,11 @@ Results of those trials, none of them a full `signoff` run:
   partition's timing models optimistic by up to 169.0 ps of setup and 41.4
   ps of hold at some partition pins (`doc/integration.rst`). Scan shift
   through all 40 chains of the routed top passes, and the SLVT share is
-  2.87% at the top and 1.36% for the block.
+  2.87% at the top and 1.36% for the block. On the power virus the top
+  draws 188.49 mW and drops 1.791% on VDD and 1.820% on VSS against its
+  1.8% share (`signoff --only power,ir`), at the northern partition; the
+  VSS item is pending, and the block's 2.4% holds with a split of 0.5%
+  for the partition (0.495% measured) and 1.9% for the top.
 
 Closed in that run or on its databases:
 - Partition electrical: no slew or capacitance pin over its limit at any
@@ -159,8 +163,8 @@ of the commit that carries this README.
 | Partition setup at SS, placed | WNS no worse than -50 ps | +9.0 ps, TNS 0, scan stitched | `make place` (flow's own estimate) |
 | Top setup at SS, placed | WNS no worse than -50 ps | -51.7 ps on the routed partition's views, on a scan output path | `make top_place`, runs/top-route.rst |
 | Top setup and hold, routed | no negative slack | setup +15.8 ps at SS; hold -4.3 ps at FF on 2 endpoints in both modes (routed top of commit bdc1559); the earlier top missed hold in shift mode by 10.2 ps | `signoff --only slack,electrical,clocks`, runs/top-detailed-route.rst |
-| Top static IR drop | 1.8% share | 1.60% VDD, 1.63% VSS (11.4 mV), fed at the 36 bumps | `signoff` ir |
-| Top power | | 170.3 mW with the four partitions at 38.85 mW each (TT, sustained workload) | `signoff` power |
+| Top static IR drop | 1.8% share | power virus: 1.791% VDD, 1.820% VSS (12.7 mV) on the routed top of commit bdc1559, pending; sustained workload 1.60% and 1.63% on the earlier top | `signoff` ir |
+| Top power | | 188.49 mW on the power virus, the partitions at 43.37 mW each (routed top of commit bdc1559); 170.3 mW on the sustained workload on the earlier top | `signoff` power |
 | Partition setup at SS, routed | no negative slack | +11.6 ps on the partition rebuilt with commits afcc2d4 to 5d63531; -5.9 ps, 1 endpoint, in the full run | `signoff --only slack,electrical,clocks` and `signoff`, runs/partition-eco.rst |
 | Partition hold at FF, routed | no negative slack | +12.6 ps rebuilt; +17.7 ps in the full run (func and shift) | `signoff` slack |
 | Partition insertion delay at SS | about 250 ps at most | 221.5 ps mean (204.3 to 268.5) on the rebuilt partition; 224.6 ps (202.8 to 312.3) in the full run | `scripts/clock_report.tcl` |
