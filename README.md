@@ -102,8 +102,8 @@ Closed in that run or on its databases:
   27 of 30 (90%) and 14 of 20 (70%) at the partition. Coverage 97.7% of
   lines and 96.9% of branches over all RTL, 96.0% and 95.2% in the
   partition.
-- `make ci` passes from a clean clone with an empty HOME (commit 7ecc3a8,
-  36 min beside the full run, 4 threads).
+- `make ci` passes from a clean clone with an empty HOME (commit 6f23e43,
+  32 min at 4 threads beside other runs).
 
 Open:
 - Partition: the rebuilt partition has not had a full `signoff` run, nor
@@ -183,7 +183,7 @@ of the commit that carries this README.
 | Scan chains | at most 1,000 flops (from the shift time) | 744 and 745 (8 chains), shift passes | `make check_floorplan_final`, `scripts/scan_shift.sh` |
 | Top | routed, signed off | routed with no violation and GDS written (commit bdc1559, on the full run's partition views), no full `signoff` run; the earlier top's full run was OPEN with 25 checks passed | runs/top-detailed-route.rst, runs/top-route.rst |
 | `make signoff` wall time | about 4 h | partition to GDS and views in 2 h 38 min, its `signoff` run 53 min beside the top; the top stopped at global route (clean clone of commit 7ecc3a8, 8 threads) | `make signoff`, runs/partition-eco.rst |
-| CI time | aim at 20 minutes | 18 min 6 s (commit c028201), 21 min 16 s (commit 340d20a), 22 min 20 s (commit 686551e), 31 min 36 s beside a sign-off run (commit a6971ba), 22 min 59 s beside a sign-off run (commit 0f1abd5), 36 min at 4 threads beside a full `make signoff` (commit 7ecc3a8), clean clones | `.ci/run`, runs/ci-empty-home.rst |
+| CI time | aim at 20 minutes | 18 min 6 s (commit c028201), 21 min 16 s (commit 340d20a), 22 min 20 s (commit 686551e), 31 min 36 s beside a sign-off run (commit a6971ba), 22 min 59 s beside a sign-off run (commit 0f1abd5), 36 min at 4 threads beside a full `make signoff` (commit 7ecc3a8), 32 min at 4 threads beside the partition's and top's checks (commit 6f23e43), clean clones | `.ci/run`, runs/ci-empty-home.rst |
 
 ## Tools
 
