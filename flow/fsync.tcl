@@ -44,9 +44,17 @@ set tie_separation 5
 # placement blockage can't serve, since the legalizer's own check then fails
 # every endcap in the margin. Repeaters over the middle of a partition lie
 # up to 50 um from the nearest row, so a cell may move 120 um upright,
-# against the legalizer's default of 100 rows.
+# against the legalizer's default of 100 rows. Supply and clock nets reach
+# every cell and have ports of their own, so only the other port nets mark a
+# port buffer.
 proc margin_intruders {} {
   set block [ord::get_db_block]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
   set found {}
   foreach partition [$block getInsts] {
     if {[[$partition getMaster] getName] ni $::synth_blackboxes} continue
@@ -58,8 +66,11 @@ proc margin_intruders {} {
       set port 0
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [llength [$net getBTerms]]} {
-          set port 1
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        foreach bterm [$net getBTerms] {
+          if {[$bterm getName] ni $clock_ports} {
+            set port 1
+          }
         }
       }
       if {!$port} {

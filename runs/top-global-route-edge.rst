@@ -92,3 +92,42 @@ The stage took 24 min, most of it in the incremental reroute after hold
 repair (294 hold buffers, 301 endpoints under the 20 ps margin). Not
 checked yet: whether the detailed router finds the margins' vertical
 tracks enough, and the timing after extraction.
+
+Supply and clock nets
+---------------------
+
+The margin check treated a cell as a port buffer when any of its nets had
+a port. Every cell has the VDD and VSS ports, and every register the clock
+port before the tree is built, so the check caught only the repair buffers
+that had not yet been joined to the supply. After placement 188 cells
+still stood in the east margin, 76 of them ``BUFx16f`` repeaters, and three
+AXI write-data registers among them (``u_axi.write_data[4]``, ``[7]`` and
+``[8]``). The tree clocked those three through two extra buffers at the
+partition's north-east corner, and ``write_data[8]`` was moved 48 um south
+into the channel only after the tree was built, so its leaf ran 105 um
+back to it. These are the registers that missed hold by 4.3 ps on the
+routed top (runs/top-detailed-route.rst).
+
+Supply nets, clock nets and the clock ports are now left out of the test.
+The stages from placement to global route on views of the partition's
+global route (``VIEW_STAGE=global_route``, the partition of the full run
+of commit b7cc1ba), 6 threads, clock figures from ``scripts/clock_report.tcl``
+with placement estimates at SS:
+
+=========================================  ===========  ==========
+Global-route stage                         before       after
+=========================================  ===========  ==========
+non-port cells in the east margin (1)      191          0
+overflow                                   0            0
+wirelength                                 not kept     431,763 um
+setup at SS (own estimate)                 +9.1 ps      +6.3 ps
+hold at FF (own estimate)                  +18.2 ps     +14.4 ps
+``axi_clk`` register skew                  78.4 ps      63.4 ps
+worst AXI port register from the mean      +66.5 ps     +31.8 ps
+=========================================  ===========  ==========
+
+(1) before: after the tree's repair, the last stage measured.
+
+The worst port register is still 1.8 ps outside the plan's 30 ps on these
+estimates. The detailed route and extraction of this placement had not
+been run when this was written.

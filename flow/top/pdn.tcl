@@ -33,13 +33,15 @@ set m7_pitch [expr {$m7_span / round($m7_span / $m7_target_pitch)}]
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
 
 # M8 and M9 carry the bump current. VDD and VSS straps alternate every 3 um,
-# each 1.8 um wide, so that every 20 um pad covers three or more straps of its
-# own rail. M8 and M9 are thin in this kit (about 0.34 ohm a square), and with
-# 1.6 um straps alternating every 5 um the drop at the partitions' pins
-# reached 2.2% against the top's 1.8% (runs/top-route.rst). The first VDD strap is centred 2.5 um below
-# and left of a bump's centre (25 um + 50 um steps). Offsets count to the
-# centre of the first strap.
-set top_width 1.8
+# each 2.0 um wide, the kit's widest (MAXWIDTH) at its 1.0 um wide-metal
+# spacing, so that every 20 um pad covers three or more straps of its own
+# rail. M8 and M9 are thin in this kit (about 0.34 ohm a square): with 1.6 um
+# straps alternating every 5 um the drop at the partitions' pins reached 2.2%
+# against the top's 1.8% (runs/top-route.rst), and with 1.8 um straps every
+# 3 um 1.820% on VSS on the power virus (runs/top-detailed-route.rst). The
+# first VDD strap is centred 2.5 um below and left of a bump's centre (25 um
+# + 50 um steps). Offsets count to the centre of the first strap.
+set top_width 2.0
 set top_pitch 6.0
 set first_centre [expr {fmod(25.0 - 2.5, $top_pitch)}]
 while {$first_centre - $top_width / 2 < $core_x} {
