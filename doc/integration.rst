@@ -2,7 +2,7 @@ Eleuthera-FSYNC integration notes
 =================================
 
 Eleuthera-FSYNC (``fsync``) is the frame synchronizer of one 200G carrier of
-four 8 GBd subcarriers. It is a hard block in ASAP7 of about 140 by 470 um,
+four 8 GBd subcarriers. It is a hard block in ASAP7 of 214.110 by 474.930 um,
 built from its own top logic and four instances of the hardened partition
 ``fsync_subcarrier``, and the chip carries two of them, one per carrier. The
 ports and registers are given in the interface manual (Eleuthera-FSYNC

@@ -841,10 +841,13 @@ vertical straps that carry the bump current. Along each bump column
 (x = 25, 75 and 125 um) the rails alternate, so the 20 um band under every
 column carries M9 straps of both rails, and each pad joins only the straps of
 its own rail. M8 and M9 run at about 0.34 ohm a square, so their straps are
-1.8 um wide and the rails alternate every 3 um, which puts three or four
-straps of its rail under every pad. With 1.6 um straps alternating every
-5 um, the drop at the partitions' pins was 2.2% at the top's sign-off, and it
-is 1.6% with the wider grid (the record of the top's route).
+2.0 um wide, the kit's widest, and the rails alternate every 3 um at the
+kit's 1.0 um spacing for wide metal, which puts three or four straps of its
+rail under every pad. With 1.6 um straps alternating every 5 um, the drop at
+the partitions' pins was 2.2% at the top's sign-off on the sustained
+workload, and with 1.8 um straps every 3 um it was 1.6% on that workload and
+1.82% on the power virus (the records of the top's route and of its
+detailed route).
 
 The partition pitch (110 and 140 um) is not a multiple of 50 um, so the four
 instances see four different bump offsets. With the estimated outline each

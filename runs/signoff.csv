@@ -18,19 +18,19 @@ fsync,synth_cells,16750
 fsync,timed_endpoints,22228
 fsync,wire_length_um,358159
 fsync_subcarrier,bench_aggregate_gbaud,32
-fsync_subcarrier,bench_cycles,7595
+fsync_subcarrier,bench_cycles,6434
 fsync_subcarrier,bench_virus_toggle_pct,99.59
-fsync_subcarrier,bench_window_end_ns,5924
-fsync_subcarrier,bench_window_start_ns,3876
-fsync_subcarrier,cell_area_um2,7226.01
+fsync_subcarrier,bench_window_end_ns,6434
+fsync_subcarrier,bench_window_start_ns,5410
+fsync_subcarrier,cell_area_um2,7247.67
 fsync_subcarrier,core_area_um2,19168.4
 fsync_subcarrier,die_area_um2,20463.8
 fsync_subcarrier,excepted_endpoints,0
 fsync_subcarrier,exceptions,4
-fsync_subcarrier,hold_slack_ns,-0.010358
+fsync_subcarrier,hold_slack_ns,0.012557
 fsync_subcarrier,period_ns,1
-fsync_subcarrier,power_mw,38.8544
-fsync_subcarrier,setup_slack_ns,-0.02141
+fsync_subcarrier,power_mw,43.1162
+fsync_subcarrier,setup_slack_ns,0.011551
 fsync_subcarrier,synth_cells,50412
 fsync_subcarrier,timed_endpoints,25730
-fsync_subcarrier,wire_length_um,325125
+fsync_subcarrier,wire_length_um,321674
