@@ -30,12 +30,28 @@ proc repair_and_reroute {step} {
   detailed_placement
   global_route -end_incremental -congestion_report_file $::report_dir/congestion_repair.rpt
 }
-repair_and_reroute {repair_design {*}$repair_design_options}
-repair_and_reroute {
+# At the top the incremental router stopped on the first timing repair
+# after the first route or after a design repair, on an edge whose usage
+# went below zero at the north-west corner of the northern partition
+# (GRT-0228, usage=65535). A fresh route ahead of each timing repair clears
+# it (runs/top-global-route-edge.rst). The top's router options ask for it.
+if {![info exists route_before_timing_repair]} {
+  set route_before_timing_repair 0
+}
+set timing_repair {
   repair_timing -setup -setup_margin 0
   repair_timing -hold -hold_margin $hold_margin
 }
 repair_and_reroute {repair_design {*}$repair_design_options}
+if {$route_before_timing_repair} {
+  global_route {*}$global_route_options
+}
+repair_and_reroute $timing_repair
+repair_and_reroute {repair_design {*}$repair_design_options}
+if {$route_before_timing_repair} {
+  global_route {*}$global_route_options
+  repair_and_reroute $timing_repair
+}
 check_placement -verbose
 
 estimate_parasitics -global_routing
