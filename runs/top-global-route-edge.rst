@@ -131,3 +131,39 @@ worst AXI port register from the mean      +66.5 ps     +31.8 ps
 The worst port register is still 1.8 ps outside the plan's 30 ps on these
 estimates. The detailed route and extraction of this placement had not
 been run when this was written.
+
+Router stop after the partition's final views
+---------------------------------------------
+
+``make signoff`` from a clean clone of commit 54bc23c took the partition to
+its views and the top to its global-route stage, which stopped in its first
+timing repair::
+
+   [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (5, 644) usage=65535 limit=3300
+   Error: global_route.tcl, 37 GRT-0228
+
+A usage of 65535 is an edge's count gone below zero in the incremental
+router, at the north-west corner of the northern partition. On the final
+views the top came to the stage at -87.5 ps, where the earlier trial on the
+views of the partition's global route had met setup and made no timing
+move, so the fault had not shown. Each variant ran on copies of the clean
+run's databases, 4 threads:
+
+=================================================  =========================================
+Sequence in the global-route stage                 Outcome
+=================================================  =========================================
+design repair, timing repair, design repair        stops, (5, 644), as in the clean run
+the same, no cells moved out of the east margin    stops, (5, 644)
+all three repairs in one incremental session       stops, (8, 644)
+timing repair first                                stops, (8, 644)
+first route after the constraints (clocks known)   stops, (5, 644)
+fresh route after the first design repair          ends, setup -42.5 ps, hold +19.7 ps
+fresh route ahead of each timing repair, and a     ends, setup +12.2 ps, hold +20.0 ps
+second timing repair after the last design repair
+=================================================  =========================================
+
+So the incremental router fails on the first timing move whenever its
+state comes from the first route or from a design repair's session, and a
+fresh route clears it. The top now routes afresh ahead of each timing
+repair (commit 3c888e5, set in the top's router options). The partition's
+sequence is unchanged.
