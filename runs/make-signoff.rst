@@ -1,6 +1,72 @@
 ``make signoff`` from a clean clone
 ===================================
 
+Run of commit 54bc23c
+---------------------
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` was started at 05:07:30 on
+a fresh clone of commit b7cc1ba, with its build folder inside the clone. The
+clone was brought forward to commit 54bc23c (the top's east-margin check
+and M8 and M9 straps, top files only) while the partition was still in its
+detailed route, so every stage that ran is that commit's. The target ended
+after 1 h 44 min, when the top's global-route stage stopped on GRT-0228
+(runs/top-global-route-edge.rst).
+
+==========================================  ==========  ========
+Step                                        Time        Ended
+==========================================  ==========  ========
+Liberty copies, partition synthesis         1 min       05:08
+partition floorplan to global route         9 min       05:17
+partition detailed route                    28 min      05:45
+partition repair on the routed wires        34 min      06:19
+partition final stage, GDS, views           3 min       06:22
+top synthesis to the tree's repair          9 min       06:31
+top global route, stopped                   22 min      06:53
+==========================================  ==========  ========
+
+The partition's detailed route took 28 min at 8 threads against 52.6 min in
+the run of commit 4a7ba99, which shared the machine with a repair run of
+the top. Its repair stage touched 480 nets, routed again after DRT-1231 on
+the scan inputs of ``u_symbol_buffer.hold_word[184]`` and ``[244]`` (two
+more wires removed), which cost a second pass of the router, and ended at
++12.0 ps of setup and +12.1 ps of hold on its own extraction.
+
+====================================  =======  ===============================================
+Item                                  Time     Outcome
+====================================  =======  ===============================================
+``check_floorplan_final``             66 s     pass
+``metric_latency``                    351 s    pass, 14 cycles
+``power_sustained_fsync_subcarrier``  550 s    SIGNOFF PARTIAL (power, IR): 40.50 mW, 0.406%
+``signoff_fsync_subcarrier``          1,774 s  SIGNOFF FAIL: 27 passed, failed only ``record``
+====================================  =======  ===============================================
+
+The partition's ``signoff`` run passed every check but ``record``, which
+failed on the stale pending row that the run itself made obsolete::
+
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row fsync_subcarrier:record: remove the row
+           note: 17 figures were written to runs/signoff.csv, not compared
+
+The row was removed and the run's figures are in runs/signoff.csv (commit
+6b18938). The figures: setup +11.6 ps at SS and hold +12.6 ps at FF
+(functional and shift), 43.12 mW on the power virus (31.11 mW of cells, the
+buffer memories 12.00 mW) with 0.493% of drop against 0.6%, 53,458 cells,
+321,674 um of wire, and DRC, LVS, equivalence, gate-level simulation,
+crossings, grid, clocks and electrical passing. The sustained workload on
+the same netlist drew 40.50 mW (28.36 mW of cells) with 0.406% of drop, so
+the virus draws 1.097 times the sustained workload's cell power.
+
+Not run in this target: the partition's ``signoff`` again without the
+stale row (it would give SIGNOFF PASS if nothing else changed, which was
+not shown), and everything of the top after its global route. The top was
+then taken on from its global route by hand in the same clone
+(runs/top-detailed-route.rst), since the clone's partition stages would
+have been rebuilt for the changed global-route script although their
+commands are the same.
+
+Run of commit 4a7ba99
+---------------------
+
 ``make signoff`` was run on a fresh clone of commit 4a7ba99 (the flow of
 commits 5e38929 and c1ea87e with the parallel ``signoff`` target) into an
 empty build folder inside the clone, with an empty HOME::

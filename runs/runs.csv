@@ -71,3 +71,11 @@ final (flow's report),fsync,bdc1559,0.0158,0.000,-0.0060,,0,3689.7
 signoff --only slack electrical clocks,fsync,bdc1559,0.0158,,-0.0043,,,
 flat timing (scripts/flat_timing.tcl),fsync,bdc1559,0.0054,,-0.0043,,,
 signoff --only power ir (power virus),fsync,bdc1559,,,,,,
+global_route (views of the partition's global route; east-margin check before its fix),fsync,b7cc1ba,0.0091,0.000,0.0182,0,,
+global_route (views of the partition's global route; east-margin check fixed),fsync,54bc23c,0.0063,0.000,0.0144,0,,3766.5
+route (make signoff from a clean clone; 28 min at 8 threads),fsync_subcarrier,54bc23c,,,,,0,
+eco (make signoff from a clean clone; routed again after DRT-1231),fsync_subcarrier,54bc23c,0.0120,0.000,0.0121,,0,7247.7
+sign-off (make signoff from a clean clone; failed only on a stale pending row),fsync_subcarrier,54bc23c,0.0116,,0.0126,,0,7247.7
+sustained power and IR (--only power,ir; 40.50 mW; 0.406%),fsync_subcarrier,54bc23c,,,,,,
+global_route (make signoff from a clean clone; stopped by GRT-0228),fsync,54bc23c,,,,,,
+global_route (a fresh route ahead of each timing repair),fsync,3c888e5,0.0122,0.000,0.0200,0,,3631.0
