@@ -79,3 +79,7 @@ sign-off (make signoff from a clean clone; failed only on a stale pending row),f
 sustained power and IR (--only power,ir; 40.50 mW; 0.406%),fsync_subcarrier,54bc23c,,,,,,
 global_route (make signoff from a clean clone; stopped by GRT-0228),fsync,54bc23c,,,,,,
 global_route (a fresh route ahead of each timing repair),fsync,3c888e5,0.0122,0.000,0.0200,0,,3631.0
+route (one M6 short left; 40 min at 14 threads),fsync,3c888e5,,,,,1,
+final (flow's report),fsync,3c888e5,-0.0031,-0.0038,0.0073,,1,3631.0
+signoff --only slack electrical clocks,fsync,3c888e5,-0.0031,,0.0073,,,
+signoff --only power ir (power virus; 187.50 mW; 1.754%),fsync,3c888e5,,,,,,
