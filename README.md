@@ -20,65 +20,38 @@ integration notes are `doc/integration.rst`.
 
 The RTL is frozen at commit 86883b4 and the outline is fixed from its
 netlist (partition 203.742 × 100.440 um, die 214.110 × 474.930 um). Nothing
-is signed off. The last full run is `make signoff` from a clean clone of
-commit 7ecc3a8 (8 threads, build folder outside the clone). It took the
-partition to GDS and its views in 2 h 38 min, and stopped at the top's
-global route (runs/partition-eco.rst, runs/top-global-route-edge.rst).
+is signed off yet.
 
-The partition's `signoff` run in it (`-j 5`, 53 min) is SIGNOFF FAIL with
-26 checks passed and two failed:
-- slack: setup at SS in functional mode is -5.9 ps on one endpoint, from
-  `ctrl_frame_start` to `u_acquisition.u_quantizer.word_valid`. Hold is met
-  everywhere (+17.7 ps at FF).
-- record: `runs/signoff.csv` holds the figures of the earlier run; the
-  closure run is to write it (`SIGNOFF_ARGS=--record`).
+The last full run is `make signoff` from a clean clone of commit 54bc23c
+(8 threads, runs/make-signoff.rst). It took the partition to GDS and views
+in 1 h 15 min, and the partition's `signoff` run passed 27 checks and failed
+only on a stale pending row that the run itself made obsolete (removed
+since): setup +11.6 ps at SS, hold +12.6 ps at FF, 43.12 mW and 0.493% of
+IR drop on the power virus, and the sustained workload 40.50 mW with 0.406%
+(virus to sustained cell power 1.097). The partition's clock report (port
+registers within 15.8 ps of the mean, insertion 221.5 ps), scan shift,
+floorplan check and metric latency pass on it. The target stopped at the
+top's global route on a router fault (GRT-0228), which commit 3c888e5
+avoids with a fresh route ahead of each timing repair
+(runs/top-global-route-edge.rst).
 
-Since that run the flow has changed at the causes of both stops. Each
-change was tried on copies of that run's databases (build folders outside
-the clone, stages run one by one from the commits named):
-- Top global route (commit bdc1559): every legalization at the top moves
-  logic and repair buffers out of the east margin beside the partitions,
-  whose repeaters had overflowed 134 cells of the routing grid. The stage
-  now ends with no overflow, +25.1 ps of setup and +16.8 ps of hold on its
-  own estimates (runs/top-global-route-edge.rst).
-- Partition `ctrl_` miss (commits afcc2d4 to 5d63531): the repair stage on
-  the routed wires timed every net that it changed as bare pins
-  (`EST-0027`), and so took the path from +31.4 ps on the routed database
-  to -5.9 ps in `signoff`. It now estimates the changed nets from the
-  placement under the extraction, and the stages before routing estimate
-  their wires before their constraints pick the register that port delays
-  count from (runs/partition-eco.rst). The repair stage also routes again
-  when the detailed router stops on a pin without an access point
-  (`DRT-1231`), which stopped its first run on these commits after 40
-  minutes of routing.
+The top was then taken on from its global route in the same clone (commit
+3c888e5, runs/top-detailed-route.rst). Its detailed route took 40 min at 14
+threads and left one M6 short at the east edge of `u_subcarrier_1`. Partial
+`signoff` runs on it give setup -3.1 ps at SS on 2 endpoints, hold +7.3 ps
+at FF, 5 slew pins at SS (up to 361.9 ps), 45 clock pins over 60 ps at TT
+(up to 73.8 ps), 187.50 mW and 1.754% of IR drop on the power virus (under
+the 1.8% share since the M8 and M9 straps went to 2.0 um). The cells that
+sat in the east margin beside the partitions are gone, since the margin
+check no longer counts supply and clock ports.
 
-Results of those trials, none of them a full `signoff` run:
-- The rebuilt partition (commits afcc2d4 to 5d63531) meets setup at every
-  corner and mode, +11.6 ps at SS, and hold, +12.6 ps at FF, with no slew
-  or capacitance miss, and passes the clocks check
-  (`signoff --only slack,electrical,clocks`, runs/partition-eco.rst). Its
-  port registers lie within 15.8 ps of the mean clock arrival at SS and
-  15.2 ps at FF (`scripts/clock_report.tcl`, plan 30 ps; 33.3 ps in the
-  full run), with a mean insertion delay of 221.5 ps (204.3 to 268.5).
-- The top (commit bdc1559, on the full run's partition views) routed with
-  no violation in 3 h 6 min at 8 threads (peak 25.5 GB), and its GDS was
-  written. `signoff --only slack,electrical,clocks` passes setup everywhere
-  (+15.8 ps at SS) and fails hold at FF by 4.3 ps on two AXI write-data
-  registers, slew at SS on 2 pins (up to 495 ps), and clock slew at TT on
-  48 pins (up to 78.1 ps against 60 ps). The partitions' registers lie
-  within 20.3 ps of the top's mean clock arrival (`scripts/clock_report.tcl`,
-  was 76 ps); its AXI port registers do not (79.3 ps at SS against the
-  plan's 30 ps), and those are the registers that miss hold
-  (runs/top-detailed-route.rst). Flat timing (`scripts/flat_timing.tcl`,
-  first run on routed databases) agrees on the worst slacks, and finds the
-  partition's timing models optimistic by up to 169.0 ps of setup and 41.4
-  ps of hold at some partition pins (`doc/integration.rst`). Scan shift
-  through all 40 chains of the routed top passes, and the SLVT share is
-  2.87% at the top and 1.36% for the block. On the power virus the top
-  draws 188.49 mW and drops 1.791% on VDD and 1.820% on VSS against its
-  1.8% share (`signoff --only power,ir`), at the northern partition; the
-  VSS item is pending, and the block's 2.4% holds with a split of 0.5%
-  for the partition (0.495% measured) and 1.9% for the top.
+Open: the top's short, setup, slew and clock-slew residuals (the repair
+stage on the routed top is not in the chain), the top's full `signoff` and
+project checks, the sustained workload at the top, the IR maps, the
+per-instance table, the hand-off and the release, and one `make signoff`
+run in one piece.
+
+The figures below from earlier runs stand as their rows name them.
 
 Closed in that run or on its databases:
 - Partition electrical: no slew or capacitance pin over its limit at any
