@@ -49,9 +49,10 @@ $(eval $(call shared_top_stage,route,$(T)/global_route.odb))
 
 # The top's detailed route works over the whole die, five times the
 # partition's area, and is most of the top's time: it takes more threads
-# (17 GB at 10).
+# (17 GB at 10). The override holds against THREADS on make's command
+# line, which would otherwise win over a target's own value.
 TOP_ROUTE_THREADS ?= 12
-$(T)/route.odb: THREADS = $(TOP_ROUTE_THREADS)
+$(T)/route.odb: override THREADS = $(TOP_ROUTE_THREADS)
 
 # the partition's own abstract back in the routed database, then the final
 # stage from there
