@@ -92,7 +92,18 @@ if {[info commands detailed_placement] ne "" && [info commands legalize_in_rows]
         lassign [$inst getLocation] x y
         set x [expr {[$box xMax] - [ord::microns_to_dbu [expr {5.0 + 15.0 * $round}]]}]
         set step [ord::microns_to_dbu 1.08]
-        if {[$box yMax] - $y < $y - [$box yMin]} {
+        set up [expr {[$box yMax] - $y < $y - [$box yMin]}]
+        # The die's north and south margins are no channel: cells moved there
+        # from beside the northern partition put a reset path through the
+        # north-east corner, 210 um out of its way.
+        set die [[ord::get_db_block] getDieArea]
+        set channel_height [ord::microns_to_dbu $::channel]
+        if {[$die yMax] - [$box yMax] < $channel_height} {
+          set up 0
+        } elseif {[$box yMin] - [$die yMin] < $channel_height} {
+          set up 1
+        }
+        if {$up} {
           $inst setLocation $x [expr {[$box yMax] + $step}]
         } else {
           $inst setLocation $x [expr {[$box yMin] - $step - [[$inst getMaster] getHeight]}]
@@ -130,6 +141,10 @@ set clock_delay_stages 12
 # corners on placement estimates.
 set clock_balance_offset 10
 set hold_margin 20
+# Setup slack fell by up to 23 ps from the global routes to the extracted
+# wires (a reset synchronizer to the status registers across the die), so
+# the global-route stage repairs setup to a margin.
+set global_route_setup_margin 25
 # Repair aims 15% under the slew and capacitance limits. Wires longer than
 # 120 um get repeaters, which legalisation moves off the partitions into
 # the margins, channels and strip.

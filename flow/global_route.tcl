@@ -38,8 +38,11 @@ proc repair_and_reroute {step} {
 if {![info exists route_before_timing_repair]} {
   set route_before_timing_repair 0
 }
+if {![info exists global_route_setup_margin]} {
+  set global_route_setup_margin 0
+}
 set timing_repair {
-  repair_timing -setup -setup_margin 0
+  repair_timing -setup -setup_margin $global_route_setup_margin
   repair_timing -hold -hold_margin $hold_margin
 }
 repair_and_reroute {repair_design {*}$repair_design_options}
@@ -48,9 +51,14 @@ if {$route_before_timing_repair} {
 }
 repair_and_reroute $timing_repair
 repair_and_reroute {repair_design {*}$repair_design_options}
+
+# The fresh route ahead of the second timing repair gives some nets new
+# detours, so slew and capacitance are repaired once more after it, without
+# the long-wire repeaters that a level's repair options may ask for.
 if {$route_before_timing_repair} {
   global_route {*}$global_route_options
   repair_and_reroute $timing_repair
+  repair_and_reroute {repair_design {*}$final_repair_design_options}
 }
 check_placement -verbose
 

@@ -5,3 +5,9 @@ set global_route_options {-congestion_iterations 50}
 
 # a fresh route ahead of each timing repair (flow/global_route.tcl says why)
 set route_before_timing_repair 1
+
+# Each electrical repair at the top finds 235 to 363 wires over 120 um,
+# since legalization moves their repeaters off the partitions again, and
+# inserts as many buffers. The last one, after the last timing repair,
+# left -70.4 ps of setup with them, so it repairs slew and capacitance only.
+set final_repair_design_options {-slew_margin 15 -cap_margin 15}

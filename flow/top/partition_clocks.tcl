@@ -46,8 +46,30 @@ proc after_clock_tree {} {
   }
 }
 
-# Far sinks get their own buffers first, which moves the top's mean arrival.
+# A deskew memory's two clock pins hang on the register leaf nearest them,
+# and the registers of those four leaves saw 63 to 74 ps at TT on the routed
+# top, over the kit's 60 ps. Their buffers take the root buffer's cell,
+# which gave 40 to 46 ps on placement estimates.
+proc strengthen_memory_leaves {} {
+  set count 0
+  dict for {name net} [clock_leaf_nets] {
+    set memory 0
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] in $::macro_masters} {
+        set memory 1
+      }
+    }
+    if {!$memory} continue
+    replace_cell [[[driver_of $net] getInst] getName] $::clock_root_buffer
+    incr count
+  }
+  puts "clock leaves: $count leaves with a memory on $::clock_root_buffer"
+}
+
+# Memory leaves and far sinks come first, since both move the top's mean
+# arrival.
 proc after_port_buffers {} {
+  strengthen_memory_leaves
   split_far_clock_sinks [clock_leaf_nets] $::clock_sink_reach $::clock_sink_cluster $::clock_leaf_buffer cts
   balance_top_trees
 }
