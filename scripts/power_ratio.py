@@ -68,7 +68,9 @@ def check_partition(top, partition, other_macros_mw):
         counted = (top["macro_mw"] - other_macros_mw) / COPIES
     else:
         raise RunError(f"{top['run']}: the power check does not say what each {name} counts with")
-    if abs(counted - partition["power_mw"]) > 0.006:
+    # The virus run's copies are rounded to 10 uW, and the sustained run's
+    # are derived through that figure, so one rounding step is allowed.
+    if abs(counted - partition["power_mw"]) > 0.012:
         raise RunError(f"{top['run']} counts each {name} at {counted:.2f} mW, "
                        f"{partition['run']} gives {partition['power_mw']:.2f} mW")
     return top["macro_mw"] - COPIES * counted
