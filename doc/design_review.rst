@@ -7,7 +7,9 @@ R15 come from the review of the plan against the requirements, and rows S1 to
 S6 from a second review of the corrected plan. The last column names the runs
 of the top-level testbench (``+test=`` names), the unit benches and the flow
 runs that cover each row, and states which of them are not run yet. Every
-testbench run named here passes on the RTL.
+top-level testbench run named here passed in the bench check of both
+levels' ``signoff`` runs in the clean ``make signoff`` run of commit
+e8ea59c (runs/make-signoff.rst).
 
 .. list-table::
    :header-rows: 1
@@ -94,11 +96,14 @@ testbench run named here passes on the RTL.
        its own power, to the same limits at every level and instance. The
        ratio of the two powers is recorded per level.
      - ``make ir_table power_ratio``, on the ``signoff`` runs of the power
-       virus and of the sustained workload at both levels. On the partition
-       of the full run of commit 7ecc3a8 the virus draws 31.37 mW of cell
-       power against 28.56 mW (1.098), with 0.495% and 0.471% of drop
-       (runs/power-ratio.rst). The top's pair and the per-instance table
-       have not been run on the current flow.
+       virus and of the sustained workload at both levels, in the clean
+       ``make signoff`` run of commit e8ea59c (runs/make-signoff.rst). The
+       virus draws 31.11 mW of cell power in the partition against 28.36
+       mW (1.097) and 134.70 mW in the whole block against 125.01 mW
+       (1.078). At 1.25 times each workload's own power the worst instance
+       drops 2.810% on the virus and 2.565% on the sustained workload,
+       against 3%. The ratio script stopped on its own tolerance in that
+       run and passes with it corrected on the same reports.
    * - R7
      - The kit's Liberty views carry placeholder internal and leakage power,
        about 2.8 mW for ``fakeram_256x128`` and 5.5 mW for
@@ -125,11 +130,11 @@ testbench run named here passes on the RTL.
        20 um pad that feeds the M9 straps of its rail inside its square.
      - The early IR run of the top grid gives 1.79% on VDD and 1.57% on VSS
        at an assumed 2 W/mm² times 1.25, with the pads modelled as 20 um
-       squares (Early IR drop of the top grid). The routed top's full
-       ``signoff`` run, fed at the 36 bumps along the straps under each pad,
-       passes with 1.60% on VDD and 1.63% on VSS at 170 mW, after the M8 and
-       M9 straps were widened to 1.8 um every 3 um (record of the top's
-       route).
+       squares (Early IR drop of the top grid). In the clean ``make
+       signoff`` run of commit e8ea59c (runs/make-signoff.rst), fed at the
+       36 bumps along the straps under each pad, with M8 and M9 straps of
+       2.0 um every 3 um, the top drops 1.707% on VDD and 1.754% on VSS on
+       the power virus (187.50 mW) and the partition 0.456% and 0.493%.
    * - R9
      - A 125 by 96 um partition core with two 10 um macro channels, counted
        as free area although they hold only about 23% cells, leaves the

@@ -76,11 +76,30 @@ times the power-virus power) counts from the bumps, and the drop in the
 bumps and the package is the chip's.
 
 The macro power used for the analysis is an estimate of 12 mW a partition
-and 4.8 mW at the top, 52.8 mW in all. On the partition of the flow of
-commit 7ecc3a8, the power virus draws 43.37 mW with 0.495% of static drop
-and the sustained workload 40.70 mW with 0.471% (runs/power-ratio.rst). The
-top's figures for both workloads on the current flow, and with them the
-block's total, are not measured yet.
+and 4.8 mW at the top, 52.8 mW in all. The figures below come from the
+clean ``make signoff`` run of commit e8ea59c (runs/make-signoff.rst), each
+level's ``signoff`` power and IR checks on the routed netlist, the power
+virus in the sign-off run and the sustained workload in a second run of
+its own.
+
+=========================  ============  ============  ============  ============
+Figure                     virus         sustained     limit         run
+=========================  ============  ============  ============  ============
+partition power            43.12 mW      40.50 mW                    ``signoff``
+partition drop VDD / VSS   0.456/0.493%  0.368/0.406%  0.6%          ``signoff``
+block power (top run)      187.50 mW     178.36 mW                   ``signoff``
+top drop VDD / VSS         1.707/1.754%  1.603/1.647%  1.8%          ``signoff``
+worst instance at 1.25x    2.810%        2.565%        3%            ``make ir_table``
+=========================  ============  ============  ============  ============
+
+The top's run counts each partition at the partition's own run of the same
+workload. The per-instance figure adds the top's worst drop at a
+partition's supply pins to the partition's own worst drop and scales the
+sum to 1.25 times the power. Cell power (total less macros) is 1.097 times
+higher on the virus in the partition and 1.078 times in the whole block,
+while the top's own cells draw 0.886 times the sustained workload's,
+since the virus's complementing words leave the metrics nearly still. The
+IR maps of both workloads are in the hand-off (``ir_maps/``).
 
 Modes and test
 --------------
@@ -164,30 +183,31 @@ residuals on the routed wires, fill, extraction, the routed netlist, SPEF
 and the layout, and from the routed database its LEF and timing models at
 SS, TT and FF, each written in a session of its own corner from
 constraints without input drivers. Those models hold the partition's
-propagated clock tree in their arcs, 224.6 ps of mean insertion at SS and
-157.9 ps at FF on the flow of commit 7ecc3a8. The top's stages run on those
-views, and the top delays its own trees so that its registers meet the
-partitions' mean arrival. The top of commit bdc1559 is routed on the views
-of the partition of commit 7ecc3a8 (runs/top-detailed-route.rst); nothing
-is signed off.
+propagated clock tree in their arcs, 221.5 ps of mean insertion at SS and
+155.0 ps at FF in the clean run of commit e8ea59c. The top's stages run on
+those views, and the top delays its own trees so that its registers meet
+the partitions' mean arrival. In that run the partition is signed off and
+the top is not (runs/make-signoff.rst).
 
-The timing models were judged against flat timing on that route
+The timing models were judged against flat timing on that run
 (``scripts/flat_timing.tcl``: the top and all four partition netlists with
-their extracted parasitics, one session a corner and mode). At the 6,880
+their extracted parasitics, one session a corner and mode). At the
 partition pins compared, flat timing read slack lower than the views by at
 most the figures below, so the models are optimistic there by as much.
 
-=====  =========================================  =========================================
-       setup                                      hold
-=====  =========================================  =========================================
-SS     169.0 ps, ``u_subcarrier_1/ctrl_pilot_y``  41.4 ps, ``u_subcarrier_2/peak_valid``
-FF     59.6 ps, ``u_subcarrier_1/ctrl_pilot_y``   24.8 ps, ``u_subcarrier_3/peak_phase_y``
-=====  =========================================  =========================================
+=====  =============================================  ===============================================
+       setup                                          hold
+=====  =============================================  ===============================================
+SS     120.3 ps, ``u_subcarrier_1/ctrl_pilot_y[50]``  61.9 ps, ``u_subcarrier_2/peak_valid``
+FF     49.5 ps, ``u_subcarrier_1/ctrl_pilot_y[28]``   24.0 ps, ``u_subcarrier_3/peak_position[9]``
+=====  =============================================  ===============================================
 
-The cause of the gap at ``ctrl_pilot_y[50]`` was not traced. Flat timing
-met setup everywhere (+5.4 ps at SS, inside a partition) and missed hold
-at FF by 4.3 ps on the same two AXI registers as the top timed on the
-views. The outline, die size and
-bump count are fixed at the RTL freeze of commit 86883b4 (die 214.110 by
-474.930 um). The skew allowed between ``clk`` and ``axi_clk`` at the
+At ``ctrl_pilot_y[50]`` flat timing reads setup 120.3 ps lower and hold
+52.5 ps higher than the views, which points at an arc of the model rather
+than at the wires; the cause was not traced. Flat timing met hold
+everywhere (+7.3 ps at FF) and missed setup at SS by 3.1 ps on the same
+two status registers as the top timed on the views.
+
+The outline, die size and bump count are fixed at the RTL freeze of commit
+86883b4 (die 214.110 by 474.930 um). The skew allowed between ``clk`` and ``axi_clk`` at the
 block's pins is still open.

@@ -1,6 +1,95 @@
 ``make signoff`` from a clean clone
 ===================================
 
+Run of commit e8ea59c
+---------------------
+
+``make signoff THREADS=8 TOP_ROUTE_THREADS=14 SIGNOFF_ARGS=--record`` ran on
+a fresh clone of commit e8ea59c, with its build folder inside the clone, from
+15:52:24 to 18:50:44: 10,700 s (2 h 58 min) in one piece. The machine was
+new, so nothing came from an earlier build.
+
+==========================================  ==========  ========
+Step                                        Time        Ended
+==========================================  ==========  ========
+Liberty copies, partition synthesis         1 min       15:53
+partition floorplan to global route         8 min       16:01
+partition detailed route                    24 min      16:25
+partition repair on the routed wires        30 min      16:55
+partition final stage, GDS, views           2 min       16:58
+top synthesis to the tree's repair          7 min       17:06
+top global route                            8 min       17:14
+top detailed route (8 threads)              58 min      18:12
+top final stage and GDS                     1 min       18:14
+top sign-off, checks and hand-off           37 min      18:51
+==========================================  ==========  ========
+
+The top's detailed route ran at 8 threads, not 14: a THREADS on make's
+command line wins over a target's own value, so TOP_ROUTE_THREADS did
+nothing (fixed since with ``override`` in flow/top.mk). The partition's
+repair stage again stopped once on DRT-1231 at the scan inputs of
+``u_symbol_buffer.hold_word[184]`` and ``[244]`` and routed a second time.
+Its router ended with 81 spacing violations, each between a clock net under
+the tree's non-default rule (double spacing) and a supply rail on M1 or M2;
+the sign-off's routing and DRC checks, which hold the technology's rules,
+pass on that layout.
+
+================================  =======  ====================================================
+Item                              Time     Outcome
+================================  =======  ====================================================
+``check_floorplan_final``         55 s     pass
+``metric_latency``                312 s    pass, 14 cycles
+``power_sustained_`` partition    475 s    SIGNOFF PARTIAL (power, IR): 40.50 mW, 0.406%
+``signoff_fsync_subcarrier``      1,644 s  SIGNOFF PASS
+``vt_share``                      11 s     pass
+``clock_report``                  128 s    FAIL: top AXI port registers +35.2 ps at SS, +31.1 at FF
+``flat_timing``                   916 s    FAIL: setup -3.1 ps at SS, ``status_phase_x[2]``
+``scan_shift``                    393 s    pass, all chains of both levels
+``power_sustained_fsync``         557 s    SIGNOFF PARTIAL (power, IR): 178.36 mW, 1.647%
+``signoff_fsync``                 2,123 s  SIGNOFF FAIL: 23 passed, 5 failed
+``ir_table``                      6 s      pass, worst 2.810% (virus), 2.565% (sustained)
+``power_ratio``                   0 s      FAIL: the script's own tolerance, see below
+``handoff``                       93 s     pass, every view and the manifest
+================================  =======  ====================================================
+
+The partition is signed off: its ``signoff`` run passed every check with
+setup +11.6 ps at SS, hold +12.6 ps at FF, 43.12 mW on the power virus with
+0.456% of drop on VDD and 0.493% on VSS against 0.6%. Its figures in
+runs/signoff.csv are unchanged from the run of commit 54bc23c, which built
+the same layout.
+
+The top's ``signoff`` failed five checks::
+
+   FAIL  electrical   9 of 13 items passed
+           fail slew/func/SS: 5 pins over; worst wire11969/A 0.3619 ns (at most 0.32), place5717/A 0.343 ns (at most 0.32)
+   FAIL  slack        35 of 36 items passed
+           fail setup/func/SS: -0.003063 ns (at least 0), u_core_reset.stage_second$_DFF_P_/QN to status_phase_x[2]$_SDFF_PN0_/D; 2 of 9937 endpoints miss
+   FAIL  clocks       14 of 16 items passed
+           fail slew/func/TT: 73.834 ps (at most 60), u_peak_search.pair_slot[3]$_SDFF_PP0_/CLK; 45 of 3883 pins over
+   FAIL  routing      5 of 6 items passed
+           fail rules/Short/M6: 1 in build/signoff/fsync/routing/violations.txt: inst:u_subcarrier_1 and net2541 at 208.873 352.016 um
+   FAIL  ir           2 of 3 items passed
+           fail pending/drop/VSS: nothing fails under the pending row fsync:ir:drop/VSS: remove the row
+
+Its IR drop on the power virus is 1.707% on VDD and 1.754% on VSS against
+the top's 1.8% (187.50 mW), so the pending row goes; it had stayed in the
+repository by mistake. DRC, LVS, equivalence, gate-level simulation,
+mutants, coverage and the rest passed; hold is +7.3 ps at FF. The causes of
+the other four classes and their fixes are in runs/top-closure.rst.
+
+``power_ratio`` stopped before its verdict, since the top's sustained run
+counted each partition at 40.505 mW as the script derives it and the
+partition's own run gave 40.4975 mW, 7.5 uW apart against the 6 uW that the
+script allowed. The top's virus run gives each partition to 10 uW, and the
+sustained figure is derived through it, so the script now allows 12 uW. Run
+again on this run's reports it passes: virus to sustained cell power 1.097
+for the partition and 1.078 for the whole block, with the top's own cells
+at 0.886 recorded and not held (specification, Workloads).
+
+The hand-off manifest names the commit as ``e8ea59c...-dirty``, since the
+run's own ``--record`` rewrote runs/signoff.csv before the hand-off. The
+twelve IR maps in doc/images are this run's (``scripts/ir_maps.py``).
+
 Run of commit 54bc23c
 ---------------------
 

@@ -83,3 +83,11 @@ route (one M6 short left; 40 min at 14 threads),fsync,3c888e5,,,,,1,
 final (flow's report),fsync,3c888e5,-0.0031,-0.0038,0.0073,,1,3631.0
 signoff --only slack electrical clocks,fsync,3c888e5,-0.0031,,0.0073,,,
 signoff --only power ir (power virus; 187.50 mW; 1.754%),fsync,3c888e5,,,,,,
+route (make signoff from a clean clone; 24 min at 8 threads),fsync_subcarrier,e8ea59c,,,,,0,
+eco (make signoff from a clean clone; 81 non-default-rule spacing marks in the router),fsync_subcarrier,e8ea59c,0.0120,0.000,0.0121,,0,7247.7
+sign-off (make signoff from a clean clone; SIGNOFF PASS),fsync_subcarrier,e8ea59c,0.0116,,0.0126,,0,7247.7
+sustained power and IR (--only power,ir; 40.50 mW; 0.406%),fsync_subcarrier,e8ea59c,,,,,,
+global_route (make signoff from a clean clone),fsync,e8ea59c,0.0122,0.000,0.0200,0,,3631.0
+route (make signoff from a clean clone; 58 min at 8 threads; one M6 short),fsync,e8ea59c,,,,,1,
+sign-off (make signoff from a clean clone; SIGNOFF FAIL on routing slack clocks electrical and a stale pending row),fsync,e8ea59c,-0.0031,,0.0073,,1,3642.4
+sustained power and IR (--only power,ir; 178.36 mW; 1.647%),fsync,e8ea59c,,,,,,

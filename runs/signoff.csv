@@ -1,22 +1,22 @@
 name,figure,value
 fsync,bench_aggregate_gbaud,32
-fsync,bench_cycles,7595
+fsync,bench_cycles,6434
 fsync,bench_virus_toggle_pct,99.59
-fsync,bench_window_end_ns,5924
-fsync,bench_window_start_ns,3876
-fsync,cell_area_um2,3296.44
+fsync,bench_window_end_ns,6434
+fsync,bench_window_start_ns,5410
+fsync,cell_area_um2,3642.42
 fsync,core_area_um2,100204
 fsync,die_area_um2,101687
 fsync,excepted_endpoints,8
 fsync,exceptions,8
-fsync,hold_slack_ns,-0.010178
+fsync,hold_slack_ns,0.007331
 fsync,max_delays_ns,3
 fsync,period_ns,1
-fsync,power_mw,170.256
-fsync,setup_slack_ns,0.005704
+fsync,power_mw,187.504
+fsync,setup_slack_ns,-0.003063
 fsync,synth_cells,16750
 fsync,timed_endpoints,22228
-fsync,wire_length_um,358159
+fsync,wire_length_um,375891
 fsync_subcarrier,bench_aggregate_gbaud,32
 fsync_subcarrier,bench_cycles,6434
 fsync_subcarrier,bench_virus_toggle_pct,99.59

@@ -1,0 +1,103 @@
+Top residuals after the clean run of commit e8ea59c
+===================================================
+
+The top of the clean ``make signoff`` run of commit e8ea59c
+(runs/make-signoff.rst) failed four classes in ``signoff``: one M6 short,
+setup at SS on two endpoints, slew at SS on five pins and the clock edge at
+TT on 45 register pins. Each was traced on that run's databases, in the
+clone's build folder, and fixed in the stage that made it. The changed top
+was then built again by hand from its floorplan on the same partition
+views.
+
+M6 short at the partition's east edge
+-------------------------------------
+
+::
+
+   fail rules/Short/M6: 1 in build/signoff/fsync/routing/violations.txt: inst:u_subcarrier_1 and net2541 at 208.873 352.016 um
+
+``net2541`` leaves ``u_subcarrier_1/out_freq[1]``, an M4 pin that ends at
+the partition's east edge (x 208.926 um), for two buffers in the channel
+above the partition. The router took the pin from M5 inside the pin's span
+and stepped onto M6 0.105 um inside the edge, into the top's obstruction
+over the partition, and kept that short through 60 passes. The earlier
+routes had the same short at other pins of the same edge. The top's M6
+obstruction over each partition now reaches 0.2 um past the east and west
+edges (``flow/top/floorplan.tcl``), so that M6 is out of the router's reach
+beside the pins and the partition's M6 straps, which end at both edges. The
+grid is unchanged (2,592 vias onto the partitions' M6 pins, the same 48
+PDN-0110 warnings).
+
+Setup at the status registers
+-----------------------------
+
+::
+
+   fail setup/func/SS: -0.003063 ns (at least 0), u_core_reset.stage_second$_DFF_P_/QN to status_phase_x[2]$_SDFF_PN0_/D; 2 of 9937 endpoints miss
+
+The path starts at the core reset synchronizer in the strip
+(115.9, 230.6 um) and ends at the status registers at the strip's east end,
+but its AND gate (``_26110_``, with ``u_subcarrier_0/peak_phase_x[2]``) and
+its repeaters stood in the north margin at x 184 to 206 um, y 471 um: a
+detour of about 2 x 210 um, with four long-wire repeaters. Those cells had
+been moved there by the step that keeps logic out of the east margin
+beside the partitions (``flow/fsync.tcl``). It moves each such cell to the
+nearer side of its partition, and beside the northern partition the nearer
+side is often the die's north margin, which is no channel. The step now
+moves cells beside the northern partition south and beside the southern
+one north, into the channels. With that, the status registers left the 20
+worst core endpoints at global route (+19.9 ps before), and the worst core
+endpoint is ``ctrl_delay[16]`` at +25.8 ps.
+
+The global-route stage also repairs setup to a margin of 25 ps at the top
+(``global_route_setup_margin``), since this path lost 23 ps from the global
+routes to the extracted wires.
+
+Slew at SS
+----------
+
+::
+
+   fail slew/func/SS: 5 pins over; worst wire11969/A 0.3619 ns (at most 0.32), place5717/A 0.343 ns (at most 0.32)
+
+The top's global-route stage routes afresh ahead of its second timing
+repair (runs/top-global-route-edge.rst), and no electrical repair followed
+that route: the stage's own report already showed ``_20764_/Y`` at 325.6 ps.
+A repair of slew and capacitance now follows the last timing repair. A
+first trial used the level's full repair options there, whose long-wire
+repeaters come back on every pass (235 to 363 wires over 120 um, since
+legalization moves their repeaters off the partitions again): it inserted
+239 buffers and left -70.4 ps of setup. The last pass therefore repairs
+slew and capacitance only (5 buffers on 3 nets).
+
+Clock edge at TT
+----------------
+
+::
+
+   fail slew/func/TT: 73.834 ps (at most 60), u_peak_search.pair_slot[3]$_SDFF_PP0_/CLK; 45 of 3883 pins over
+
+All 45 pins lie on four leaf nets, ``clknet_leaf_14``, ``_22``, ``_75`` and
+``_140_clk_regs``, one beside each deskew memory. The flow hangs each
+memory's two clock pins on the register leaf nearest them, and a BUFx8 then
+drives 9 to 13 registers and the memory's pins over the strip's height
+(63.8 to 73.8 ps on the extracted wires). On placement estimates the same
+leaves gave 62.7 to 66.0 ps with BUFx8 and 39.9 to 45.6 ps with the root
+buffer's BUFx16f. The tree step now gives every leaf that carries a memory
+the root buffer's cell, ahead of the far-sink split and the balance of the
+top's trees (``flow/top/partition_clocks.tcl``).
+
+Figures
+-------
+
+Global route of the changed top, on the partition views of the clean run,
+against that run's global route:
+
+===============================  =====================  =====================
+Global-route stage               commit e8ea59c         changed top
+===============================  =====================  =====================
+setup at SS                      +12.2 ps               +25.8 ps
+hold at FF                       +20.0 ps               +19.8 ps
+slew pins over 320 ps            1 (325.6 ps)           0
+cells                            24,236                 24,342
+===============================  =====================  =====================
