@@ -18,15 +18,30 @@ M6 short at the partition's east edge
 
 ``net2541`` leaves ``u_subcarrier_1/out_freq[1]``, an M4 pin that ends at
 the partition's east edge (x 208.926 um), for two buffers in the channel
-above the partition. The router took the pin from M5 inside the pin's span
-and stepped onto M6 0.105 um inside the edge, into the top's obstruction
-over the partition, and kept that short through 60 passes. The earlier
-routes had the same short at other pins of the same edge. The top's M6
-obstruction over each partition now reaches 0.2 um past the east and west
-edges (``flow/top/floorplan.tcl``), so that M6 is out of the router's reach
-beside the pins and the partition's M6 straps, which end at both edges. The
-grid is unchanged (2,592 vias onto the partitions' M6 pins, the same 48
-PDN-0110 warnings).
+above the partition. The router took the pin from M5 and stepped onto M6
+0.105 um inside the edge, into the top's obstruction over the partition,
+and kept that short through 60 passes. The earlier routes had the same
+short at other pins of the same edge.
+
+A first fix let the top's M6 obstruction reach 0.2 um past the east and
+west edges, to keep M6 out of the router's reach beside the pins. It made
+things worse: after 7 passes the route held 15 violations at three such
+pins (``net5173`` and ``net8249`` at ``u_subcarrier_1``, ``net8269`` at
+``u_subcarrier_2``), each an M6 short against the obstruction and the
+partition's VDD strap, with M4 and M5 spacing and end-of-line marks
+against the partition at x 208.926 um::
+
+   violation type: Short
+   	srcs: obstruction: net:net5173
+   	bbox = (208.8210, 350.4000) - (208.9790, 350.4320) on Layer M6
+   violation type: Metal Spacing
+   	srcs: net:net5173 inst:u_subcarrier_1
+   	bbox = (208.9260, 350.3410) - (208.9440, 350.4430) on Layer M5
+
+So the router reaches these pins on M5 along the edge and turns onto M6
+whatever the obstruction, and a wider obstruction only moves more of them
+onto it. The change was taken back. The short stays open; the next fix to
+try is at the pins, in the partition's abstract or its pin placement.
 
 Setup at the status registers
 -----------------------------
@@ -68,7 +83,18 @@ first trial used the level's full repair options there, whose long-wire
 repeaters come back on every pass (235 to 363 wires over 120 um, since
 legalization moves their repeaters off the partitions again): it inserted
 239 buffers and left -70.4 ps of setup. The last pass therefore repairs
-slew and capacitance only (5 buffers on 3 nets).
+slew and capacitance only (5 buffers on 3 nets), and the stage ended with
+no pin over the limit.
+
+Routed, five pins were over again (below): long wires of 110 to 150 um from
+weak drivers (BUFx2, BUFx3, an AND2x2, one partition output) to repeaters
+in the east channel, which read 321 to 338 ps once extracted against the
+272 ps that repair aims at on the global routes::
+
+   fail slew/func/SS: 5 pins over; worst wire11830/A 0.3376 ns (at most 0.32), wire11927/A 0.3354 ns (at most 0.32)
+
+Repair at the top therefore aims 30% under the slew limit in every stage
+(``flow/fsync.tcl``), against 15% before; the partition keeps 15%.
 
 Clock edge at TT
 ----------------
@@ -101,3 +127,29 @@ hold at FF                       +20.0 ps               +19.8 ps
 slew pins over 320 ps            1 (325.6 ps)           0
 cells                            24,236                 24,342
 ===============================  =====================  =====================
+
+Routed
+------
+
+The top with the first four changes (and the wider M6 obstruction that was
+taken back) was routed by hand in a build folder outside the clone, on the
+clean run's partition views: detailed route 1 h 6 min at 7 threads beside
+other runs, ending with 4 violations, the M6 shorts of the section above.
+``signoff --only slack,electrical,clocks`` on it
+(``build/signoff/dev_timing``, 4 jobs):
+
+===============================  =========================  =========================
+Class                            clean run of e8ea59c       changed top
+===============================  =========================  =========================
+setup at SS                      -3.1 ps, 2 endpoints       +28.1 ps
+hold at FF, func and shift       +7.3 ps                    +5.4 ps
+slew at SS                       5 pins, 361.9 ps           5 pins, 337.6 ps
+clock edge at TT                 45 pins, 73.8 ps           none over, 49.0 ps
+port registers (``signoff``)     35.2 ps                    30.4 ps
+router violations                1 (M6 short)               4 (M6 shorts)
+===============================  =========================  =========================
+
+Slack and clocks pass on it. The slew margin of 30% and the obstruction as
+it was before are in a second build of the changed top from its floorplan,
+whose figures are below when it has run; the full ``signoff`` run and the
+project's checks were not run on either build.

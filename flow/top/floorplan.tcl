@@ -55,17 +55,11 @@ foreach inst $instances y $partition_y {
 
 # The partition's top routing layer is blocked over each instance here, since
 # the abstract that the top reads leaves that obstruction out
-# (flow/top/routing_abstract.tcl). The partition's M6 straps run to its east
-# and west edges, and a top wire that ended at the edge on the same track
-# overlapped a strap's end, a short that the detailed router kept through
-# 43 passes (runs/top-detailed-route.rst). The blockage therefore reaches
-# past both edges by more than the layer's end-of-line spacing.
+# (flow/top/routing_abstract.tcl).
 set top_layer [[ord::get_db_tech] findLayer $partition_top_layer]
-set edge_halo [ord::microns_to_dbu 0.2]
 foreach inst $instances {
   set box [$inst getBBox]
-  odb::dbObstruction_create [ord::get_db_block] $top_layer [expr {[$box xMin] - $edge_halo}] [$box yMin] \
-    [expr {[$box xMax] + $edge_halo}] [$box yMax]
+  odb::dbObstruction_create [ord::get_db_block] $top_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 
 # floorplan figures

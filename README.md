@@ -45,19 +45,26 @@ registers (+35.2 ps from the mean against the 30 ps that the script holds;
 stopped on its own tolerance, corrected since (runs/make-signoff.rst).
 Scan shift, the SLVT share, the IR table and the hand-off pass.
 
-The causes of the top's four classes were traced and fixed in the stages
-that made them (runs/top-closure.rst): the M6 blockage over each partition
-reaches past its east and west edges, cells kept out of the east margin
-go into the channels and not into the die's north and south margins, the
-global-route stage repairs setup to a 25 ps margin and slew once more
-after its last timing repair, and clock leaves that carry a deskew memory
-take the root buffer's cell. The top's detailed route now takes the
-threads it is given.
+The causes of the top's four classes were traced and three are fixed in
+the stages that made them (runs/top-closure.rst): cells kept out of the
+east margin go into the channels and not into the die's north and south
+margins, the global-route stage repairs setup to a 25 ps margin and slew
+once more after its last timing repair, and clock leaves that carry a
+deskew memory take the root buffer's cell. A build of the changed top by
+hand on the same partition views passes `signoff`'s slack and clocks
+checks (setup +28.1 ps at SS, hold +5.4 ps at FF, clock edge 49.0 ps at
+TT) and still has 5 slew pins (337.6 ps), so repair at the top now aims
+30% under the slew limit; that second build had not finished when this
+was written. The M6 short is not fixed: a wider M6 obstruction past the
+partitions' edges gave four shorts and was taken back. The top's detailed
+route now takes the threads it is given.
 
 Open:
 - A `make signoff` from a clean clone with those fixes, to SIGNOFF PASS at
-  the top, and the release run. The top's changed build is recorded in
-  runs/top-closure.rst; it has not had a full `signoff` run.
+  the top, and the release run. The top's changed builds are recorded in
+  runs/top-closure.rst; neither has had a full `signoff` run.
+- The M6 short where the router reaches a partition's east-edge M4 pin on
+  M5 and turns onto M6 inside the partition (one in the clean run).
 - Top AXI port registers at +35.2 ps from the mean (the script's 30 ps):
   they hang on far-sink buffers below a long repeated branch of the
   `axi_clk` tree.
