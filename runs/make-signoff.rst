@@ -89,6 +89,12 @@ at 0.886 recorded and not held (specification, Workloads).
 The hand-off manifest names the commit as ``e8ea59c...-dirty``, since the
 run's own ``--record`` rewrote runs/signoff.csv before the hand-off. The
 twelve IR maps in doc/images are this run's (``scripts/ir_maps.py``).
+The layout pictures ``doc/images/fsync_subcarrier_routed*.png`` and
+``fsync_routed*.png`` are drawn from this run's final databases by
+``scripts/layout_picture.py``, with the M6 straps over the partition and
+with the partition's abstract and the M7 straps over the top
+(``--straps M6`` and ``--straps M7``), so that the cells, memories,
+channels and strip show.
 
 Run of commit 54bc23c
 ---------------------
