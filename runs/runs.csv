@@ -91,3 +91,8 @@ global_route (make signoff from a clean clone),fsync,e8ea59c,0.0122,0.000,0.0200
 route (make signoff from a clean clone; 58 min at 8 threads; one M6 short),fsync,e8ea59c,,,,,1,
 sign-off (make signoff from a clean clone; SIGNOFF FAIL on routing slack clocks electrical and a stale pending row),fsync,e8ea59c,-0.0031,,0.0073,,1,3642.4
 sustained power and IR (--only power,ir; 178.36 mW; 1.647%),fsync,e8ea59c,,,,,,
+global_route (east-margin cells into channels; 25 ps setup margin; last slew repair; memory leaves on BUFx16f; wider M6 obstruction),fsync,f40e062,0.0258,0.000,0.0198,0,,3641.9
+route (wider M6 obstruction; 1 h 6 min at 7 threads beside other runs; 4 M6 shorts),fsync,f40e062,,,,,4,
+final (flow's report),fsync,f40e062,0.0281,0.000,0.0054,,4,3641.9
+signoff --only slack electrical clocks (slack and clocks pass; 5 slew pins to 337.6 ps),fsync,f40e062,0.0281,,0.0054,,,
+global_route (M6 obstruction at the outline again; slew margin 30%),fsync,727ddc7,0.0250,0.000,0.0200,0,,3646.4

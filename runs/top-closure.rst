@@ -38,10 +38,21 @@ against the partition at x 208.926 um::
    	srcs: net:net5173 inst:u_subcarrier_1
    	bbox = (208.9260, 350.3410) - (208.9440, 350.4430) on Layer M5
 
-So the router reaches these pins on M5 along the edge and turns onto M6
-whatever the obstruction, and a wider obstruction only moves more of them
-onto it. The change was taken back. The short stays open; the next fix to
-try is at the pins, in the partition's abstract or its pin placement.
+The routed DEF of that build shows the path at ``u_subcarrier_1/out_freq[0]``
+(M4 pin at x 208.758 to 208.926, y 352.464 to 352.488)::
+
+   NEW M5 ( 208908 352476 ) ( * 352528 )
+   NEW M6 ( 208848 352528 ) ( 208908 * )
+   NEW M7 ( 208848 352528 ) ( * 360912 )
+
+The router leaves the pin upward and climbs to M7 on a track 0.078 um
+inside the partition's edge, which the top leaves free over the
+partitions, and runs north on it to the channel. The step from M5 to M7
+needs M6 inside the edge. It did not take M4 eastward into the margin and
+M5 north there. A wider obstruction only moved more pins onto the same
+path, so the change was taken back. The short stays open. Fixes still to
+try are an M7 blockage over the partitions' outermost tracks or a routing
+blockage that leaves M4 and M5 free in the margin beside the pins.
 
 Setup at the status registers
 -----------------------------
