@@ -145,13 +145,10 @@ set hold_margin 20
 # wires (a reset synchronizer to the status registers across the die), so
 # the global-route stage repairs setup to a margin.
 set global_route_setup_margin 25
-# Repair aims 30% under the slew limit and 15% under the capacitance limit.
-# Wires longer than 120 um get repeaters, which legalisation moves off the
-# partitions into the margins, channels and strip. Aimed 15% under, five
-# drivers of such wires (BUFx2, BUFx3, AND2x2, 110 to 150 um to the east
-# channel) read 321 to 338 ps once extracted, against 272 ps at global
-# route (runs/top-closure.rst).
-set repair_design_options {-slew_margin 30 -cap_margin 15 -max_wire_length 120}
+# Repair aims 15% under the slew and capacitance limits. Wires longer than
+# 120 um get repeaters, which legalisation moves off the partitions into
+# the margins, channels and strip.
+set repair_design_options {-slew_margin 15 -cap_margin 15 -max_wire_length 120}
 
 # routing
 set routing_layers_clock {M4 M7}

@@ -96,3 +96,6 @@ route (wider M6 obstruction; 1 h 6 min at 7 threads beside other runs; 4 M6 shor
 final (flow's report),fsync,f40e062,0.0281,0.000,0.0054,,4,3641.9
 signoff --only slack electrical clocks (slack and clocks pass; 5 slew pins to 337.6 ps),fsync,f40e062,0.0281,,0.0054,,,
 global_route (M6 obstruction at the outline again; slew margin 30%),fsync,727ddc7,0.0250,0.000,0.0200,0,,3646.4
+route (46 min at 14 threads; one M6 short),fsync,727ddc7,,,,,1,
+final (flow's report),fsync,727ddc7,0.0222,0.000,-0.0030,,1,3646.4
+signoff --only slack electrical (9 slew pins to 354.3 ps; 3 hold misses at FF),fsync,727ddc7,,,-0.0030,,,

@@ -104,8 +104,12 @@ in the east channel, which read 321 to 338 ps once extracted against the
 
    fail slew/func/SS: 5 pins over; worst wire11830/A 0.3376 ns (at most 0.32), wire11927/A 0.3354 ns (at most 0.32)
 
-Repair at the top therefore aims 30% under the slew limit in every stage
-(``flow/fsync.tcl``), against 15% before; the partition keeps 15%.
+A second build aimed 30% under the slew limit in every stage of the top.
+It made things worse (table below): 9 pins over, up to 354.3 ps, against
+224 ps aimed at on the global routes, and three hold misses at FF. So the
+difference lies in those nets' routes, not in the margin, and the margin
+went back to 15%. The cause is not traced; the next step is to compare
+those nets' global routes with their detailed routes (``scripts/route_detours.py``).
 
 Clock edge at TT
 ----------------
@@ -160,7 +164,16 @@ port registers (``signoff``)     35.2 ps                    30.4 ps
 router violations                1 (M6 short)               4 (M6 shorts)
 ===============================  =========================  =========================
 
-Slack and clocks pass on it. The slew margin of 30% and the obstruction as
-it was before are in a second build of the changed top from its floorplan,
-whose figures are below when it has run; the full ``signoff`` run and the
-project's checks were not run on either build.
+Slack and clocks pass on it. A second build from the floorplan (commit
+727ddc7: the obstruction at the outline again, repair 30% under the slew
+limit) routed in 46 min at 14 threads alone, ending with one M6 short
+(``net8262`` at the east edge of ``u_subcarrier_2``).
+``signoff --only slack,electrical,clocks`` on it (8 jobs)::
+
+   fail slew/func/SS: 9 pins over; worst place5891/A 0.3543 ns (at most 0.32), wire12170/A 0.3348 ns (at most 0.32)
+   fail hold/func/FF: -0.002957 ns (at least 0), pilot_y[57]$_SDFF_PN0_/QN to u_axi.write_data[31]$_DFFE_PP_/SI; 3 of 9933 endpoints miss
+
+The flow's own final report gave +22.2 ps of setup. The 30% margin was
+taken back, so the flow as committed is that of the first build with the
+obstruction at the outline. The full ``signoff`` run and the project's
+checks were not run on either build.

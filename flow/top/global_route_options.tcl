@@ -10,4 +10,4 @@ set route_before_timing_repair 1
 # since legalization moves their repeaters off the partitions again, and
 # inserts as many buffers. The last one, after the last timing repair,
 # left -70.4 ps of setup with them, so it repairs slew and capacitance only.
-set final_repair_design_options {-slew_margin 30 -cap_margin 15}
+set final_repair_design_options {-slew_margin 15 -cap_margin 15}

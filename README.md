@@ -53,9 +53,10 @@ once more after its last timing repair, and clock leaves that carry a
 deskew memory take the root buffer's cell. A build of the changed top by
 hand on the same partition views passes `signoff`'s slack and clocks
 checks (setup +28.1 ps at SS, hold +5.4 ps at FF, clock edge 49.0 ps at
-TT) and still has 5 slew pins (337.6 ps), so repair at the top now aims
-30% under the slew limit; that second build had not finished when this
-was written. The M6 short is not fixed: a wider M6 obstruction past the
+TT) and still has 5 slew pins (337.6 ps). A second build that aimed 30%
+under the slew limit had 9 (354.3 ps) and three small hold misses, so the
+margin went back to 15% and the cause of the slew gap between the global
+and the detailed routes is still open. The M6 short is not fixed: a wider M6 obstruction past the
 partitions' edges gave four shorts and was taken back. The top's detailed
 route now takes the threads it is given.
 
@@ -65,6 +66,8 @@ Open:
   runs/top-closure.rst; neither has had a full `signoff` run.
 - The M6 short where the router reaches a partition's east-edge M4 pin on
   M5 and turns onto M6 inside the partition (one in the clean run).
+- Top slew at SS: 5 to 9 pins up to 338 to 362 ps after detailed routing on
+  long wires from weak drivers to the east channel, none at global route.
 - Top AXI port registers at +35.2 ps from the mean (the script's 30 ps):
   they hang on far-sink buffers below a long repeated branch of the
   `axi_clk` tree.
