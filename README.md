@@ -134,7 +134,7 @@ checks.
 | Line and branch coverage | at least 90% | 97.7% and 96.9% (all RTL), 96.0% and 95.2% in the partition | `signoff` coverage |
 | Hand-off | every view with a manifest | all views and the manifest written | `make handoff` |
 | `make signoff` wall time | about 4 h | 2 h 58 min (top detailed route 58 min at 8 threads) | `make signoff` |
-| CI time | aim at 20 minutes | 22 min 28 s at 4 threads (commit 3c888e5), 18 min 6 s (commit c028201); clean clones | `.ci/run`, runs/ci-empty-home.rst |
+| CI time | aim at 20 minutes | 20 min 7 s at 4 threads beside a top detailed route (commit 4b9a7e2), 22 min 28 s at 4 threads (commit 3c888e5); clean clones with an empty HOME | `.ci/run`, runs/ci-empty-home.rst |
 
 ## Tools
 
