@@ -45,7 +45,8 @@ registers (+35.2 ps from the mean against the 30 ps that the script holds;
 stopped on its own tolerance, corrected since (runs/make-signoff.rst).
 Scan shift, the SLVT share, the IR table and the hand-off pass.
 
-The causes of the top's four classes were traced and three are fixed in
+The causes of the top's four classes were traced, and setup and the clock
+edge are fixed in
 the stages that made them (runs/top-closure.rst): cells kept out of the
 east margin go into the channels and not into the die's north and south
 margins, the global-route stage repairs setup to a 25 ps margin and slew
