@@ -46,10 +46,9 @@ stopped on its own tolerance, corrected since (runs/make-signoff.rst).
 Scan shift, the SLVT share, the IR table and the hand-off pass.
 
 The causes of the top's four classes were traced, and setup and the clock
-edge are fixed in
-the stages that made them (runs/top-closure.rst): cells kept out of the
-east margin go into the channels and not into the die's north and south
-margins, the global-route stage repairs setup to a 25 ps margin and slew
+edge are fixed in the stages that made them (runs/top-closure.rst): cells
+kept out of the east margin go into the channels and not into the die's
+north and south margins, the global-route stage repairs setup to a 25 ps margin and slew
 once more after its last timing repair, and clock leaves that carry a
 deskew memory take the root buffer's cell. A build of the changed top by
 hand on the same partition views passes `signoff`'s slack and clocks
