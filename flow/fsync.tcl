@@ -26,6 +26,12 @@ set memory_back_gap 2.16
 set macro_halo 1.0
 # the partition's top routing layer, which the top blocks over each instance
 set partition_top_layer M6
+# the layer above it, and its band blocked at the partitions' east and west
+# edges: 0.6 um inside (over a global-routing cell of 0.57 um) and 0.1 um
+# outside, which holds the first outer track
+set partition_via_layer M7
+set partition_edge_band_inside 0.6
+set partition_edge_band_outside 0.1
 set tap_distance 25
 
 # placement
@@ -132,6 +138,9 @@ set clock_tree_options {-repair_clock_nets -distance_between_buffers 40}
 set clock_sink_reach 30
 set clock_sink_cluster 20
 set clock_leaf_buffer BUFx8_ASAP7_75t_SL
+# a far-sink buffer takes its input from the nearest leaf whose buffer's
+# output arrives within this of its own leaf's (ps)
+set clock_leaf_arrival_window 10
 # the chain that delays the top's trees to the partitions' registers
 set clock_delay_buffer BUFx4_ASAP7_75t_SL
 set clock_delay_step 15

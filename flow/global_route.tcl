@@ -52,13 +52,66 @@ if {$route_before_timing_repair} {
 repair_and_reroute $timing_repair
 repair_and_reroute {repair_design {*}$repair_design_options}
 
+# The kit's wire capacitance per layer is an average over neighbours. A
+# long wire with routed neighbours on both tracks at the minimum pitch
+# extracts up to 1.4 times that at the top (runs/top-closure.rst), and the
+# nets that missed the slew limit after detailed routing were such wires.
+# A level may give a factor for its last electrical repair, which then sees
+# every wire as so coupled; timing repair keeps the average.
+if {![info exists electrical_repair_capacitance_scale]} {
+  set electrical_repair_capacitance_scale 1.0
+}
+if {![info exists final_repair_rounds]} {
+  set final_repair_rounds 3
+}
+proc scale_layer_capacitance {scale} {
+  set stream [open $::platform_dir/setRC.tcl]
+  set text [read $stream]
+  close $stream
+  set layers 0
+  foreach {line layer resistance capacitance} [regexp -all -inline -line \
+      {^set_layer_rc -layer (M\d+) -resistance (\S+) -capacitance (\S+)$} $text] {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+    incr layers
+  }
+  if {$layers == 0} {
+    error "no layer resistance and capacitance in $::platform_dir/setRC.tcl"
+  }
+}
+proc with_coupled_wires {step} {
+  scale_layer_capacitance $::electrical_repair_capacitance_scale
+  estimate_parasitics -global_routing
+  uplevel #0 $step
+  scale_layer_capacitance 1.0
+  estimate_parasitics -global_routing
+}
+
+# Rerouting the repaired nets gives some of them new detours, and a net of
+# 27 loads across the northern partition's height came out at 380 ps after
+# such a reroute: the repair runs again while the rerouted nets miss the
+# limits on the average wires, up to final_repair_rounds in all. With
+# always 1, the first round runs whatever the misses.
+proc electrical_repair_rounds {always} {
+  for {set round 0} {$round < $::final_repair_rounds} {incr round} {
+    estimate_parasitics -global_routing
+    set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    if {$misses == 0 && !($always && $round == 0)} break
+    puts "electrical repair round [expr {$round + 1}]: $misses pins over their limits on the average wires"
+    repair_and_reroute {with_coupled_wires {repair_design {*}$final_repair_design_options}}
+  }
+}
+
 # The fresh route ahead of the second timing repair gives some nets new
 # detours, so slew and capacitance are repaired once more after it, without
-# the long-wire repeaters that a level's repair options may ask for.
+# the long-wire repeaters that a level's repair options may ask for. That
+# repair took hold at the status registers' scan inputs from +20 to +7 ps,
+# so hold is repaired once more, and the electrical limits checked again.
 if {$route_before_timing_repair} {
   global_route {*}$global_route_options
   repair_and_reroute $timing_repair
-  repair_and_reroute {repair_design {*}$final_repair_design_options}
+  electrical_repair_rounds 1
+  repair_and_reroute {repair_timing -hold -hold_margin $hold_margin}
+  electrical_repair_rounds 0
 }
 check_placement -verbose
 

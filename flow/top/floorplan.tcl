@@ -62,6 +62,25 @@ foreach inst $instances {
   odb::dbObstruction_create [ord::get_db_block] $top_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 
+# The layer above stays free over the partitions for straight runs between
+# the channels, but a via down from it needs the blocked layer. The
+# partitions' pins lie on their east and west edges, and the global router's
+# cell at an edge spans both sides of it, so the detailed router took tracks
+# of that cell inside the edge and stepped down onto the blocked layer
+# there, an unfixable short (runs/top-closure.rst). The layer above is
+# blocked over a band at each of those edges: the edge cell's inside part
+# and the first track outside it, whose via would touch the edge.
+set via_layer [[ord::get_db_tech] findLayer $partition_via_layer]
+set band_inside [ord::microns_to_dbu $partition_edge_band_inside]
+set band_outside [ord::microns_to_dbu $partition_edge_band_outside]
+foreach inst $instances {
+  set box [$inst getBBox]
+  foreach {low high} [list [expr {[$box xMin] - $band_outside}] [expr {[$box xMin] + $band_inside}] \
+      [expr {[$box xMax] - $band_inside}] [expr {[$box xMax] + $band_outside}]] {
+    odb::dbObstruction_create [ord::get_db_block] $via_layer $low [$box yMin] $high [$box yMax]
+  }
+}
+
 # floorplan figures
 set top_of [lmap y $partition_y { expr {$y + $partition_height} }]
 foreach upper {0 2} {

@@ -11,3 +11,9 @@ set route_before_timing_repair 1
 # inserts as many buffers. The last one, after the last timing repair,
 # left -70.4 ps of setup with them, so it repairs slew and capacitance only.
 set final_repair_design_options {-slew_margin 15 -cap_margin 15}
+
+# Long wires with neighbours on both sides extracted 1.3 to 1.4 times the
+# kit's average capacitance at the top (runs/top-closure.rst): the last
+# electrical repair sees every wire so (flow/global_route.tcl).
+set electrical_repair_capacitance_scale 1.4
+

@@ -72,6 +72,100 @@ proc after_port_buffers {} {
   strengthen_memory_leaves
   split_far_clock_sinks [clock_leaf_nets] $::clock_sink_reach $::clock_sink_cluster $::clock_leaf_buffer cts
   balance_top_trees
+  feed_far_sinks_from_nearest_leaf cts
+}
+
+# A far-sink buffer hangs on the net of the sinks it takes over, and that
+# net's leaf buffer may stand far from them: the AXI port registers at the
+# die's north edge were fed so, through a repeater, from a leaf in the
+# channel 220 um away, and came 30 to 35 ps after the mean of axi_clk on
+# the routed top, the edge of the port registers' 30 ps window
+# (runs/top-closure.rst). Each far-sink buffer takes its input from the
+# nearest leaf of the tree builder (a net of one of its clkbuf buffers that
+# feeds no other) of its clock whose buffer's output arrives within
+# clock_leaf_arrival_window of its own leaf's, so that it stays at the same
+# depth of the tree. A repeater left without loads is removed. The step
+# follows the balance of the trees and leaves the clocks propagated: after
+# unset_propagated_clock, a second set_propagated_clock in the same session
+# gave the partitions' clock pins a minimum arrival near -40 ps.
+proc feed_far_sinks_from_nearest_leaf {prefix} {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set_propagated_clock [all_clocks]
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach net [$block getNets] {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+    set feeds_tree 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match clkbuf_* [[$iterm getInst] getName]]} {
+        set feeds_tree 1
+      }
+    }
+    if {$feeds_tree} continue
+    set inst [$driver getInst]
+    set output [get_pins [$inst getName]/[[$driver getMTerm] getName]]
+    if {[get_property $output arrival_max_rise] eq ""} continue
+    set clock_names [lmap clock [get_property $output clocks] { get_name $clock }]
+    dict set leaves [$net getName] [list $net [center $inst] [get_property $output arrival_max_rise] $clock_names]
+  }
+  set window $::clock_leaf_arrival_window
+  set moved 0
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match ${prefix}_clkbuf_* [$inst getName]]} continue
+    set input [$inst findITerm A]
+    set source [$input getNet]
+    # up through repeaters to the tree builder's leaf
+    set leaf $source
+    for {set step 0} {$step < 4 && ![dict exists $leaves [$leaf getName]]} {incr step} {
+      set driver [driver_of $leaf]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+      set leaf [[[$driver getInst] findITerm A] getNet]
+    }
+    if {![dict exists $leaves [$leaf getName]]} {
+      puts "far-sink buffer [$inst getName]: no leaf of the tree builder above [$source getName]"
+      continue
+    }
+    lassign [dict get $leaves [$leaf getName]] - leaf_at leaf_arrival leaf_clocks
+    lassign [center $inst] x y
+    set distance [expr {abs([lindex $leaf_at 0] - $x) + abs([lindex $leaf_at 1] - $y)}]
+    set best $leaf
+    set best_distance $distance
+    dict for {name candidate} $leaves {
+      lassign $candidate net at arrival clock_names
+      if {$clock_names ne $leaf_clocks || abs($arrival - $leaf_arrival) > $window} continue
+      set trial [expr {abs([lindex $at 0] - $x) + abs([lindex $at 1] - $y)}]
+      if {$trial < $best_distance} {
+        set best $net
+        set best_distance $trial
+      }
+    }
+    if {$best eq $leaf} {
+      puts [format "far-sink buffer %s: %s (%.1f um) is the nearest leaf" [$inst getName] \
+        [$leaf getName] [ord::dbu_to_microns $distance]]
+      continue
+    }
+    set pin [get_pins [$inst getName]/A]
+    disconnect_pin [get_nets [$source getName]] $pin
+    connect_pin [get_nets [$best getName]] $pin
+    incr moved
+    puts [format "far-sink buffer %s: from %s (%.1f um) to %s (%.1f um)" [$inst getName] \
+      [$leaf getName] [ord::dbu_to_microns $distance] [$best getName] [ord::dbu_to_microns $best_distance]]
+    # repeaters between the old leaf and the buffer that now feed nothing
+    set net $source
+    while {$net ne $leaf && [llength [$net getITerms]] == 1} {
+      set repeater [[driver_of $net] getInst]
+      set upper [[$repeater findITerm A] getNet]
+      delete_instance [get_cells [$repeater getName]]
+      delete_net [get_nets [$net getName]]
+      incr removed
+      set net $upper
+    }
+  }
+  puts "far-sink buffers: $moved fed from a nearer leaf, $removed repeaters removed"
+  estimate_parasitics -placement
 }
 
 # The partitions' registers sit at their pin's arrival plus the partition's
