@@ -177,3 +177,112 @@ The flow's own final report gave +22.2 ps of setup. The 30% margin was
 taken back, so the flow as committed is that of the first build with the
 obstruction at the outline. The full ``signoff`` run and the project's
 checks were not run on either build.
+
+Second round (commit 16e2979)
+=============================
+
+The three classes left open above were traced again on the databases of the
+two builds, and each was fixed in the stage that made it. The changed top was
+built by hand from its floorplan on the partition views of the clean run of
+commit e8ea59c, in build folders outside the clone (``fsync-dev1`` to
+``fsync-dev3``).
+
+M6 short: an M7 band at the partitions' edges
+---------------------------------------------
+
+In each of the last three routes the short stood at a partition pin on the
+east edge, at another pin each time. The routed DEF of the second build
+(``net8262``, pin ``u_subcarrier_2/out_freq[0]`` at x 208.908 um, edge at
+208.926 um) shows the router leave the pin east on M4, turn down on M5 in
+the margin, come back west on M6 into the partition and climb to M7 on a
+track at x 208.656 um, 0.27 um inside the edge::
+
+   NEW M4 ( 208908 206172 0 ) ( 209676 * )
+   NEW M6 ( 208656 205520 ) ( 209676 * )
+   NEW M7 ( 208656 205520 ) ( * 214864 )
+
+The detailed router's cells are 0.57 um (``GCELLGRID X 0 DO 375 STEP
+570``), so the cell at the east edge spans x 208.62 to 209.19 um, 0.31 um of
+it over the partition. The global router sees M7 free over the partition
+and M6 free in the cell's outer part, gives the net M7 in that cell, and the
+detailed router takes a track of the cell inside the edge, where the step
+down to M6 lands on the obstruction. In the first run the track was at
+0.078 um inside, in this one at 0.27 um.
+
+``flow/top/floorplan.tcl`` now blocks M7 over a band at each partition's
+east and west edge, from 0.6 um inside (more than the edge cell's inner
+part) to 0.1 um outside (the first outer track, whose via would touch the
+edge). M7 stays free over the rest of the partitions for straight runs
+between the channels. The top's M7 straps stand clear of the bands.
+
+Slew at SS: coupled wires
+-------------------------
+
+The nets over the limit after routing were long wires (100 to 110 um of
+M3 or M7 each) whose extracted capacitance exceeded the kit's per-layer
+figure by 18 to 61%. ``scripts/wire_coupling.py`` compares each routed
+signal net's extracted capacitance (``final.spef``) with the kit's
+per-layer values times the net's routed length on each layer
+(``final.def``). On the first build, over the 2,579 nets of 40 um or more,
+the ratio is 1.000 at the median and 0.799 to 1.357 from the 10th to the
+90th percentile, and it follows the wire's neighbours: for the long vertical
+runs of nets with 70% or more of their length on that layer, counted by the
+long runs beside them (within 0.08 um on M3 and M5, 0.13 um on M7) over
+more than half their length:
+
+==================================  ===========  ==========  ============
+Median extracted/estimate (runs)    M3           M5          M7
+==================================  ===========  ==========  ============
+no neighbour                        0.630 (28)   0.629 (14)  0.817 (484)
+one neighbour                       0.875 (29)   1.015 (23)  1.249 (465)
+two or more                         1.303 (168)  1.404 (40)  1.367 (347)
+==================================  ===========  ==========  ============
+
+The kit's values are an average over neighbours; in the margins and over
+the partitions the router packs long wires side by side, and the extraction
+at the slow corner counts their coupling to ground. Nets over the limit:
+
+=========  ================================================  ==============  ==================
+build      net                                               routed length   extracted/estimate
+=========  ================================================  ==============  ==================
+first      ``net5715`` (``place5716``, BUFx2)                161 um          1.19
+first      ``net4377``                                       157 um          1.33
+first      ``net5397``                                       153 um          1.18
+first      ``_05632_``                                       122 um          1.31
+second     ``_04345_``                                       148 um          1.61
+=========  ================================================  ==============  ==================
+
+``flow/global_route.tcl`` now lets a level give a capacitance factor for its
+last electrical repair (``electrical_repair_capacitance_scale``, 1.4 at the
+top, none at the partition): that repair sees every wire as if both
+neighbours were there, while timing repair keeps the kit's average. The
+first trial of it showed a second cause: rerouting the repaired nets gave a
+net of 27 loads across the northern partition's height (``net11871``) a new
+route, and it came out at 380 ps with setup at -1.1 ps and hold at -3.7 ps
+at the status registers. The repair now runs again while rerouted nets miss
+the limits (at most three rounds; the second round mended 27 pins with six
+buffers), and hold is repaired once more after it, since the first round
+took hold from +20 to +7 ps at the status registers' scan inputs.
+
+Port registers of axi_clk: far-sink buffers
+-------------------------------------------
+
+The register that missed the project's 30 ps window in all three routes,
+``u_axi.write_address[11]``, stands at the die's north edge at (71.7,
+471.1) um. Its clock came from a far-sink buffer (``cts_clkbuf_69486``, made
+by the step that gives far sinks a buffer of their own), which hung on the
+leaf ``clknet_3_1__leaf_axi_clk_regs`` at (182.1, 361.8) um, 221 um away,
+through a repeater; the 183 um wire took 81 ps at SS on the routed top.
+On placement estimates the same registers seemed 8 ps early, on the global
+routes 30 ps late. Each far-sink buffer now takes its input from the
+nearest leaf of the tree builder whose buffer's output arrives within 10 ps
+of its own leaf's (``flow/top/partition_clocks.tcl``). In the tree stage
+13 of the 15 buffers moved, ``cts_clkbuf_69486`` from 220.9 to 134.7 um of
+wire, and five repeaters lost their loads and were removed.
+
+That step first ran ahead of the trees' balance and spoilt it: after an
+``unset_propagated_clock``, a second ``set_propagated_clock`` in the same
+session gave the partitions' clock pins a mean arrival of 41.9 ps instead
+of 117.0 ps, and the balance then put one delay buffer on core_clk and
+none on axi_clk instead of three each. It now runs after the balance and
+leaves the clocks propagated.

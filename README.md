@@ -163,6 +163,7 @@ Nothing of the kit is copied into the repository; run-time copies go under
 | `make ir_maps` | IR maps of the partition, the top and the whole block, per rail and workload, from the same runs into `doc/images/` |
 | `make handoff` | GDS, netlist, SPEF per corner and SDC per mode of both levels, the partition's LEF and Liberty, and the IR maps, taken from the routed databases and the `signoff` runs into `build/handoff/` with a manifest (`MANIFEST.tsv`), as the last item of `make signoff` |
 | `scripts/route_detours.py build/fsync/final.def` | routed nets much longer than their pins' half perimeter |
+| `scripts/wire_coupling.py build/fsync/final.def build/fsync/final.spef` | extracted against estimated wire capacitance of the routed nets, by the long wires beside them |
 | `make metric_latency` | pilot metric latency, from the partition's input port to the fused metric |
 | `tests/unit/run_all.sh` | unit benches of the acquisition path, the partition and the top |
 | `scripts/fourstate.sh` | four-state run in Icarus: no control output unknown after reset |
