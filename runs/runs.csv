@@ -99,3 +99,9 @@ global_route (M6 obstruction at the outline again; slew margin 30%),fsync,727ddc
 route (46 min at 14 threads; one M6 short),fsync,727ddc7,,,,,1,
 final (flow's report),fsync,727ddc7,0.0222,0.000,-0.0030,,1,3646.4
 signoff --only slack electrical (9 slew pins to 354.3 ps; 3 hold misses at FF),fsync,727ddc7,,,-0.0030,,,
+global_route (second round without the last hold repair; far-sink buffers from the nearest leaf),fsync,16e2979-,0.0264,0.000,0.0073,0,,3647.2
+global_route (second round),fsync,16e2979,0.0264,0.000,0.0202,0,,3647.5
+route (66 min at 7 threads; no violation; build without the last hold repair),fsync,16e2979-,,,,,0,
+signoff --only routing slack electrical clocks (all pass; project clock report -30.4 ps),fsync,16e2979-,0.0211,,0.0088,,0,
+global_route (far-sink buffers over 170 um only; repair order of 16e2979),fsync,16e2979+,-0.0981,-0.976,0.0200,0,,3657.8
+global_route (far-sink buffers over 170 um only; timing repaired last),fsync,16e2979+,0.0254,0.000,0.0200,0,,3661.4

@@ -286,3 +286,50 @@ session gave the partitions' clock pins a mean arrival of 41.9 ps instead
 of 117.0 ps, and the balance then put one delay buffer on core_clk and
 none on axi_clk instead of three each. It now runs after the balance and
 leaves the clocks propagated.
+
+Routed build of the second round
+--------------------------------
+
+The top of the flow of commit 16e2979 without its last step (the hold
+repair after the electrical rounds, added after this build was started) was
+routed by hand on the clean run's partition views: global route setup
++26.4 ps and hold +7.3 ps with no slew or capacitance miss, detailed route
+66 min at 7 threads beside other runs, ending with no violation (the first
+route in four without an M6 short). ``signoff --only
+routing,slack,electrical,clocks`` on it (6 jobs, ``fsync-dev3``)::
+
+   PASS  electrical   13 of 13 items passed, 81 s
+   PASS  slack        36 of 36 items passed, 81 s
+   PASS  routing      6 of 6 items passed, 281 s
+   PASS  clocks       16 of 16 items passed, 298 s
+
+===============================  =========================  =========================
+Class                            first build (f40e062)      second round (16e2979)
+===============================  =========================  =========================
+router violations                4 (M6 shorts)              0
+setup at SS                      +28.1 ps                   +21.1 ps
+hold at FF, func and shift       +5.4 ps                    +8.8 ps
+slew at SS                       5 pins, 337.6 ps           none over, 316.0 ps
+clock edge at TT                 none over, 49.0 ps         none over, 47.8 ps
+port registers (``signoff``)     30.4 ps                    30.4 ps (early)
+===============================  =========================  =========================
+
+The project's clock report on it fails its own 30 ps window by 0.4 ps the
+other way: ``u_axi.write_data[30]`` now comes 30.4 ps before the mean of
+axi_clk at SS. Its far-sink buffer (``cts_clkbuf_119491``) moved from
+113.8 um of wire to 26.5 um, and so did nine others under 170 um; on the
+global routes their registers came 13 to 31 ps before the mean. A variant
+that moves only the buffers more than 170 um from their leaf put the far
+groups at -28.8 to +21.4 ps on the global routes; with the repair order of
+commit 16e2979 its global route ended at -98.1 ps of setup at the status
+registers, and with timing repaired after the electrical rounds at
++25.4 ps. Neither variant was routed, and neither is in the flow.
+
+Two weaknesses seen on the way stay open: a net of 27 loads
+(``_26087_`` to ``_26121_``, the status registers' logic at the die's
+north edge and in the channel below the northern partition) reads 400 to
+412 ps on a fresh global route of the same database, and the electrical
+rounds count those 27 pins after each incremental reroute while the stage's
+closing report lists none; and the tree stage's balance goes wrong after an
+``unset_propagated_clock`` followed by another ``set_propagated_clock`` in
+one session.
