@@ -105,3 +105,4 @@ route (66 min at 7 threads; no violation; build without the last hold repair),fs
 signoff --only routing slack electrical clocks (all pass; project clock report -30.4 ps),fsync,16e2979-,0.0211,,0.0088,,0,
 global_route (far-sink buffers over 170 um only; repair order of 16e2979),fsync,16e2979+,-0.0981,-0.976,0.0200,0,,3657.8
 global_route (far-sink buffers over 170 um only; timing repaired last),fsync,16e2979+,0.0254,0.000,0.0200,0,,3661.4
+global_route (far-sink buffers BUFx4 instead of BUFx8; far groups -31.7 to +0.3 ps from the axi_clk mean on a fresh global route),fsync,16e2979+,0.0289,0.000,0.0200,0,,3649.9

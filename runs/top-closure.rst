@@ -323,7 +323,10 @@ that moves only the buffers more than 170 um from their leaf put the far
 groups at -28.8 to +21.4 ps on the global routes; with the repair order of
 commit 16e2979 its global route ended at -98.1 ps of setup at the status
 registers, and with timing repaired after the electrical rounds at
-+25.4 ps. Neither variant was routed, and neither is in the flow.
++25.4 ps. A third gave the far-sink buffers BUFx4 instead of BUFx8: the
+far groups came at most 6 ps later on the global routes, and
+``u_axi.write_data[30]`` stayed at -31.7 ps. None of the three was routed,
+and none is in the flow.
 
 Two weaknesses seen on the way stay open: a net of 27 loads
 (``_26087_`` to ``_26121_``, the status registers' logic at the die's
