@@ -1,6 +1,89 @@
 ``make signoff`` from a clean clone
 ===================================
 
+Run of commit 16e2979
+---------------------
+
+``make signoff THREADS=8 TOP_ROUTE_THREADS=14 SIGNOFF_ARGS=--record`` ran on
+a fresh clone of commit 16e2979 with an empty HOME (``env -i``), its build
+folder inside the clone, from 23:14:49 to 02:02:45: 10,076 s (2 h 48 min) in
+one piece. For its first 70 minutes a hand build of the top (7 threads) and
+global-route trials (4 to 5 threads) ran beside it.
+
+==========================================  ==========  ========
+Step                                        Time        Ended
+==========================================  ==========  ========
+Liberty copies, partition synthesis         1 min       23:16
+partition floorplan to global route         10 min      23:26
+partition detailed route                    29 min      23:55
+partition repair on the routed wires        33 min      00:28
+partition final stage, GDS, views           3 min       00:31
+top synthesis to the tree's repair          9 min       00:40
+top global route                            10 min      00:50
+top detailed route (14 threads)             34 min      01:24
+top final stage and GDS                     1 min       01:25
+top sign-off, checks and hand-off           38 min      02:03
+==========================================  ==========  ========
+
+The partition's layout is the same as in the run of commit e8ea59c (its
+``final.def`` compares equal), and so are its figures. The top's detailed
+route ended with no violation.
+
+================================  =======  ====================================================
+Item                              Time     Outcome
+================================  =======  ====================================================
+``check_floorplan_final``         62 s     pass
+``metric_latency``                357 s    pass, 14 cycles
+``power_sustained_`` partition    501 s    SIGNOFF PARTIAL (power, IR): 40.5 mW, 0.406%
+``signoff_fsync_subcarrier``      1,625 s  SIGNOFF PASS, 27 checks
+``vt_share``                      13 s     pass: 1.19% partition, 3.10% top, 1.39% block
+``clock_report``                  118 s    FAIL: AXI port register -30.2 ps from the mean at SS
+``flat_timing``                   950 s    pass: setup +11.6 ps at SS, hold +11.5 ps at FF
+``scan_shift``                    460 s    pass, all 40 chains
+``power_sustained_fsync``         564 s    SIGNOFF PARTIAL (power, IR): 178.3 mW, 1.647%
+``signoff_fsync``                 2,174 s  SIGNOFF PASS, 28 checks
+``ir_table``                      6 s      pass, worst 2.810% (virus), 2.565% (sustained)
+``power_ratio``                   0 s      pass: partition 1.097, block 1.077
+``handoff``                       82 s     pass, every view and the manifest (31 rows)
+================================  =======  ====================================================
+
+Both levels are signed off by ``signoff`` on the power virus. The top:
+setup +20.4 ps at SS, hold +11.5 ps at FF (func and shift), slew at SS
+309 ps at worst against 320, clock edge at TT 47.7 ps against 60, port
+registers 30.2 ps (axi_clk, limit 100) and 22.7 ps (core_clk, limit 50),
+187.4 mW with 1.707% of drop on VDD and 1.754% on VSS against 1.8%, no
+router violation, DRC and LVS clean, mutants 86.7% (26 of 30) and 85% of
+the control mutants, coverage 97.7% of lines and 96.9% of branches.
+
+The one miss is the project's own clock report, which holds every port
+register within 30 ps of its clock's mean: ``u_axi.write_data[30]`` is
+clocked 30.2 ps before the mean of axi_clk at SS (273.6 ps against
+303.8 ps). Its far-sink buffer now hangs on a leaf 26.5 um away instead of
+113.8 um (runs/top-closure.rst, second round). The three attempts at the
+AXI port registers and their best figures are in that record; the miss
+stays open.
+
+Flat timing (both netlists, extracted parasitics, one session a corner and
+mode) met setup and hold in every session. At the partition pins it read
+slack lower than the partition's views by at most 98.9 ps for setup at SS
+(``u_subcarrier_3/ctrl_pilot_x[62]``) and 57.6 ps at FF, and 44.9 ps and
+24.8 ps for hold.
+
+runs/signoff.csv is this run's record (``--record``). The hand-off manifest
+names the commit as ``16e2979...-dirty``, since the record rewrote
+runs/signoff.csv before the hand-off. The eight IR maps of the top and the
+whole block in doc/images are this run's (the partition's four are
+unchanged, as its layout is), and the layout pictures of both levels are
+drawn from its final databases by ``scripts/layout_picture.py``.
+
+The four-state run is not an item of ``make signoff``; ``scripts/fourstate.sh``
+was run on the frozen RTL after the run (commit b81e94c): 2,629 cycles,
+217,806 checks, 0 unknown, PASS.
+
+CI (``.ci/run``) passed on a fresh clone of commit b81e94c with an empty
+HOME at 4 threads and 3 function jobs in 1,361 s, beside this run's top
+sign-off.
+
 Run of commit e8ea59c
 ---------------------
 

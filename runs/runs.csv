@@ -106,3 +106,7 @@ signoff --only routing slack electrical clocks (all pass; project clock report -
 global_route (far-sink buffers over 170 um only; repair order of 16e2979),fsync,16e2979+,-0.0981,-0.976,0.0200,0,,3657.8
 global_route (far-sink buffers over 170 um only; timing repaired last),fsync,16e2979+,0.0254,0.000,0.0200,0,,3661.4
 global_route (far-sink buffers BUFx4 instead of BUFx8; far groups -31.7 to +0.3 ps from the axi_clk mean on a fresh global route),fsync,16e2979+,0.0289,0.000,0.0200,0,,3649.9
+global_route (clean make signoff),fsync,16e2979,0.0264,0.000,0.0202,0,,3647.5
+route (34 min at 14 threads; no violation),fsync,16e2979,,,,,0,
+signoff (SIGNOFF PASS, 28 checks; project clock report -30.2 ps at u_axi.write_data[30]),fsync,16e2979,0.0204,,0.0115,,0,
+signoff (SIGNOFF PASS, 27 checks; same layout as e8ea59c),fsync_subcarrier,16e2979,0.0116,,0.0126,,0,

@@ -21,63 +21,60 @@ integration notes are `doc/integration.rst`.
 The RTL is frozen at commit 86883b4 and the outline is fixed from its
 netlist (partition 203.742 × 100.440 um, die 214.110 × 474.930 um).
 
-**The partition `fsync_subcarrier` is signed off; the top `fsync` is not.**
-The figures come from one `make signoff THREADS=8 SIGNOFF_ARGS=--record`
-from a clean clone of commit e8ea59c on a new machine, 2 h 58 min in one
-piece (runs/make-signoff.rst). In it the partition's `signoff` run gave
-SIGNOFF PASS on the power virus: setup +11.6 ps at SS, hold +12.6 ps at FF,
-43.12 mW with 0.456% of IR drop on VDD and 0.493% on VSS against 0.6%.
-The project's checks of the partition pass: clock report, floorplan check,
-metric latency (14 cycles), scan shift and SLVT share.
+**Both levels are signed off by `signoff` on the power virus: SIGNOFF PASS
+at `fsync_subcarrier` (27 checks) and at `fsync` (28 checks).** The figures
+come from one `make signoff THREADS=8 TOP_ROUTE_THREADS=14
+SIGNOFF_ARGS=--record` from a clean clone of commit 16e2979 with an empty
+HOME, 2 h 48 min in one piece (runs/make-signoff.rst). One of the
+project's own checks fails, so the release 1.0 run is not made and the
+design is not released: the clock report holds every port register within
+30 ps of its clock's mean, and `u_axi.write_data[30]` is clocked 30.2 ps
+before the mean of `axi_clk` at SS (`signoff` allows 100 ps there and
+passes). Every other project check of that run passes: flat timing, scan
+shift through all 40 chains, SLVT share,
+metric latency, floorplan check, per-instance IR table, power ratio and
+the hand-off. The four-state run (`scripts/fourstate.sh`, not part of
+`make signoff`) was run on the frozen RTL after it at commit b81e94c and
+passes: 2,629 cycles, 217,806 checks, no control output unknown.
 
-The top's `signoff` run in the same target failed five checks: one M6
-short at the east edge of `u_subcarrier_1`, setup -3.1 ps at SS on two
-status registers, 5 slew pins at SS (361.9 ps against 320), 45 clock pins
-over 60 ps at TT (73.8 ps), and a stale pending row under which nothing
-failed (removed since). Its IR drop on the power virus is 1.707% on VDD
-and 1.754% on VSS against the top's 1.8% share (187.50 mW), the
-per-instance table passes for both workloads (worst 2.810% against 3% at
-1.25 times the power), and DRC, LVS, equivalence, gate-level simulation,
-mutants and coverage pass. Of the project's checks at the top, flat timing
-fails on the same setup miss, the clock report fails on the AXI port
-registers (+35.2 ps from the mean against the 30 ps that the script holds;
-`signoff` allows 100 ps at 500 MHz and passes), and the power ratio
-stopped on its own tolerance, corrected since (runs/make-signoff.rst).
-Scan shift, the SLVT share, the IR table and the hand-off pass.
+In that run the partition has setup +11.6 ps at SS, hold +12.6 ps at FF,
+43.12 mW and 0.456%/0.493% of IR drop against its 0.6% share; the top has
+setup +20.4 ps at SS, hold +11.5 ps at FF, slew 309 ps at worst against
+320, clock edge 47.7 ps at TT against 60, no router violation, 187.4 mW
+and 1.707%/1.754% of drop against its 1.8% share, and the per-instance
+drop at 1.25 times the power is 2.810% at worst against 3%.
 
-The causes of the top's four classes were traced, and setup and the clock
-edge are fixed in the stages that made them (runs/top-closure.rst): cells
-kept out of the east margin go into the channels and not into the die's
-north and south margins, the global-route stage repairs setup to a 25 ps margin and slew
-once more after its last timing repair, and clock leaves that carry a
-deskew memory take the root buffer's cell. A build of the changed top by
-hand on the same partition views passes `signoff`'s slack and clocks
-checks (setup +28.1 ps at SS, hold +5.4 ps at FF, clock edge 49.0 ps at
-TT) and still has 5 slew pins (337.6 ps). A second build that aimed 30%
-under the slew limit had 9 (354.3 ps) and three small hold misses, so the
-margin went back to 15% and the cause of the slew gap between the global
-and the detailed routes is still open. The M6 short is not fixed: a wider M6 obstruction past the
-partitions' edges gave four shorts and was taken back. The top's detailed
-route now takes the threads it is given.
+The top's last classes were fixed in the stages that made them
+(runs/top-closure.rst): an M7 band at the partitions' east and west edges
+ends the M6 short that the router had made at an edge pin in each earlier
+route; the global-route stage's last electrical repair sees every wire as
+coupled to both neighbours (1.4 times the kit's capacitance, from the
+extracted wires: `scripts/wire_coupling.py`), repeats while rerouted nets
+miss the limits, and is followed by a hold repair; far-sink clock buffers
+take their input from the nearest leaf of the same depth.
 
 Open:
-- A `make signoff` from a clean clone with those fixes, to SIGNOFF PASS at
-  the top, and the release run. The top's changed builds are recorded in
-  runs/top-closure.rst; neither has had a full `signoff` run.
-- The M6 short where the router reaches a partition's east-edge M4 pin on
-  M5 and turns onto M6 inside the partition (one in the clean run).
-- Top slew at SS: 5 to 9 pins up to 338 to 362 ps after detailed routing on
-  long wires from weak drivers to the east channel, none at global route.
-- Top AXI port registers at +35.2 ps from the mean (the script's 30 ps):
-  they hang on far-sink buffers below a long repeated branch of the
-  `axi_clk` tree.
-- The partition's timing models read setup up to 120.3 ps higher than flat
-  timing at `ctrl_pilot_y[50]` (and hold 52.5 ps lower); the cause is not
-  traced (doc/integration.rst).
+- The AXI port register `u_axi.write_data[30]` at -30.2 ps from the
+  `axi_clk` mean (the project's window is 30 ps). Three attempts: the tree
+  of commit f40e062 put the north-edge AXI registers +30.4 to +35.2 ps late
+  in three routes; feeding far-sink buffers from the nearest leaf (the
+  flow now) gives -30.2 ps; moving only buffers over 170 um from their
+  leaf, or giving them BUFx4, put the far groups at -28.8 to +21.4 ps and
+  -31.7 to +0.3 ps on global routes and was not routed
+  (runs/top-closure.rst).
+- Release 1.0: its run from the release commit, with every project check
+  passing, is not made.
+- The partition's timing models read setup up to 98.9 ps higher than flat
+  timing at SS (`u_subcarrier_3/ctrl_pilot_x[62]`), hold up to 44.9 ps;
+  flat timing meets both everywhere, the cause is not traced
+  (doc/integration.rst).
+- A status-logic net of 27 loads across the northern partition reads 400
+  to 412 ps on a fresh global route, and the electrical rounds count its
+  pins after each incremental reroute while the stage's report lists none
+  (runs/top-closure.rst).
 - The partition's repair stage on the routed wires still stops once on
-  DRT-1231 and routes a second time, and its router reroutes some
-  untouched nets; the top's repair stage (`make top_eco`) is not in the
-  chain.
+  DRT-1231 and routes a second time; the top's repair stage (`make top_eco`)
+  is not in the chain.
 - The partition holds about 53,000 cells against the planned 24,000, at the
   shortest allowed correlation length (12).
 - Mutant survivors: loop corrections when the timing phase wraps just before
@@ -95,8 +92,8 @@ The IR maps of the power virus at the whole block, from that run
 
 ## Targets and results
 
-Figures come from the clean `make signoff` run of commit e8ea59c
-(runs/make-signoff.rst, 8 threads) and its `signoff` runs, the power virus
+Figures come from the clean `make signoff` run of commit 16e2979
+(runs/make-signoff.rst, 8 threads, the top's detailed route at 14) and its `signoff` runs, the power virus
 in `build/signoff/<level>` and the sustained workload in
 `build/signoff/power_sustained_<level>`, unless a row names another run.
 Bench, mutant and coverage figures are those of that run's `signoff`
@@ -111,30 +108,31 @@ checks.
 | Partition hold at FF, routed | no negative slack | +12.6 ps (func and shift) | `signoff` slack |
 | Partition insertion delay at SS | about 250 ps at most | 221.5 ps mean (204.3 to 268.5) | `scripts/clock_report.tcl` |
 | Partition port registers | within 30 ps of the mean (plan), 50 ps (`signoff`) | 15.8 ps at SS, 15.2 ps at FF | `scripts/clock_report.tcl`, `signoff` clocks |
-| Partition power | virus above sustained | virus 43.12 mW (cells 31.11), sustained 40.50 mW (cells 28.36), ratio 1.097 | `signoff` power, `scripts/power_ratio.py` |
+| Partition power | virus above sustained | virus 43.12 mW (cells 31.11), sustained 40.5 mW (cells 28.36), ratio 1.097 | `signoff` power, `scripts/power_ratio.py` |
 | Partition static IR drop | 0.6% share | virus 0.456% VDD, 0.493% VSS; sustained 0.368% and 0.406% | `signoff` ir |
 | Partition cells | about 24,000 (estimate) | 50,412 synthesized, 53,458 routed | `signoff` size |
 | Partition utilization (plan's definition) | 56% | 56.0% | `make check_floorplan_final` |
 | Partition outline | fixed at RTL freeze | 203.742 × 100.440 um (20,463.8 um²), frozen | specification, RTL freeze |
 | Die | fixed at RTL freeze | 214.110 × 474.930 um (101,687 um²), frozen | specification, RTL freeze |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 passed, failed routing (1 M6 short), slack, clocks (TT edge), electrical (slew) and a stale pending row | `signoff`, runs/top-closure.rst |
-| Top setup and hold, routed | no negative slack | setup -3.1 ps at SS (2 endpoints); hold +7.3 ps at FF | `signoff` slack, `make flat_timing` |
-| Top slew at SS | 320 ps | 5 pins over, 361.9 ps at worst | `signoff` electrical |
-| Top clock edge at TT | 60 ps | 45 pins over, 73.8 ps at worst | `signoff` clocks |
-| Top AXI port registers | within 30 ps of the mean (script), 100 ps (`signoff`) | +35.2 ps at SS | `scripts/clock_report.tcl`, `signoff` clocks |
-| Top partition registers against the top's mean | within 30 ps | +14.4 ps at SS, +23.9 ps at FF | `scripts/clock_report.tcl` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff` |
+| Top setup and hold, routed | no negative slack | setup +20.4 ps at SS; hold +11.5 ps at FF (func and shift) | `signoff` slack |
+| Flat timing across the hierarchy | no negative slack | setup +11.6 ps at SS, hold +11.5 ps at FF; views against flat at the partition pins up to 98.9 ps (setup, SS) and 44.9 ps (hold, SS) optimistic | `make flat_timing` |
+| Top slew at SS | 320 ps | none over, 309 ps at worst | `signoff` electrical |
+| Top clock edge at TT | 60 ps | none over, 47.7 ps at worst | `signoff` clocks |
+| Top AXI port registers | within 30 ps of the mean (script), 100 ps (`signoff`) | -30.2 ps at SS (`u_axi.write_data[30]`): **script fails**, `signoff` passes | `scripts/clock_report.tcl`, `signoff` clocks |
+| Top partition registers against the top's mean | within 30 ps | +10.4 ps at SS, +19.8 ps at FF | `scripts/clock_report.tcl` |
 | Top static IR drop | 1.8% share | virus 1.707% VDD, 1.754% VSS; sustained 1.603% and 1.647% | `signoff` ir |
 | Per-instance IR drop at 1.25 times the power | 3% | virus 2.810%, sustained 2.565% (`u_subcarrier_0`, VSS) | `make ir_table` |
-| Block power | virus above sustained | 187.50 mW on the virus, 178.36 mW sustained; cells of the whole block 134.70 against 125.01 mW (1.078), the top's own cells 0.886 (recorded) | `signoff` power, `scripts/power_ratio.py` |
-| SLVT share | at most 32% | 1.19% of the partition's cells, 2.67% of the top's, 1.34% of the whole block | `scripts/vt_share.tcl` |
+| Block power | virus above sustained | 187.4 mW on the virus, 178.3 mW sustained; cells of the whole block 134.64 against 124.96 mW (1.077), the top's own cells 0.884 (recorded) | `signoff` power, `scripts/power_ratio.py` |
+| SLVT share | at most 32% | 1.19% of the partition's cells, 3.10% of the top's, 1.39% of the whole block | `scripts/vt_share.tcl` |
 | Scan chains | at most 1,000 flops (from the shift time) | 744 and 745 (8 chains); shift passes through all 40 chains of the top | `make check_floorplan_final`, `scripts/scan_shift.sh` |
-| Routing, DRC, LVS | clean | partition clean; top clean but one M6 short | `signoff` routing, drc, lvs |
+| Routing, DRC, LVS | clean | both levels clean, no router violation | `signoff` routing, drc, lvs |
 | Mutants, all | at least 85% of 30 | 86.7% top (26 of 30), 90% partition (27 of 30) | `signoff` mutants |
 | Mutants, control | at least 70% of 20 | 85% top (17 of 20), 70% partition (14 of 20) | `signoff` mutants |
 | Line and branch coverage | at least 90% | 97.7% and 96.9% (all RTL), 96.0% and 95.2% in the partition | `signoff` coverage |
 | Hand-off | every view with a manifest | all views and the manifest written | `make handoff` |
-| `make signoff` wall time | about 4 h | 2 h 58 min (top detailed route 58 min at 8 threads) | `make signoff` |
-| CI time | aim at 20 minutes | 20 min 7 s at 4 threads beside a top detailed route (commit 4b9a7e2), 22 min 28 s at 4 threads (commit 3c888e5); clean clones with an empty HOME | `.ci/run`, runs/ci-empty-home.rst |
+| `make signoff` wall time | about 4 h | 2 h 48 min (top detailed route 34 min at 14 threads) | `make signoff` |
+| CI time | aim at 20 minutes | 22 min 41 s at 4 threads beside a top sign-off (commit b81e94c), 20 min 7 s beside a top detailed route (commit 4b9a7e2); clean clones with an empty HOME | `.ci/run`, runs/ci-empty-home.rst |
 
 ## Tools
 
