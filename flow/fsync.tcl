@@ -145,6 +145,8 @@ set clock_leaf_arrival_window 10
 set clock_delay_buffer BUFx4_ASAP7_75t_SL
 set clock_delay_step 15
 set clock_delay_stages 12
+# at most this many delay buffers ahead of an early far-sink buffer
+set clock_far_sink_delay_stages 3
 # The top's trees shrink more from SS to FF than the partitions': aimed 10 ps
 # late at SS, the top's registers lie within 25 ps of the partitions' at both
 # corners on placement estimates.

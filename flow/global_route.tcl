@@ -105,12 +105,14 @@ proc electrical_repair_rounds {always} {
 # detours, so slew and capacitance are repaired once more after it, without
 # the long-wire repeaters that a level's repair options may ask for. That
 # repair took hold at the status registers' scan inputs from +20 to +7 ps,
-# so hold is repaired once more, and the electrical limits checked again.
+# and setup from the core reset synchronizer to the status registers from
+# +26 to -27 ps (an AND2x2 left on a long wire), so setup and hold are
+# repaired once more, and the electrical limits checked again.
 if {$route_before_timing_repair} {
   global_route {*}$global_route_options
   repair_and_reroute $timing_repair
   electrical_repair_rounds 1
-  repair_and_reroute {repair_timing -hold -hold_margin $hold_margin}
+  repair_and_reroute $timing_repair
   electrical_repair_rounds 0
 }
 check_placement -verbose

@@ -73,6 +73,7 @@ proc after_port_buffers {} {
   split_far_clock_sinks [clock_leaf_nets] $::clock_sink_reach $::clock_sink_cluster $::clock_leaf_buffer cts
   balance_top_trees
   feed_far_sinks_from_nearest_leaf cts
+  delay_early_far_sinks cts
 }
 
 # A far-sink buffer hangs on the net of the sinks it takes over, and that
@@ -166,6 +167,58 @@ proc feed_far_sinks_from_nearest_leaf {prefix} {
   }
   puts "far-sink buffers: $moved fed from a nearer leaf, $removed repeaters removed"
   estimate_parasitics -placement
+}
+
+# Fed from the nearest leaf, a far-sink buffer drives a few registers over
+# a short wire and runs ahead of its clock's tree: the AXI port registers
+# came 12 to 30 ps before the mean of axi_clk on the routed top, and a fresh
+# global route read the same within 8 ps (runs/top-closure.rst). Each
+# far-sink buffer whose registers arrive more than half a delay step before
+# their clock's mean on placement estimates gets delay buffers ahead of it,
+# beside it, one step at a time.
+proc delay_early_far_sinks {prefix} {
+  set means {}
+  foreach clock [all_clocks] {
+    dict set means [get_name $clock] [top_register_mean_ps [get_name $clock]]
+  }
+  set block [ord::get_db_block]
+  set inserted 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match ${prefix}_clkbuf_* $name]} continue
+    set pins {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {![$iterm isInputSignal] || [string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {[get_property $pin arrival_max_rise] eq ""} continue
+      lappend pins $pin
+    }
+    if {![llength $pins]} continue
+    set clock_name [get_name [lindex [get_property [lindex $pins 0] clocks] 0]]
+    set mean [dict get $means $clock_name]
+    set location [lmap value [center $inst] { ord::dbu_to_microns $value }]
+    set lag [far_sink_lag_ps $pins $mean]
+    set first $lag
+    for {set stage 0} {$stage < $::clock_far_sink_delay_stages && $lag < -$::clock_delay_step / 2.0} {incr stage} {
+      set input [get_pins $name/A]
+      insert_buffer -net [get_nets -of_objects $input] -load_pins $input -buffer_cell $::clock_delay_buffer \
+        -location $location -buffer_name ${name}_delay_$stage -net_name ${name}_delay_net_$stage
+      estimate_parasitics -placement
+      set lag [far_sink_lag_ps $pins $mean]
+      incr inserted
+    }
+    puts [format "far-sink buffer %s: %s registers %+.1f ps from the mean, %d delay buffers, now %+.1f ps" \
+      $name $clock_name $first $stage $lag]
+  }
+  puts "far-sink buffers: $inserted delay buffers ahead of early ones"
+}
+
+proc far_sink_lag_ps {pins mean} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [clock_arrival_ps $pin]}]
+  }
+  return [expr {$sum / [llength $pins] - $mean}]
 }
 
 # The partitions' registers sit at their pin's arrival plus the partition's
