@@ -203,9 +203,22 @@ SS     98.9 ps, ``u_subcarrier_3/ctrl_pilot_x[62]``    44.9 ps, ``u_subcarrier_2
 FF     57.6 ps, ``u_subcarrier_1/ctrl_pilot_y[55]``    24.8 ps, ``u_subcarrier_1/peak_position[3]``
 =====  ==============================================  ===============================================
 
-At ``ctrl_pilot_x[62]`` flat timing reads setup 98.9 ps lower and hold
-41.7 ps higher than the views, which points at an arc of the model rather
-than at the wires; the cause was not traced. Flat timing met setup
+The cause was traced on the databases of the clean run of commit 16e2979
+(runs/views-against-flat.rst). Each setup and hold value of a model is
+one number, timed with an ideal input edge and without the 5% derates. At
+the ``ctrl_`` pins the top drives edges of up to 248 ps at SS into hold
+buffers whose delay follows the edge (75 ps with an ideal edge, 160 ps at
+248 ps), which flat timing sees and the model does not; the derates cost
+17 to 24 ps of setup and 15 to 20 ps of hold at every ``in_`` pin at SS.
+At the outputs the model's clock-to-output arc holds only the late delay,
+and up to 20.8 ps of the table's output hold figures come from comparing
+pin slack properties, which can read above the worst path through an
+output pin. An integrator who times the top on the models should keep
+these margins at the partition pins, or time flat. A trial writer that
+times setup from a budgeted edge, with the derates, put every input pin's
+setup gap on the pessimistic side (``in_`` pins by 4 to 6 ps) and the
+``in_`` pins' hold within 1.2 ps; it changes the top's inputs and is not
+in the flow. Flat timing met setup
 (+11.6 ps at SS, inside a partition) and hold (+11.5 ps at FF) everywhere.
 
 The outline, die size and bump count are fixed at the RTL freeze of commit

@@ -110,3 +110,10 @@ global_route (clean make signoff),fsync,16e2979,0.0264,0.000,0.0202,0,,3647.5
 route (34 min at 14 threads; no violation),fsync,16e2979,,,,,0,
 signoff (SIGNOFF PASS, 28 checks; project clock report -30.2 ps at u_axi.write_data[30]),fsync,16e2979,0.0204,,0.0115,,0,
 signoff (SIGNOFF PASS, 27 checks; same layout as e8ea59c),fsync_subcarrier,16e2979,0.0116,,0.0126,,0,
+cts (12 BUFx4 delay buffers ahead of far-sink buffers more than 7.5 ps early on placement estimates),fsync,ef7252a,,,,,,
+global_route (far-sink delay buffers with the repair order of 16e2979; -26.9 ps at status_metric[3] after the coupled electrical repair),fsync,ef7252a-,-0.0269,-0.0269,0.0200,0,,3650.8
+global_route (setup and hold repaired again after the coupled electrical repair),fsync,ef7252a,0.0316,0.000,0.0200,0,,3650.9
+route (86 min at 5 threads beside other runs; no violation),fsync,ef7252a,,,,,0,
+final (flow's own report: -36.4 ps at status_metric[2], six status registers; project clock report passes at +20.6 ps),fsync,ef7252a,-0.0364,-0.1126,0.0143,,,3650.9
+global_route (setup margin 50 ps; trial),fsync,ef7252a+,0.0503,0.000,0.0201,0,,3648.6
+global_route (setup margin 70 ps),fsync,99db9c7,0.0759,0.000,0.0200,0,,3652.7

@@ -336,3 +336,103 @@ rounds count those 27 pins after each incremental reroute while the stage's
 closing report lists none; and the tree stage's balance goes wrong after an
 ``unset_propagated_clock`` followed by another ``set_propagated_clock`` in
 one session.
+
+Third round (commits ef7252a and 99db9c7)
+=========================================
+
+The clean run of commit 16e2979 left one class open: the project's clock
+report held ``u_axi.write_data[30]`` 30.2 ps before the mean of axi_clk at
+SS, 0.2 ps outside its window. Both changes below were built by hand from
+the tree stage on the partition views of that run, in build folders
+outside the clone (``fsync-dev4``, ``fsync-dev50``, ``fsync-dev70``).
+
+Port registers of axi_clk: delay ahead of early far-sink buffers
+----------------------------------------------------------------
+
+On the routed top of 16e2979 all thirteen AXI far-sink groups came early,
+12.5 to 30.2 ps before the mean of axi_clk, and a fresh global route of its
+tree stage read the same within 8 ps: fed from the nearest leaf, a
+far-sink buffer (BUFx8) drives one to fourteen registers over a short
+wire, while the tree builder's leaves drive twenty or more over longer
+ones. The tree stage now measures each far-sink buffer's registers against
+their clock's mean on placement estimates and, where they are more than
+half a delay step (7.5 ps) early, puts a BUFx4 beside the far-sink buffer
+ahead of its input, one step at a time, at most three
+(``delay_early_far_sinks`` in ``flow/top/partition_clocks.tcl``). It put
+twelve buffers ahead of eleven far-sink buffers (two ahead of
+``cts_clkbuf_119491``). Offsets of each far-sink group from the mean of
+axi_clk at SS, in ps:
+
+=====================  ============================  ==============  ====================================  ====================  ==============
+far-sink buffer        first register                routed 16e2979  placement estimate, before and after  global route ef7252a  routed ef7252a
+=====================  ============================  ==============  ====================================  ====================  ==============
+``cts_clkbuf_19481``   ``u_axi.write_address[9]``    -12.9           -12.2, +9.4                           +5.8                  +4.7
+``cts_clkbuf_29482``   ``lock_state[1]``             -14.6           -14.1, +7.3                           +4.0                  +1.6
+``cts_clkbuf_39483``   ``u_axi_reset.stage_second``  -14.5           -19.9, +1.5                           +3.8                  +1.6
+``cts_clkbuf_49484``   ``u_registers.events[2]``     -25.6           -27.2, -6.2                           -8.3                  -6.0
+``cts_clkbuf_59485``   ``s_axi_rresp[1]``            -24.9           -22.5, -1.1                           -6.0                  -5.8
+``cts_clkbuf_69486``   ``u_axi.write_address[8]``    +3.8            +4.7 (none)                           -4.1                  +0.4
+``cts_clkbuf_79487``   ``u_axi.write_address[7]``    -25.1           -9.6, +11.7                           -0.5                  -7.3
+``cts_clkbuf_89488``   ``u_axi.ready``               -12.5           -1.7 (none)                           -15.6                 -19.6
+``cts_clkbuf_99489``   ``u_registers.events[1]``     -24.4           -26.8, -5.7                           -7.7                  -4.7
+``cts_clkbuf_109490``  ``u_axi.write_data[23]``      -25.3           -26.7, -5.5                           -7.7                  -5.6
+``cts_clkbuf_119491``  ``u_axi.write_data[30]``      -30.2           -31.9, +9.9                           +8.5                  +11.5
+``cts_clkbuf_129492``  ``u_axi.write_data[19]``      -20.6           -19.4, +2.1                           -2.2                  -2.5
+``cts_clkbuf_139493``  ``u_axi.write_data[8]``       -12.5           -2.1 (none)                           -15.6                 -19.3
+``cts_clkbuf_149494``  ``u_axi.write_strobe[3]``     -24.7           -26.8, -5.6                           -7.7                  -4.3
+=====================  ============================  ==============  ====================================  ====================  ==============
+
+The routed top of ef7252a (detailed route 86 min at 5 threads beside other
+runs, no violation) passed the project's clock report at both corners:
+109 port registers, worst +20.6 ps at SS (``u_estimator.fresh[0]``, a
+core_clk register) and +18.9 ps at FF.
+
+Setup at the status registers
+-----------------------------
+
+With the delay buffers in place and the repair order of 16e2979 the global
+route ended at -26.9 ps of setup at ``status_metric[3]``: the coupled
+electrical repair after the last timing repair had left an AND2x2 of
+105 ps on a 24.5 fF wire on the path from the core reset synchronizer. The
+global-route stage now repairs setup and hold once more after the
+electrical rounds (``flow/global_route.tcl``): +31.6 ps setup and +20.0 ps
+hold at the global route, no slew or capacitance miss.
+
+That build's routed top then read -36.4 ps of setup at six status
+registers in the flow's final report (``status_metric[2]``, TNS
+-112.6 ps). The path is the same at both stages and the same cells:
+
+================================================  ==================  ==============
+term at ``status_metric[2]``, SS (ps)             fresh global route  routed
+================================================  ==================  ==============
+launch clock (``u_core_reset.stage_second``)      354.1               319.8
+clock to D                                        899.6               951.9
+``_26100_`` (AND2x2)                              115.6               115.0
+``wire12187`` (BUFx6f, after a 20 to 26 fF wire)  80.1                112.5
+``place4203`` (BUFx3) load, slew at D             16.8 fF, 67.3       31.0 fF, 154.6
+library setup                                     34.5                48.3
+capture clock                                     327.9               295.2
+slack                                             +30.1               -36.4
+================================================  ==================  ==============
+
+The synchronizer stands at (116, 231) um, the status registers' reset
+gates at the die's north edge (``_26100_`` at (183, 471) um) and
+``status_metric[2]`` at (176, 256) um, so the path climbs to the north edge
+and comes back 215 um through weak drivers on long wires, whose extracted
+load grew most. The global-route stage's setup margin was 25 ps, from the
+23 ps that this path had lost in the first routes. Trials from the same
+tree stage with margins of 50 and 70 ps:
+
+================  ===========  ===========  ============  ==========  ===========
+setup margin      setup WNS    hold WNS     cell area     SLVT share  slew, cap
+================  ===========  ===========  ============  ==========  ===========
+25 ps             +31.6 ps     +20.0 ps     3,650.9 um2   3.0%        no miss
+50 ps             +50.3 ps     +20.1 ps     3,648.6 um2   5.0%        no miss
+70 ps             +75.9 ps     +20.0 ps     3,652.7 um2   4.2%        no miss
+================  ===========  ===========  ============  ==========  ===========
+
+At 70 ps the status registers leave the 20 worst core_clk endpoints of the
+global route (all over +77 ps). The top now repairs setup at global route
+to 70 ps (``flow/fsync.tcl``, commit 99db9c7), which covers the fall seen
+with the weak drivers; the clean run of that commit is in
+runs/make-signoff.rst.
