@@ -189,7 +189,11 @@ coverage_%: FORCE
 metric_latency:
 	scripts/metric_latency.sh
 
-.PHONY: coverage metric_latency
+# four-state run of the RTL: no control output unknown after reset
+fourstate:
+	scripts/fourstate.sh
+
+.PHONY: coverage metric_latency fourstate
 
 # Per-instance IR drop, power ratio and IR maps from the sign-off command's
 # runs of the power virus and of the sustained workload on the routed databases
@@ -307,7 +311,7 @@ handoff: FORCE
 # route, needed more than 48 GB. The IR table, the power ratio and the
 # hand-off come last, because they read the top's sign-off run. Every item
 # runs even when one before it fails, and the summary lists each outcome.
-PARTITION_ITEMS := signoff_$(PARTITION) power_sustained_$(PARTITION) check_floorplan_final metric_latency
+PARTITION_ITEMS := signoff_$(PARTITION) power_sustained_$(PARTITION) check_floorplan_final metric_latency fourstate
 TOP_CHECKS := vt_share clock_report flat_timing scan_shift power_sustained_$(TOP)
 LAST_ITEMS := ir_table power_ratio handoff
 PARTITION_SIGNOFF_JOBS ?= 5

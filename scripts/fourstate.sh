@@ -5,7 +5,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
 rtl_dir=${RTL_DIR:-rtl}
-work=build/fourstate/$(echo "$rtl_dir" | tr '/' '_')
+work=${BUILD:-build}/fourstate/$(echo "$rtl_dir" | tr '/' '_')
 mkdir -p "$work"
 
 sources=("$rtl_dir/fsync_pkg.sv")

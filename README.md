@@ -164,7 +164,7 @@ Nothing of the kit is copied into the repository; run-time copies go under
 | `scripts/wire_coupling.py build/fsync/final.def build/fsync/final.spef` | extracted against estimated wire capacitance of the routed nets, by the long wires beside them |
 | `make metric_latency` | pilot metric latency, from the partition's input port to the fused metric |
 | `tests/unit/run_all.sh` | unit benches of the acquisition path, the partition and the top |
-| `scripts/fourstate.sh` | four-state run in Icarus: no control output unknown after reset |
+| `make fourstate` | four-state run in Icarus (`scripts/fourstate.sh`): no control output unknown after reset; an item of `make signoff` |
 | `python3 tests/model/run_all.py` | self-tests of the reference model in `model/` |
 
 `THREADS` (default 8) pins the thread count of every tool. `build/` may be a
