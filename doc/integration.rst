@@ -77,7 +77,7 @@ bumps and the package is the chip's.
 
 The macro power used for the analysis is an estimate of 12 mW a partition
 and 4.8 mW at the top, 52.8 mW in all. The figures below come from the
-clean ``make signoff`` run of commit 16e2979 (runs/make-signoff.rst), each
+clean ``make signoff`` run of commit 99db9c7 (runs/make-signoff.rst), each
 level's ``signoff`` power and IR checks on the routed netlist, the power
 virus in the sign-off run and the sustained workload in a second run of
 its own.
@@ -87,7 +87,7 @@ Figure                     virus         sustained     limit         run
 =========================  ============  ============  ============  ============
 partition power            43.12 mW      40.5 mW                     ``signoff``
 partition drop VDD / VSS   0.456/0.493%  0.368/0.406%  0.6%          ``signoff``
-block power (top run)      187.4 mW      178.3 mW                    ``signoff``
+block power (top run)      187.5 mW      178.3 mW                    ``signoff``
 top drop VDD / VSS         1.707/1.754%  1.603/1.647%  1.8%          ``signoff``
 worst instance at 1.25x    2.810%        2.565%        3%            ``make ir_table``
 =========================  ============  ============  ============  ============
@@ -97,7 +97,7 @@ workload. The per-instance figure adds the top's worst drop at a
 partition's supply pins to the partition's own worst drop and scales the
 sum to 1.25 times the power. Cell power (total less macros) is 1.097 times
 higher on the virus in the partition and 1.077 times in the whole block,
-while the top's own cells draw 0.884 times the sustained workload's,
+while the top's own cells draw 0.885 times the sustained workload's,
 since the virus's complementing words leave the metrics nearly still. The
 IR maps of both workloads are in the hand-off (``ir_maps/``).
 
@@ -184,11 +184,11 @@ and the layout, and from the routed database its LEF and timing models at
 SS, TT and FF, each written in a session of its own corner from
 constraints without input drivers. Those models hold the partition's
 propagated clock tree in their arcs, 221.5 ps of mean insertion at SS and
-155.0 ps at FF in the clean run of commit 16e2979. The top's stages run on
+155.0 ps at FF in the clean run of commit 99db9c7. The top's stages run on
 those views, and the top delays its own trees so that its registers meet
 the partitions' mean arrival. In that run both levels are signed off by
-``signoff``; the project's clock report misses its 30 ps window at one AXI
-port register by 0.2 ps (runs/make-signoff.rst).
+``signoff`` and every project check passes (runs/make-signoff.rst); the
+release run is not made yet.
 
 The timing models were judged against flat timing on that run
 (``scripts/flat_timing.tcl``: the top and all four partition netlists with
@@ -199,8 +199,8 @@ most the figures below, so the models are optimistic there by as much.
 =====  ==============================================  ===============================================
        setup                                           hold
 =====  ==============================================  ===============================================
-SS     98.9 ps, ``u_subcarrier_3/ctrl_pilot_x[62]``    44.9 ps, ``u_subcarrier_2/peak_valid``
-FF     57.6 ps, ``u_subcarrier_1/ctrl_pilot_y[55]``    24.8 ps, ``u_subcarrier_1/peak_position[3]``
+SS     102.9 ps, ``u_subcarrier_1/ctrl_pilot_y[50]``   45.2 ps, ``u_subcarrier_2/peak_valid``
+FF     49.6 ps, ``u_subcarrier_1/ctrl_pilot_y[36]``    26.4 ps, ``u_subcarrier_2/peak_valid``
 =====  ==============================================  ===============================================
 
 The cause was traced on the databases of the clean run of commit 16e2979
@@ -219,7 +219,7 @@ times setup from a budgeted edge, with the derates, put every input pin's
 setup gap on the pessimistic side (``in_`` pins by 4 to 6 ps) and the
 ``in_`` pins' hold within 1.2 ps; it changes the top's inputs and is not
 in the flow. Flat timing met setup
-(+11.6 ps at SS, inside a partition) and hold (+11.5 ps at FF) everywhere.
+(+11.6 ps at SS, inside a partition) and hold (+11.4 ps at FF) everywhere.
 
 The outline, die size and bump count are fixed at the RTL freeze of commit
 86883b4 (die 214.110 by 474.930 um). The skew allowed between ``clk`` and ``axi_clk`` at the

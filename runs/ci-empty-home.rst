@@ -113,3 +113,9 @@ A fresh clone of commit 0f1abd5, whose Makefile writes each stage signature
 through a file of the shell's own and holds the parallel ``signoff`` target
 and the top's repair stage, passed in 22 min 59 s (1,379 s) with an empty
 HOME, beside a run of the top's ``signoff`` at ``-j 5``.
+
+A fresh clone of commit b465c84 (the flow of the recorded run of commit
+99db9c7 with the four-state run added to ``make signoff``) passed in 36 min
+36 s (2,196 s) with an empty HOME, run by ``nice -n 19 .ci/run`` at the
+Makefile's default threads, beside the clean ``make signoff`` of commit
+99db9c7 in its top's detailed route and sign-off.

@@ -1,6 +1,128 @@
 ``make signoff`` from a clean clone
 ===================================
 
+Run of commit 99db9c7
+---------------------
+
+``make signoff THREADS=8 TOP_ROUTE_THREADS=14 SIGNOFF_ARGS=--record`` ran on
+a fresh clone of commit 99db9c7 with an empty HOME::
+
+   env -i PATH=/usr/local/sbin:/usr/local/bin:/usr/sbin:/usr/bin:/sbin:/bin HOME=/tmp/empty_home_rel11 \
+     FLOW_HOME=/opt/orfs/flow PYTHON_EXE=/opt/eda/bin/python3 \
+     make signoff THREADS=8 TOP_ROUTE_THREADS=14 SIGNOFF_ARGS=--record
+
+It ran from 05:42:50 to 08:34:08, 10,278 s (2 h 51 min) in one piece. For
+its first 75 minutes a hand build of the top's detailed route (6 threads)
+ran beside it, and from 07:25 a CI run at the lowest priority. Every item
+passed::
+
+   pass check_floorplan_final (55 s)
+   pass metric_latency (360 s)
+   pass power_sustained_fsync_subcarrier (534 s), SIGNOFF PARTIAL
+   pass signoff_fsync_subcarrier (1854 s), SIGNOFF PASS
+   pass vt_share (11 s)
+   pass clock_report (153 s)
+   pass flat_timing (917 s)
+   pass scan_shift (355 s)
+   pass power_sustained_fsync (515 s), SIGNOFF PARTIAL
+   pass signoff_fsync (2016 s), SIGNOFF PASS
+   pass ir_table (6 s)
+   pass power_ratio (0 s)
+   pass handoff (84 s)
+   wall time 10278 s
+
+==========================================  ==========  ========
+Step                                        Time        Ended
+==========================================  ==========  ========
+Liberty copies, partition synthesis         1 min       05:43
+partition floorplan to global route         9 min       05:52
+partition detailed route                    26 min      06:19
+partition repair on the routed wires        33 min      06:52
+partition final stage, GDS, views           3 min       06:54
+top synthesis to the tree's repair          10 min      07:04
+top global route                            12 min      07:16
+top detailed route (14 threads)             41 min      07:58
+top final stage and GDS                     1 min       07:59
+top sign-off, checks and hand-off           35 min      08:34
+==========================================  ==========  ========
+
+The partition's layout is the same as in the runs of commits e8ea59c and
+16e2979, and so are its figures. The top is the flow of commit 99db9c7
+(runs/top-closure.rst, third round): delay buffers ahead of early far-sink
+clock buffers, setup and hold repaired again after the coupled electrical
+repair, and a 70 ps setup margin at global route (+75.9 ps there). Its
+detailed route ended with no violation; the flow's own final report read
+setup +56.9 ps and hold +11.4 ps, the same as the hand build of the same
+flow.
+
+``signoff`` (build/signoff/NAME/report.json):
+
+==============================  ==============================  ==============================
+figure                          ``fsync_subcarrier``            ``fsync``
+==============================  ==============================  ==============================
+verdict                         SIGNOFF PASS, 27 checks         SIGNOFF PASS, 28 checks
+setup at SS                     +11.6 ps                        +56.9 ps
+hold at FF (func and shift)     +12.6 ps                        +11.4 ps
+slew at SS, worst               289.6 ps (limit 320)            306.2 ps (limit 320)
+clock edge at TT, worst         45.0 ps (limit 60)              48.9 ps (limit 60)
+port skew                       15.8 ps                         27.7 ps
+power, power virus              43.12 mW                        187.5 mW
+IR drop VDD, VSS (virus)        0.456%, 0.493% (share 0.6%)     1.707%, 1.754% (share 1.8%)
+power, sustained workload       40.5 mW                         178.3 mW
+IR drop VDD, VSS (sustained)    0.368%, 0.406%                  1.603%, 1.647%
+router violations, DRC          0, 0                            0, 0
+mutants, control mutants        90%, 70%                        86.7%, 85%
+lines, branches                 96.0%, 95.2%                    97.7%, 96.9%
+cells (placed)                  53,458                          24,671
+==============================  ==============================  ==============================
+
+The lock check reads N/A in a clone that has no ``../shared/lock`` beside
+it, and the record check N/A in a run that writes the record.
+
+Project checks of the run:
+
+- clock report: 109 port registers at the top, worst +23.4 ps from the
+  mean of core_clk at SS (``u_estimator.fresh[0]``) and +21.5 ps at FF;
+  the AXI port registers, -30.2 ps in the run of 16e2979, are within the
+  window; partition registers +8.8 ps (SS) and +18.1 ps (FF) from the
+  top's mean.
+- flat timing: setup +11.6 ps at SS (inside a partition), hold +11.4 ps at
+  FF. The models against flat timing at the partition pins, flat less
+  models at worst: setup -102.9 ps at SS (``u_subcarrier_1/ctrl_pilot_y[50]``)
+  and -49.6 ps at FF (``u_subcarrier_1/ctrl_pilot_y[36]``), hold -45.2 ps
+  at SS and -26.4 ps at FF (``u_subcarrier_2/peak_valid``); the cause is in
+  runs/views-against-flat.rst.
+- scan shift through all 40 chains, no mismatch and no unknown.
+- SLVT share 1.19% of the partition's cells, 4.14% of the top's, 1.50% of
+  the whole block (limit 32%).
+- metric latency 14 cycles (limit 16); floorplan check of the routed
+  partition passes (chains of 744 and 745 flops).
+- per-instance IR drop at 1.25 times the power: 2.810% on the virus,
+  2.565% on the sustained workload (limit 3%).
+- power ratio of standard cells, virus over sustained: 1.097 at the
+  partition, 1.077 for the whole block; the top's own cells 0.885
+  (recorded, not judged).
+- hand-off: 30 files with the manifest, which names the commit as
+  ``99db9c7...-dirty``, since the record rewrote runs/signoff.csv before
+  the hand-off.
+
+runs/signoff.csv is this run's record. The twelve IR maps in doc/images
+are this run's (``build/handoff/ir_maps``). The layout pictures drawn from
+its final databases by ``scripts/layout_picture.py`` (the top with the
+partition's LEF abstract and its M7 straps, the partition with its M6
+straps) came out equal, byte for byte, to the committed ones.
+
+The four-state run was not an item of this run's ``make signoff`` (it is
+from commit b465c84 on); ``scripts/fourstate.sh`` passed on a clean clone of
+commit ef7252a, whose RTL is the frozen RTL of this run: 2,629 cycles,
+217,806 checks, no control output unknown, in 329 s.
+
+A first clean run of commit ef7252a (03:44) asked ``signoff`` for
+``--record`` and ``--release`` together; the command refused
+(``SIGNOFF ERROR: CI and releases compare figures with the record; write it
+in a run of your own``), and that run was stopped in the top's detailed
+route once the hand build of the same flow had shown setup at -36.4 ps.
+
 Run of commit 16e2979
 ---------------------
 
@@ -72,9 +194,9 @@ slack lower than the partition's views by at most 98.9 ps for setup at SS
 runs/signoff.csv is this run's record (``--record``). The hand-off manifest
 names the commit as ``16e2979...-dirty``, since the record rewrote
 runs/signoff.csv before the hand-off. The eight IR maps of the top and the
-whole block in doc/images are this run's (the partition's four are
-unchanged, as its layout is), and the layout pictures of both levels are
-drawn from its final databases by ``scripts/layout_picture.py``.
+whole block in doc/images were this run's (the partition's four are
+unchanged, as its layout is); the layout pictures then committed were
+those of the run of commit e8ea59c.
 
 The four-state run is not an item of ``make signoff``; ``scripts/fourstate.sh``
 was run on the frozen RTL after the run (commit b81e94c): 2,629 cycles,

@@ -117,3 +117,8 @@ route (86 min at 5 threads beside other runs; no violation),fsync,ef7252a,,,,,0,
 final (flow's own report: -36.4 ps at status_metric[2], six status registers; project clock report passes at +20.6 ps),fsync,ef7252a,-0.0364,-0.1126,0.0143,,,3650.9
 global_route (setup margin 50 ps; trial),fsync,ef7252a+,0.0503,0.000,0.0201,0,,3648.6
 global_route (setup margin 70 ps),fsync,99db9c7,0.0759,0.000,0.0200,0,,3652.7
+route (hand build, 76 min at 6 threads beside the clean run; no violation; flow's final report setup +56.9 ps, hold +11.4 ps; signoff --only slack electrical clocks pass),fsync,99db9c7,0.0569,0.000,0.0114,,0,3652.7
+global_route (clean make signoff),fsync,99db9c7,0.0759,0.000,0.0200,0,,3652.7
+route (41 min at 14 threads; no violation),fsync,99db9c7,,,,,0,
+signoff (SIGNOFF PASS, 27 checks; same layout as e8ea59c),fsync_subcarrier,99db9c7,0.0116,,0.0126,,0,
+signoff (SIGNOFF PASS, 28 checks; every project check of make signoff passes),fsync,99db9c7,0.0569,,0.0114,,0,

@@ -22,52 +22,67 @@ The RTL is frozen at commit 86883b4 and the outline is fixed from its
 netlist (partition 203.742 × 100.440 um, die 214.110 × 474.930 um).
 
 **Both levels are signed off by `signoff` on the power virus: SIGNOFF PASS
-at `fsync_subcarrier` (27 checks) and at `fsync` (28 checks).** The figures
-come from one `make signoff THREADS=8 TOP_ROUTE_THREADS=14
-SIGNOFF_ARGS=--record` from a clean clone of commit 16e2979 with an empty
-HOME, 2 h 48 min in one piece (runs/make-signoff.rst). One of the
-project's own checks fails, so the release 1.0 run is not made and the
-design is not released: the clock report holds every port register within
-30 ps of its clock's mean, and `u_axi.write_data[30]` is clocked 30.2 ps
-before the mean of `axi_clk` at SS (`signoff` allows 100 ps there and
-passes). Every other project check of that run passes: flat timing, scan
-shift through all 40 chains, SLVT share,
-metric latency, floorplan check, per-instance IR table, power ratio and
-the hand-off. The four-state run (`scripts/fourstate.sh`, not part of
-`make signoff`) was run on the frozen RTL after it at commit b81e94c and
-passes: 2,629 cycles, 217,806 checks, no control output unknown.
+at `fsync_subcarrier` (27 checks) and at `fsync` (28 checks), and every
+project check of `make signoff` passes.** The figures come from one `make
+signoff THREADS=8 TOP_ROUTE_THREADS=14 SIGNOFF_ARGS=--record` from a clean
+clone of commit 99db9c7 with an empty HOME, 2 h 51 min in one piece
+(runs/make-signoff.rst): flat timing, the clock report (every port
+register within 30 ps of its clock's mean), scan shift through all 40
+chains, SLVT share, metric latency, floorplan check, per-instance IR
+table, power ratio and the hand-off. The four-state run, an item of `make
+signoff` from commit b465c84 on, was run beside it on the same frozen RTL
+(clean clone of commit ef7252a) and passes: 2,629 cycles, 217,806 checks,
+no control output unknown.
 
-In that run the partition has setup +11.6 ps at SS, hold +12.6 ps at FF,
-43.12 mW and 0.456%/0.493% of IR drop against its 0.6% share; the top has
-setup +20.4 ps at SS, hold +11.5 ps at FF, slew 309 ps at worst against
-320, clock edge 47.7 ps at TT against 60, no router violation, 187.4 mW
-and 1.707%/1.754% of drop against its 1.8% share, and the per-instance
-drop at 1.25 times the power is 2.810% at worst against 3%.
+**The design is not released yet.** The release run (`make signoff` with
+`SIGNOFF_ARGS=--release` from a clean checkout of the release commit) has
+not been made: `signoff` compares a release's figures with the committed
+record and refuses to write the record in the same run, so it follows the
+recorded run above; it takes about 2 h 50 min.
 
-The top's last classes were fixed in the stages that made them
+In the recorded run the partition has setup +11.6 ps at SS, hold +12.6 ps
+at FF, 43.12 mW and 0.456%/0.493% of IR drop against its 0.6% share; the
+top has setup +56.9 ps at SS, hold +11.4 ps at FF, slew 306 ps at worst
+against 320, clock edge 48.9 ps at TT against 60, no router violation,
+187.5 mW and 1.707%/1.754% of drop against its 1.8% share, and the
+per-instance drop at 1.25 times the power is 2.810% at worst against 3%.
+
+The top's classes were fixed in the stages that made them
 (runs/top-closure.rst): an M7 band at the partitions' east and west edges
-ends the M6 short that the router had made at an edge pin in each earlier
-route; the global-route stage's last electrical repair sees every wire as
-coupled to both neighbours (1.4 times the kit's capacitance, from the
-extracted wires: `scripts/wire_coupling.py`), repeats while rerouted nets
-miss the limits, and is followed by a hold repair; far-sink clock buffers
-take their input from the nearest leaf of the same depth.
+ends the M6 short at the partitions' edge pins; the global-route stage's
+last electrical repair sees every wire as coupled to both neighbours (1.4
+times the kit's capacitance, from the extracted wires:
+`scripts/wire_coupling.py`), repeats while rerouted nets miss the limits,
+and is followed by a setup and hold repair; far-sink clock buffers take
+their input from the nearest leaf of the same depth, with delay buffers
+ahead of those whose registers come early (the AXI port registers, from
+-30.2 ps to within -19.6 to +11.5 ps of the axi_clk mean); and setup is
+repaired at global route to a 70 ps margin, which covers the 66 ps that the
+status registers' reset path lost from the global routes to the extracted
+wires in one route.
 
 Open:
-- The AXI port register `u_axi.write_data[30]` at -30.2 ps from the
-  `axi_clk` mean (the project's window is 30 ps). Three attempts: the tree
-  of commit f40e062 put the north-edge AXI registers +30.4 to +35.2 ps late
-  in three routes; feeding far-sink buffers from the nearest leaf (the
-  flow now) gives -30.2 ps; moving only buffers over 170 um from their
-  leaf, or giving them BUFx4, put the far groups at -28.8 to +21.4 ps and
-  -31.7 to +0.3 ps on global routes and was not routed
-  (runs/top-closure.rst).
-- Release 1.0: its run from the release commit, with every project check
-  passing, is not made.
-- The partition's timing models read setup up to 98.9 ps higher than flat
-  timing at SS (`u_subcarrier_3/ctrl_pilot_x[62]`), hold up to 44.9 ps;
-  flat timing meets both everywhere, the cause is not traced
-  (doc/integration.rst).
+- Release 1.0: its run from a clean checkout of the release commit, with
+  `--release`, is not made (see above).
+- The partition's timing models are optimistic against flat timing at the
+  partition pins, up to 102.9 ps of setup (`u_subcarrier_1/ctrl_pilot_y[50]`)
+  and 45.2 ps of hold (`u_subcarrier_2/peak_valid`) at SS in the recorded
+  run; flat timing meets both everywhere. Cause traced
+  (runs/views-against-flat.rst): the models' check values are timed with
+  an ideal input edge and without the derates, while the top drives some
+  `ctrl_` pins with 150 to 248 ps edges into hold buffers; at the outputs
+  the clock-to-output arc holds only the late delay, and part of the table
+  is the comparison of pin slack properties. A model writer that times
+  setup from a budgeted edge with the derates was tried outside the flow
+  and is not taken, since it changes the top's inputs.
+- The status registers' reset path runs from the core reset synchronizer
+  to their reset gates at the die's north edge and back 215 um; it lost
+  23 to 66 ps from the global routes to the extracted wires, which the
+  70 ps setup margin covers at global route (+56.9 ps routed at the top's
+  worst) but the placement that makes it stays (runs/top-closure.rst).
+- `scripts/layout_picture.py` draws the partitions of the top only when the
+  partition's LEF is given by an absolute path; with a relative one they
+  are left blank, without a warning.
 - A status-logic net of 27 loads across the northern partition reads 400
   to 412 ps on a fresh global route, and the electrical rounds count its
   pins after each incremental reroute while the stage's report lists none
@@ -92,7 +107,7 @@ The IR maps of the power virus at the whole block, from that run
 
 ## Targets and results
 
-Figures come from the clean `make signoff` run of commit 16e2979
+Figures come from the clean `make signoff` run of commit 99db9c7
 (runs/make-signoff.rst, 8 threads, the top's detailed route at 14) and its `signoff` runs, the power virus
 in `build/signoff/<level>` and the sustained workload in
 `build/signoff/power_sustained_<level>`, unless a row names another run.
@@ -115,24 +130,24 @@ checks.
 | Partition outline | fixed at RTL freeze | 203.742 × 100.440 um (20,463.8 um²), frozen | specification, RTL freeze |
 | Die | fixed at RTL freeze | 214.110 × 474.930 um (101,687 um²), frozen | specification, RTL freeze |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff` |
-| Top setup and hold, routed | no negative slack | setup +20.4 ps at SS; hold +11.5 ps at FF (func and shift) | `signoff` slack |
-| Flat timing across the hierarchy | no negative slack | setup +11.6 ps at SS, hold +11.5 ps at FF; views against flat at the partition pins up to 98.9 ps (setup, SS) and 44.9 ps (hold, SS) optimistic | `make flat_timing` |
-| Top slew at SS | 320 ps | none over, 309 ps at worst | `signoff` electrical |
-| Top clock edge at TT | 60 ps | none over, 47.7 ps at worst | `signoff` clocks |
-| Top AXI port registers | within 30 ps of the mean (script), 100 ps (`signoff`) | -30.2 ps at SS (`u_axi.write_data[30]`): **script fails**, `signoff` passes | `scripts/clock_report.tcl`, `signoff` clocks |
-| Top partition registers against the top's mean | within 30 ps | +10.4 ps at SS, +19.8 ps at FF | `scripts/clock_report.tcl` |
+| Top setup and hold, routed | no negative slack | setup +56.9 ps at SS; hold +11.4 ps at FF (func and shift) | `signoff` slack |
+| Flat timing across the hierarchy | no negative slack | setup +11.6 ps at SS, hold +11.4 ps at FF; views against flat at the partition pins up to 102.9 ps (setup, SS) and 45.2 ps (hold, SS) optimistic | `make flat_timing` |
+| Top slew at SS | 320 ps | none over, 306 ps at worst | `signoff` electrical |
+| Top clock edge at TT | 60 ps | none over, 48.9 ps at worst | `signoff` clocks |
+| Top port registers | within 30 ps of the mean (script), 100 ps (`signoff` port skew) | 109 registers, worst +23.4 ps at SS and +21.5 ps at FF (`u_estimator.fresh[0]`, core_clk); AXI port registers -19.6 to +11.5 ps; `signoff` port skew 27.7 ps | `scripts/clock_report.tcl`, `signoff` clocks |
+| Top partition registers against the top's mean | within 30 ps | +8.8 ps at SS, +18.1 ps at FF | `scripts/clock_report.tcl` |
 | Top static IR drop | 1.8% share | virus 1.707% VDD, 1.754% VSS; sustained 1.603% and 1.647% | `signoff` ir |
 | Per-instance IR drop at 1.25 times the power | 3% | virus 2.810%, sustained 2.565% (`u_subcarrier_0`, VSS) | `make ir_table` |
-| Block power | virus above sustained | 187.4 mW on the virus, 178.3 mW sustained; cells of the whole block 134.64 against 124.96 mW (1.077), the top's own cells 0.884 (recorded) | `signoff` power, `scripts/power_ratio.py` |
-| SLVT share | at most 32% | 1.19% of the partition's cells, 3.10% of the top's, 1.39% of the whole block | `scripts/vt_share.tcl` |
+| Block power | virus above sustained | 187.5 mW on the virus, 178.3 mW sustained; cells of the whole block 134.67 against 124.99 mW (1.077), the top's own cells 0.885 (recorded) | `signoff` power, `scripts/power_ratio.py` |
+| SLVT share | at most 32% | 1.19% of the partition's cells, 4.14% of the top's, 1.50% of the whole block | `scripts/vt_share.tcl` |
 | Scan chains | at most 1,000 flops (from the shift time) | 744 and 745 (8 chains); shift passes through all 40 chains of the top | `make check_floorplan_final`, `scripts/scan_shift.sh` |
 | Routing, DRC, LVS | clean | both levels clean, no router violation | `signoff` routing, drc, lvs |
 | Mutants, all | at least 85% of 30 | 86.7% top (26 of 30), 90% partition (27 of 30) | `signoff` mutants |
 | Mutants, control | at least 70% of 20 | 85% top (17 of 20), 70% partition (14 of 20) | `signoff` mutants |
 | Line and branch coverage | at least 90% | 97.7% and 96.9% (all RTL), 96.0% and 95.2% in the partition | `signoff` coverage |
-| Hand-off | every view with a manifest | all views and the manifest written | `make handoff` |
-| `make signoff` wall time | about 4 h | 2 h 48 min (top detailed route 34 min at 14 threads) | `make signoff` |
-| CI time | aim at 20 minutes | 22 min 41 s at 4 threads beside a top sign-off (commit b81e94c), 20 min 7 s beside a top detailed route (commit 4b9a7e2); clean clones with an empty HOME | `.ci/run`, runs/ci-empty-home.rst |
+| Hand-off | every view with a manifest | all 30 files and the manifest written | `make handoff` |
+| `make signoff` wall time | about 4 h | 2 h 51 min (top detailed route 41 min at 14 threads) | `make signoff` |
+| CI time | aim at 20 minutes | 36 min 36 s at the default 8 threads and the lowest priority beside a clean `make signoff` (commit b465c84), 22 min 41 s at 4 threads beside a top sign-off (commit b81e94c), 20 min 7 s beside a top detailed route (commit 4b9a7e2); clean clones with an empty HOME | `.ci/run`, runs/ci-empty-home.rst |
 
 ## Tools
 
