@@ -12,8 +12,10 @@ a fresh clone of commit 99db9c7 with an empty HOME::
      make signoff THREADS=8 TOP_ROUTE_THREADS=14 SIGNOFF_ARGS=--record
 
 It ran from 05:42:50 to 08:34:08, 10,278 s (2 h 51 min) in one piece. For
-its first 75 minutes a hand build of the top's detailed route (6 threads)
-ran beside it, and from 07:25 a CI run at the lowest priority. Every item
+its first 76 minutes a hand build of the top's detailed route (6 threads)
+ran beside it, then the clock report and ``signoff --only
+slack,electrical,clocks`` on that build (2 and 3 threads, to 07:21), and from
+07:25 a CI run at the lowest priority. Every item
 passed::
 
    pass check_floorplan_final (55 s)
