@@ -119,6 +119,26 @@ from commit b465c84 on); ``scripts/fourstate.sh`` passed on a clean clone of
 commit ef7252a, whose RTL is the frozen RTL of this run: 2,629 cycles,
 217,806 checks, no control output unknown, in 329 s.
 
+Release bars on the recorded databases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff`` refuses ``--record`` and ``--release`` in one run, so the
+release run (``make signoff SIGNOFF_ARGS=--release`` from a clean checkout,
+which compares every main figure with this record) follows this run and
+is not made yet. As a first reading of the release bars, ``signoff run
+--release`` was run in this run's clone, checked out at commit fad7120
+(which holds the record) over the same build folder, each level with an
+``--out`` of its own::
+
+   signoff run signoff/fsync_subcarrier.toml -j 5 -D build=build --release --out build/signoff/release_fsync_subcarrier
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS fsync_subcarrier: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The top's run, started beside it with ``-j 8``, was stopped by the kernel
+for memory two minutes in (its main process at 5.8 GB, while the
+partition's checks ran) and printed no verdict; it was started again
+alone.
+
 A first clean run of commit ef7252a (03:44) asked ``signoff`` for
 ``--record`` and ``--release`` together; the command refused
 (``SIGNOFF ERROR: CI and releases compare figures with the record; write it
