@@ -136,8 +136,15 @@ is not made yet. As a first reading of the release bars, ``signoff run
 
 The top's run, started beside it with ``-j 8``, was stopped by the kernel
 for memory two minutes in (its main process at 5.8 GB, while the
-partition's checks ran) and printed no verdict; it was started again
-alone.
+partition's checks ran) and printed no verdict. Started again alone at
+09:59, it passed in about 40 minutes::
+
+   signoff run signoff/fsync.toml -j 8 -D build=build --release --out build/signoff/release_fsync
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS fsync: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Both levels thus meet the release bars on the recorded databases. This is
+not the release run: that one rebuilds both levels from a clean checkout.
 
 A first clean run of commit ef7252a (03:44) asked ``signoff`` for
 ``--record`` and ``--release`` together; the command refused

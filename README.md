@@ -38,7 +38,9 @@ no control output unknown.
 `SIGNOFF_ARGS=--release` from a clean checkout of the release commit) has
 not been made: `signoff` compares a release's figures with the committed
 record and refuses to write the record in the same run, so it follows the
-recorded run above; it takes about 2 h 50 min.
+recorded run above; it takes about 2 h 50 min. Read on the recorded run's
+own databases, `signoff run --release` gives SIGNOFF PASS at both levels,
+with every main figure within 2% of the record (runs/make-signoff.rst).
 
 In the recorded run the partition has setup +11.6 ps at SS, hold +12.6 ps
 at FF, 43.12 mW and 0.456%/0.493% of IR drop against its 0.6% share; the
