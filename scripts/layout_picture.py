@@ -122,11 +122,18 @@ def main():
                         help="supply layers drawn, comma-separated; a top's M8 and M9 hide everything under them")
     arguments = parser.parse_args()
 
+    # Paths are taken from the caller's folder. KLayout would read a relative
+    # LEF path from the DEF's folder and leave the macro blank without a word.
+    database = pathlib.Path(arguments.database).resolve()
+    arguments.picture = str(pathlib.Path(arguments.picture).resolve())
+    if arguments.small:
+        arguments.small = str(pathlib.Path(arguments.small).resolve())
+    arguments.lef = [str(pathlib.Path(path).resolve()) for path in arguments.lef]
+    for path in [database] + [pathlib.Path(path) for path in arguments.lef]:
+        if not path.exists():
+            sys.exit(f"{path} not found")
     root = pathlib.Path(__file__).resolve().parents[1]
     os.chdir(root)
-    database = pathlib.Path(arguments.database)
-    if not database.exists():
-        sys.exit(f"{database} not found")
     work = pathlib.Path("build") / "layout_picture"
     work.mkdir(parents=True, exist_ok=True)
     definition = work / f"{database.parent.name}_{database.stem}.def"

@@ -82,9 +82,6 @@ Open:
   23 to 66 ps from the global routes to the extracted wires, which the
   70 ps setup margin covers at global route (+56.9 ps routed at the top's
   worst) but the placement that makes it stays (runs/top-closure.rst).
-- `scripts/layout_picture.py` draws the partitions of the top only when the
-  partition's LEF is given by an absolute path; with a relative one they
-  are left blank, without a warning.
 - A status-logic net of 27 loads across the northern partition reads 400
   to 412 ps on a fresh global route, and the electrical rounds count its
   pins after each incremental reroute while the stage's report lists none
