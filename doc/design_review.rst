@@ -8,8 +8,9 @@ S6 from a second review of the corrected plan. The last column names the runs
 of the top-level testbench (``+test=`` names), the unit benches and the flow
 runs that cover each row, and states which of them are not run yet. Every
 top-level testbench run named here passed in the bench check of both
-levels' ``signoff`` runs in the clean ``make signoff`` run of commit
-99db9c7 (runs/make-signoff.rst).
+levels' ``signoff`` runs in the release run, ``make signoff`` with
+``--release`` from a clean clone of commit 32d7667 (runs/release-1.0.rst),
+and before it in the recorded run of commit 99db9c7 (runs/make-signoff.rst).
 
 .. list-table::
    :header-rows: 1
@@ -96,8 +97,9 @@ levels' ``signoff`` runs in the clean ``make signoff`` run of commit
        its own power, to the same limits at every level and instance. The
        ratio of the two powers is recorded per level.
      - ``make ir_table power_ratio``, on the ``signoff`` runs of the power
-       virus and of the sustained workload at both levels, in the clean
-       ``make signoff`` run of commit 99db9c7 (runs/make-signoff.rst). The
+       virus and of the sustained workload at both levels, in the release
+       run of commit 32d7667 (runs/release-1.0.rst), the same as in the
+       recorded run of commit 99db9c7 (runs/make-signoff.rst). The
        virus draws 31.11 mW of cell power in the partition against 28.36
        mW (1.097) and 134.67 mW in the whole block against 124.99 mW
        (1.077). At 1.25 times each workload's own power the worst instance
@@ -130,8 +132,8 @@ levels' ``signoff`` runs in the clean ``make signoff`` run of commit
        20 um pad that feeds the M9 straps of its rail inside its square.
      - The early IR run of the top grid gives 1.79% on VDD and 1.57% on VSS
        at an assumed 2 W/mm² times 1.25, with the pads modelled as 20 um
-       squares (Early IR drop of the top grid). In the clean ``make
-       signoff`` run of commit 99db9c7 (runs/make-signoff.rst), fed at the
+       squares (Early IR drop of the top grid). In the release run of
+       commit 32d7667 (runs/release-1.0.rst), fed at the
        36 bumps along the straps under each pad, with M8 and M9 straps of
        2.0 um every 3 um, the top drops 1.707% on VDD and 1.754% on VSS on
        the power virus (187.5 mW) and the partition 0.456% and 0.493%.

@@ -77,7 +77,8 @@ bumps and the package is the chip's.
 
 The macro power used for the analysis is an estimate of 12 mW a partition
 and 4.8 mW at the top, 52.8 mW in all. The figures below come from the
-clean ``make signoff`` run of commit 99db9c7 (runs/make-signoff.rst), each
+release run, ``make signoff`` with ``--release`` from a clean clone of
+commit 32d7667 (runs/release-1.0.rst), each
 level's ``signoff`` power and IR checks on the routed netlist, the power
 virus in the sign-off run and the sustained workload in a second run of
 its own.
@@ -184,11 +185,12 @@ and the layout, and from the routed database its LEF and timing models at
 SS, TT and FF, each written in a session of its own corner from
 constraints without input drivers. Those models hold the partition's
 propagated clock tree in their arcs, 221.5 ps of mean insertion at SS and
-155.0 ps at FF in the clean run of commit 99db9c7. The top's stages run on
-those views, and the top delays its own trees so that its registers meet
+155.0 ps at FF in the release run of commit 32d7667. The top's stages run
+on those views, and the top delays its own trees so that its registers meet
 the partitions' mean arrival. In that run both levels are signed off by
-``signoff`` and every project check passes (runs/make-signoff.rst); the
-release run is not made yet.
+``signoff`` (SIGNOFF PASS with ``--release``) and every project check
+passes (runs/release-1.0.rst); its layouts and figures are those of the
+recorded run of commit 99db9c7 (runs/make-signoff.rst).
 
 The timing models were judged against flat timing on that run
 (``scripts/flat_timing.tcl``: the top and all four partition netlists with

@@ -1,6 +1,10 @@
 ``make signoff`` from a clean clone
 ===================================
 
+The release run, ``make signoff`` with ``--release`` from a clean clone of
+commit 32d7667, is recorded in runs/release-1.0.rst; it rebuilt the run of
+commit 99db9c7 below layout for layout and figure for figure.
+
 Run of commit 99db9c7
 ---------------------
 

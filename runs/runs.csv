@@ -122,3 +122,7 @@ global_route (clean make signoff),fsync,99db9c7,0.0759,0.000,0.0200,0,,3652.7
 route (41 min at 14 threads; no violation),fsync,99db9c7,,,,,0,
 signoff (SIGNOFF PASS, 27 checks; same layout as e8ea59c),fsync_subcarrier,99db9c7,0.0116,,0.0126,,0,
 signoff (SIGNOFF PASS, 28 checks; every project check of make signoff passes),fsync,99db9c7,0.0569,,0.0114,,0,
+global_route (release run),fsync,32d7667,0.0759,0.000,0.0200,0,,3652.7
+route (release run; 36 min at 14 threads; no violation; final.def equal to the run of 99db9c7),fsync,32d7667,,,,,0,
+signoff --release (SIGNOFF PASS, 28 checks, record 19 of 19; layout equal to the run of 99db9c7),fsync_subcarrier,32d7667,0.0116,,0.0126,,0,
+signoff --release (SIGNOFF PASS, 29 checks, record 20 of 20; every project check of make signoff passes; release 1.0),fsync,32d7667,0.0569,,0.0114,,0,

@@ -18,31 +18,27 @@ integration notes are `doc/integration.rst`.
 
 ## Status
 
-The RTL is frozen at commit 86883b4 and the outline is fixed from its
-netlist (partition 203.742 × 100.440 um, die 214.110 × 474.930 um).
+**Release 1.0 is commit 32d7667, signed off.** `make signoff THREADS=8
+TOP_ROUTE_THREADS=14 SIGNOFF_ARGS=--release` from a clean clone of that
+commit with an empty HOME ran 2 h 34 min (9,242 s) in one piece and gave
+**SIGNOFF PASS at `fsync_subcarrier` (28 checks) and at `fsync` (29
+checks)**, each with the record check passing (19 of 19 and 20 of 20 main
+figures against the committed record), and every project check of `make
+signoff` passing: floorplan check, metric latency, four-state run, SLVT
+share, clock report, flat timing, scan shift through all 40 chains,
+per-instance IR table, power ratio and the hand-off (30 files and the
+manifest, naming commit 32d7667 with no local change). The record is
+runs/release-1.0.rst, with what was not run.
 
-**Both levels are signed off by `signoff` on the power virus: SIGNOFF PASS
-at `fsync_subcarrier` (27 checks) and at `fsync` (28 checks), and every
-project check of `make signoff` passes.** The figures come from one `make
-signoff THREADS=8 TOP_ROUTE_THREADS=14 SIGNOFF_ARGS=--record` from a clean
-clone of commit 99db9c7 with an empty HOME, 2 h 51 min in one piece
-(runs/make-signoff.rst): flat timing, the clock report (every port
-register within 30 ps of its clock's mean), scan shift through all 40
-chains, SLVT share, metric latency, floorplan check, per-instance IR
-table, power ratio and the hand-off. The four-state run, an item of `make
-signoff` from commit b465c84 on, was run beside it on the same frozen RTL
-(clean clone of commit ef7252a) and passes: 2,629 cycles, 217,806 checks,
-no control output unknown.
+The figures in this README come from that release run. Its routed layouts
+are those of the recorded run of commit 99db9c7 (runs/make-signoff.rst),
+byte for byte, and so are all its `signoff` figures and project-check
+figures; the IR maps and layout pictures drawn from it equal the committed
+ones. Later commits change only records, documents and the layout-picture
+script. The RTL is frozen at commit 86883b4 and the outline is fixed from
+its netlist (partition 203.742 × 100.440 um, die 214.110 × 474.930 um).
 
-**The design is not released yet.** The release run (`make signoff` with
-`SIGNOFF_ARGS=--release` from a clean checkout of the release commit) has
-not been made: `signoff` compares a release's figures with the committed
-record and refuses to write the record in the same run, so it follows the
-recorded run above; it takes about 2 h 50 min. Read on the recorded run's
-own databases, `signoff run --release` gives SIGNOFF PASS at both levels,
-with every main figure within 2% of the record (runs/make-signoff.rst).
-
-In the recorded run the partition has setup +11.6 ps at SS, hold +12.6 ps
+In the release run the partition has setup +11.6 ps at SS, hold +12.6 ps
 at FF, 43.12 mW and 0.456%/0.493% of IR drop against its 0.6% share; the
 top has setup +56.9 ps at SS, hold +11.4 ps at FF, slew 306 ps at worst
 against 320, clock edge 48.9 ps at TT against 60, no router violation,
@@ -63,12 +59,10 @@ repaired at global route to a 70 ps margin, which covers the 66 ps that the
 status registers' reset path lost from the global routes to the extracted
 wires in one route.
 
-Open:
-- Release 1.0: its run from a clean checkout of the release commit, with
-  `--release`, is not made (see above).
+Open (none of these stops sign-off; each is a known weakness of release 1.0):
 - The partition's timing models are optimistic against flat timing at the
   partition pins, up to 102.9 ps of setup (`u_subcarrier_1/ctrl_pilot_y[50]`)
-  and 45.2 ps of hold (`u_subcarrier_2/peak_valid`) at SS in the recorded
+  and 45.2 ps of hold (`u_subcarrier_2/peak_valid`) at SS in the release
   run; flat timing meets both everywhere. Cause traced
   (runs/views-against-flat.rst): the models' check values are timed with
   an ideal input edge and without the derates, while the top drives some
@@ -106,8 +100,9 @@ The IR maps of the power virus at the whole block, from that run
 
 ## Targets and results
 
-Figures come from the clean `make signoff` run of commit 99db9c7
-(runs/make-signoff.rst, 8 threads, the top's detailed route at 14) and its `signoff` runs, the power virus
+Figures come from the release run, `make signoff` with `--release` from a
+clean clone of commit 32d7667 (runs/release-1.0.rst, 8 threads, the top's
+detailed route at 14), and its `signoff` runs, the power virus
 in `build/signoff/<level>` and the sustained workload in
 `build/signoff/power_sustained_<level>`, unless a row names another run.
 Bench, mutant and coverage figures are those of that run's `signoff`
@@ -117,7 +112,7 @@ checks.
 |---|---|---|---|
 | Aggregate throughput | 32.0 GBd | 32.0 GBd | `signoff` bench, `+test=workload` |
 | Metric latency | at most 16 cycles | 14 | `make metric_latency` |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks with `--release` (record 19 of 19) | `signoff` |
 | Partition setup at SS, routed | no negative slack | +11.6 ps | `signoff` slack |
 | Partition hold at FF, routed | no negative slack | +12.6 ps (func and shift) | `signoff` slack |
 | Partition insertion delay at SS | about 250 ps at most | 221.5 ps mean (204.3 to 268.5) | `scripts/clock_report.tcl` |
@@ -128,7 +123,7 @@ checks.
 | Partition utilization (plan's definition) | 56% | 56.0% | `make check_floorplan_final` |
 | Partition outline | fixed at RTL freeze | 203.742 × 100.440 um (20,463.8 um²), frozen | specification, RTL freeze |
 | Die | fixed at RTL freeze | 214.110 × 474.930 um (101,687 um²), frozen | specification, RTL freeze |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with `--release` (record 20 of 20) | `signoff` |
 | Top setup and hold, routed | no negative slack | setup +56.9 ps at SS; hold +11.4 ps at FF (func and shift) | `signoff` slack |
 | Flat timing across the hierarchy | no negative slack | setup +11.6 ps at SS, hold +11.4 ps at FF; views against flat at the partition pins up to 102.9 ps (setup, SS) and 45.2 ps (hold, SS) optimistic | `make flat_timing` |
 | Top slew at SS | 320 ps | none over, 306 ps at worst | `signoff` electrical |
@@ -144,8 +139,8 @@ checks.
 | Mutants, all | at least 85% of 30 | 86.7% top (26 of 30), 90% partition (27 of 30) | `signoff` mutants |
 | Mutants, control | at least 70% of 20 | 85% top (17 of 20), 70% partition (14 of 20) | `signoff` mutants |
 | Line and branch coverage | at least 90% | 97.7% and 96.9% (all RTL), 96.0% and 95.2% in the partition | `signoff` coverage |
-| Hand-off | every view with a manifest | all 30 files and the manifest written | `make handoff` |
-| `make signoff` wall time | about 4 h | 2 h 51 min (top detailed route 41 min at 14 threads) | `make signoff` |
+| Hand-off | every view with a manifest | all 30 files and the manifest written, commit 32d7667 with no local change | `make handoff` |
+| `make signoff` wall time | about 4 h | 2 h 34 min (top detailed route 36 min at 14 threads) | `make signoff` |
 | CI time | aim at 20 minutes | 36 min 36 s at the default 8 threads and the lowest priority beside a clean `make signoff` (commit b465c84), 22 min 41 s at 4 threads beside a top sign-off (commit b81e94c), 20 min 7 s beside a top detailed route (commit 4b9a7e2); clean clones with an empty HOME | `.ci/run`, runs/ci-empty-home.rst |
 
 ## Tools
