@@ -239,6 +239,48 @@ if {![info exists ::env(FLAT_SESSION)]} {
     lappend lines [format "%-9s %d pin slacks compared" $session [dict get $both compared]]
   }
 
+  # Skew allowed between the clock pins: clock b may reach its pin later
+  # than a by the least of the hold slack from a to b and the setup slack
+  # from b to a, and earlier by the least of the other two. A clock pair
+  # without paths either way bounds nothing.
+  lappend lines "" "clock pin skew allowed beyond the constraints' uncertainty, flat (ps)"
+  dict for {session both} $results {
+    set flat [dict get $both flat]
+    set clock_names [dict get $flat clocks]
+    foreach a $clock_names {
+      foreach b $clock_names {
+        if {[string compare $a $b] >= 0} continue
+        foreach pair [list "$a $b" "$b $a"] {
+          foreach side {setup hold} {
+            set key crossing_[join $pair _]_$side
+            if {![dict exists $flat $key]} {
+              lappend failures "$session no figure $key"
+              dict set flat $key none
+            }
+          }
+        }
+        set bounds {}
+        foreach keys [list [list crossing_${a}_${b}_hold crossing_${b}_${a}_setup] [list crossing_${a}_${b}_setup crossing_${b}_${a}_hold]] {
+          set values [lmap key $keys { set value [dict get $flat $key]; if {$value eq "none"} continue; set value }]
+          lappend bounds [expr {[llength $values] ? [tcl::mathfunc::min {*}$values] : "unbounded"}]
+        }
+        lassign $bounds later earlier
+        lappend lines [format "%-9s %s later than %s by %s at most, earlier by %s at most (setup %s, hold %s from %s; setup %s, hold %s from %s)" \
+          $session $b $a $later $earlier \
+          [dict get $flat crossing_${a}_${b}_setup] [dict get $flat crossing_${a}_${b}_hold] $a \
+          [dict get $flat crossing_${b}_${a}_setup] [dict get $flat crossing_${b}_${a}_hold] $b]
+        foreach pair [list "$a $b" "$b $a"] {
+          foreach side {setup hold} {
+            set key crossing_[join $pair _]_${side}_path
+            if {[dict exists $flat $key]} {
+              lappend lines [format "%-9s   %s to %s %-5s %s" $session {*}$pair $side [dict get $flat $key]]
+            }
+          }
+        }
+      }
+    }
+  }
+
   lappend lines "" "port delays count from"
   dict for {session both} $results {
     foreach kind {models flat} {
@@ -468,6 +510,31 @@ foreach side {setup hold} delay {max min} {
   dict set figures ${side}_from $from
   dict set figures ${side}_to $to
 }
+
+# Worst slack of the register-to-register paths that one clock launches and
+# another captures (ports are left out: their delays count from the chip's
+# clocks). A clock that reaches its pin later by d gains d of setup on the
+# paths it captures and loses d on those it launches, the other way round
+# for hold, so these slacks bound the skew allowed between the block's clock
+# pins. Scan inputs count in every mode, since the timer checks them.
+set clock_names [lsort [lmap clock [all_clocks] { get_name $clock }]]
+foreach from $clock_names {
+  foreach to $clock_names {
+    if {$from eq $to} continue
+    foreach side {setup hold} delay {max min} {
+      set ends [find_timing_paths -from [all_registers -clock $from -clock_pins] -to [all_registers -clock $to -data_pins] \
+        -path_delay $delay -group_path_count 1 -sort_by_slack]
+      set value none
+      if {[llength $ends]} {
+        set value [slack_ps [[lindex $ends 0] slack]]
+        lassign [path_ends [lindex $ends 0]] start end
+        dict set figures crossing_${from}_${to}_${side}_path "$start -> $end"
+      }
+      dict set figures crossing_${from}_${to}_$side $value
+    }
+  }
+}
+dict set figures clocks $clock_names
 
 # Signal pins of a partition that a net connects, leaving out the clock. The
 # timer marks only leaf pins as clock pins, so a partition pin is judged by
