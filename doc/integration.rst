@@ -27,11 +27,48 @@ pins. The ``s_axi_`` and ``lock_`` ports are timed against ``axi_clk`` as it
 arrives at its pin, and the chip's AXI4-Lite master must be timed against the
 same clock.
 
+The skew allowed between ``clk`` and ``axi_clk`` at the block's pins
+comes from the register-to-register paths between the two clocks, timed
+flat (``make flat_timing``, its section on clock pin skew). A clock that
+reaches its pin later gains setup on the paths that it captures and loses
+hold on those that it launches. On the release databases (the flat
+timing script of commit 67ada72 over the release run's build,
+runs/flat-timing.rst) the paths bound it to:
+
+=====  ====================================  ====================================
+       ``axi_clk`` after ``clk``, at most    ``axi_clk`` before ``clk``, at most
+=====  ====================================  ====================================
+SS     141.2 ps (hold, core to AXI)          86.0 ps (hold, AXI to core)
+TT     78.2 ps (hold, core to AXI)           57.2 ps (hold, AXI to core)
+FF     40.0 ps (hold, core to AXI)           29.8 ps (hold, AXI to core)
+=====  ====================================  ====================================
+
+That is, the chip must hold ``axi_clk`` within 40.0 ps after and 29.8 ps
+before the aligned ``clk`` edge at the block's pins, at the fast corner,
+beyond the 8 ps hold and 30 ps setup uncertainty that the block's
+constraints already take. The setup slack of the same paths is 285.9 ps or
+more, so hold binds on both sides: the AXI register file's pilot settings
+into the core domain's copies (``pilot_x`` to ``core_pilot_x``) and the
+status and metric registers into the AXI read data (``s_axi_rdata``).
+
 The block's own trees start at its clock pins. Inside it, the top drives
 each partition's clock pin early by the partition's insertion delay, so the
-block presents one mean arrival at its registers, and its Liberty model gives
-the insertion delay from each clock pin. The chip's tree is balanced against
-that figure.
+block presents one mean arrival at its registers. The hand-off has no
+Liberty model of the whole block, so the insertion delay from each clock
+pin, the mean arrival at the block's registers (``signoff`` clocks, release
+run of commit 32d7667), is given here for the chip's tree to balance
+against:
+
+=====  ===========  ===========
+       ``clk``      ``axi_clk``
+=====  ===========  ===========
+SS     304.0 ps     310.4 ps
+TT     239.5 ps     247.9 ps
+FF     206.1 ps     214.7 ps
+=====  ===========  ===========
+
+These are means over the registers of each clock; the skew bounds above
+count from the pins.
 
 Resets
 ------
@@ -224,5 +261,4 @@ in the flow. Flat timing met setup
 (+11.6 ps at SS, inside a partition) and hold (+11.4 ps at FF) everywhere.
 
 The outline, die size and bump count are fixed at the RTL freeze of commit
-86883b4 (die 214.110 by 474.930 um). The skew allowed between ``clk`` and ``axi_clk`` at the
-block's pins is still open.
+86883b4 (die 214.110 by 474.930 um).

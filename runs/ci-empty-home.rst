@@ -119,3 +119,8 @@ A fresh clone of commit b465c84 (the flow of the recorded run of commit
 36 s (2,196 s) with an empty HOME, run by ``nice -n 19 .ci/run`` at the
 Makefile's default threads, beside the clean ``make signoff`` of commit
 99db9c7 in its top's detailed route and sign-off.
+
+A fresh clone of commit 663d80d (release 1.0 and its records) passed in
+14 min 24 s (864 s), run as ``env -i PATH=... HOME=<empty> .ci/run`` at the
+Makefile's default threads, beside a 4-thread flat timing run over the
+release build.

@@ -279,3 +279,34 @@ its registers lie up to 76.0 ps after the top's core mean (58.1 ps at FF),
 against 30 ps: the previous pass met this only because its detoured clock
 nets had raised the top's mean to 294.3 ps. The ``axi_clk`` port registers
 lie up to 51.0 ps from their mean. The report fails on both.
+
+
+Clock pin skew on the release databases
+---------------------------------------
+
+From commit 67ada72 on, flat timing also reports, in each session, the
+worst slack of the register-to-register paths that one clock launches and
+another captures (ports left out), and from those the skew allowed between
+the block's clock pins: a clock that reaches its pin later by d gains d of
+setup on the paths that it captures and loses d of hold on those that it
+launches. The figures are reported, not judged. The script of commit
+67ada72 ran over the build of the release run of commit 32d7667 (its own
+output folder, 4 threads, 16 minutes), beside a CI run::
+
+   BUILD=<release clone>/build FLAT_OUT=<own folder> THREADS=4 \
+     sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl
+
+Every other figure of its summary equals the release run's flat timing.
+The skew lines (``core_clk`` is the clock of the ``clk`` pin)::
+
+   SS_func   core_clk later than axi_clk by 86.0 at most, earlier by 141.2 at most (setup 565.2, hold 86.0 from axi_clk; setup 285.9, hold 141.2 from core_clk)
+   FF_func   core_clk later than axi_clk by 29.8 at most, earlier by 40.0 at most (setup 772.9, hold 29.8 from axi_clk; setup 625.4, hold 40.0 from core_clk)
+   TT_func   core_clk later than axi_clk by 57.2 at most, earlier by 78.2 at most (setup 700.7, hold 57.2 from axi_clk; setup 507.4, hold 78.2 from core_clk)
+
+The shift sessions give the same bounds. The binding paths at FF are
+hold from ``pilot_x[197]`` to ``core_pilot_x[197]`` (AXI to core) and from
+``fused_metric[7]`` to ``s_axi_rdata[23]`` (core to AXI). So ``axi_clk``
+may reach its pin at most 40.0 ps after and 29.8 ps before the aligned
+``clk`` edge, beyond the constraints' uncertainty (Eleuthera-FSYNC integration notes,
+Clocks).
+

@@ -34,8 +34,8 @@ The figures in this README come from that release run. Its routed layouts
 are those of the recorded run of commit 99db9c7 (runs/make-signoff.rst),
 byte for byte, and so are all its `signoff` figures and project-check
 figures; the IR maps and layout pictures drawn from it equal the committed
-ones. Later commits change only records, documents and the layout-picture
-script. The RTL is frozen at commit 86883b4 and the outline is fixed from
+ones. Later commits change only records, documents, the layout-picture script
+(paths) and a clock pin skew section in the flat-timing report. The RTL is frozen at commit 86883b4 and the outline is fixed from
 its netlist (partition 203.742 × 100.440 um, die 214.110 × 474.930 um).
 
 In the release run the partition has setup +11.6 ps at SS, hold +12.6 ps
@@ -126,6 +126,7 @@ checks.
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with `--release` (record 20 of 20) | `signoff` |
 | Top setup and hold, routed | no negative slack | setup +56.9 ps at SS; hold +11.4 ps at FF (func and shift) | `signoff` slack |
 | Flat timing across the hierarchy | no negative slack | setup +11.6 ps at SS, hold +11.4 ps at FF; views against flat at the partition pins up to 102.9 ps (setup, SS) and 45.2 ps (hold, SS) optimistic | `make flat_timing` |
+| Skew between `clk` and `axi_clk` at the pins | none given (integration) | `axi_clk` within 40.0 ps after and 29.8 ps before `clk` at FF (141.2 and 86.0 ps at SS); hold of the crossing paths binds | `make flat_timing` of commit 67ada72 on the release build |
 | Top slew at SS | 320 ps | none over, 306 ps at worst | `signoff` electrical |
 | Top clock edge at TT | 60 ps | none over, 48.9 ps at worst | `signoff` clocks |
 | Top port registers | within 30 ps of the mean (script), 100 ps (`signoff` port skew) | 109 registers, worst +23.4 ps at SS and +21.5 ps at FF (`u_estimator.fresh[0]`, core_clk); AXI port registers -19.6 to +11.5 ps; `signoff` port skew 27.7 ps | `scripts/clock_report.tcl`, `signoff` clocks |
@@ -141,7 +142,7 @@ checks.
 | Line and branch coverage | at least 90% | 97.7% and 96.9% (all RTL), 96.0% and 95.2% in the partition | `signoff` coverage |
 | Hand-off | every view with a manifest | all 30 files and the manifest written, commit 32d7667 with no local change | `make handoff` |
 | `make signoff` wall time | about 4 h | 2 h 34 min (top detailed route 36 min at 14 threads) | `make signoff` |
-| CI time | aim at 20 minutes | 36 min 36 s at the default 8 threads and the lowest priority beside a clean `make signoff` (commit b465c84), 22 min 41 s at 4 threads beside a top sign-off (commit b81e94c), 20 min 7 s beside a top detailed route (commit 4b9a7e2); clean clones with an empty HOME | `.ci/run`, runs/ci-empty-home.rst |
+| CI time | aim at 20 minutes | 14 min 24 s at the default 8 threads beside a 4-thread flat timing run (commit 663d80d), 36 min 36 s at the default 8 threads and the lowest priority beside a clean `make signoff` (commit b465c84), 22 min 41 s at 4 threads beside a top sign-off (commit b81e94c), 20 min 7 s beside a top detailed route (commit 4b9a7e2); clean clones with an empty HOME | `.ci/run`, runs/ci-empty-home.rst |
 
 ## Tools
 
