@@ -260,5 +260,27 @@ setup gap on the pessimistic side (``in_`` pins by 4 to 6 ps) and the
 in the flow. Flat timing met setup
 (+11.6 ps at SS, inside a partition) and hold (+11.4 ps at FF) everywhere.
 
+What rests on estimates
+-----------------------
+
+- SRAM power. The analysis gives each ``fakeram_256x128`` 3.0 mW and each
+  ``fakeregfile_64x64`` 1.2 mW (specification, Power grid and IR drop),
+  52.8 mW of the block's 187.5 mW on the power virus; the kit's views carry
+  only placeholder energies, which the flow's run-time copies leave out.
+  The power figures, the IR drop, the maps and the per-instance table rest
+  on these powers.
+- Macro timing. The kit gives both memories one Liberty view, used at every
+  corner. The constraints derate its cell delays by 10% early and late,
+  twice the standard cells' 5%, in place of slow and fast views.
+- Size. The plan estimated about 24,000 cells a partition and 16,000 at the
+  top. The frozen RTL synthesizes to 50,412 cells a partition (53,458
+  placed with scan, the tree and the repairs) and 16,750 at the top (24,671
+  placed), 238,503 placed cells in the whole block, at the shortest allowed
+  correlation length (12). The outline was computed from that netlist at
+  the RTL freeze, so the die (214.110 by 474.930 um) is the measured size,
+  not the plan's estimate.
+- Partition timing models. They are optimistic against flat timing at the
+  partition pins by the margins given above; flat timing is the reference.
+
 The outline, die size and bump count are fixed at the RTL freeze of commit
 86883b4 (die 214.110 by 474.930 um).
