@@ -124,3 +124,7 @@ A fresh clone of commit 663d80d (release 1.0 and its records) passed in
 14 min 24 s (864 s), run as ``env -i PATH=... HOME=<empty> .ci/run`` at the
 Makefile's default threads, beside a 4-thread flat timing run over the
 release build.
+
+A fresh clone of commit c9130ce (the flat-timing skew section and the
+integration notes) passed in 15 min 9 s (909 s) the same way, alone on the
+machine.
