@@ -30,10 +30,10 @@ same clock.
 The skew allowed between ``clk`` and ``axi_clk`` at the block's pins
 comes from the register-to-register paths between the two clocks, timed
 flat (``make flat_timing``, its section on clock pin skew). A clock that
-reaches its pin later gains setup on the paths that it captures and loses
-hold on those that it launches. On the release databases (the flat
-timing script of commit 67ada72 over the release run's build,
-runs/flat-timing.rst) the paths bound it to:
+reaches its pin later gains setup and loses hold on the paths that it
+captures, and loses setup and gains hold on those that it launches. On the
+release databases (the flat timing script of commit 67ada72 over the release
+run's build, runs/flat-timing.rst) the paths bound it to:
 
 =====  ====================================  ====================================
        ``axi_clk`` after ``clk``, at most    ``axi_clk`` before ``clk``, at most
@@ -97,8 +97,9 @@ ports on the south edge. The ``eq_`` inputs reach the partitions and the
 ``cr_`` outputs leave them through buffers only.
 
 The chip's side of every port budget is in the specification (Timing
-budgets). The block's Liberty model holds its own side, and the chip is timed
-with it.
+budgets). The chip times the block's ports flat, on the top's netlist and
+parasitics with the partitions' netlists, or on the partitions' timing
+models with the margins that these notes give.
 
 Power and bumps
 ---------------

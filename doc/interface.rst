@@ -111,9 +111,10 @@ the clock running. In test mode both synchronizers are bypassed.
 ``rst_n`` alone
    clears the lock state machine to HUNT, the joint estimator, the fused peak
    search and every partition (peak detector, tracking loop, buffer delay to
-   its default of 2,048 symbols). ``cr_valid_i`` and ``cr_marker_i`` are low
-   from two cycles after the assertion is sampled until the buffer has filled
-   again (512 cycles after input slot 0). The register file is not reset, and
+   its default of 2,048 symbols, ``cr_freq_i`` to 0). ``cr_valid_i`` and
+   ``cr_marker_i`` are low as sampled from the third edge after the one that
+   first samples ``rst_n`` low until the buffer has filled again (512 cycles
+   after input slot 0). The register file is not reset, and
    settings apply again from the first cycle after the release. AXI accesses
    during a core reset complete normally, and status registers read their
    reset values.
@@ -121,8 +122,10 @@ the clock running. In test mode both synchronizers are bypassed.
 ``axi_rst_n`` alone
    clears the AXI slave, the register file (every setting returns to its
    default) and the pending events. ``s_axi_awready``, ``s_axi_wready`` and
-   ``s_axi_arready`` are low while the reset is seen and in the first AXI cycle
-   after it, and a transfer started in that cycle is accepted in the next. Any
+   ``s_axi_arready`` are low as sampled from the third AXI edge after the one
+   that first samples ``axi_rst_n`` low, up to the second edge after the one
+   that first samples it high, and a transfer started at that last edge is
+   accepted at the next. Any
    write or read in flight when the reset is asserted is dropped with no
    response. The core is not reset, but it follows the register file: with
    ``CONTROL.ENABLE`` back at 0, the lock state machine returns to HUNT at the
@@ -189,6 +192,7 @@ Address     Name            Type  Reset        Fields
 
 Field notes:
 
+* Strobes are applied first, and a clamp acts on the merged field.
 * ``FRAME_CYCLES`` holds 128 to 512. A write below 128 stores 128, and one
   above 512 stores 512.
 * ``QUANT_SHIFT`` holds 0 to 4 (a larger write stores 4). ``METRIC_SHIFT``
@@ -203,12 +207,14 @@ Field notes:
 * ``EVENTS.LOCKED`` is set on every change to LOCK, ``LOST`` on every change
   from LOCK to HUNT, and ``LIMIT`` when any partition raises ``peak_limit``
   while locked. Writing 1 clears a bit. An event that arrives in the cycle of
-  its clearing write stays set.
+  its clearing write stays set. A core reset sets no event.
 * ``FUSED`` holds the fused peak of the last frame. ``PEAK_i`` and ``PHASE_i``
-  hold the last frame's peak of partition i. ``DELAY_i`` holds the buffer
-  delay of partition i in symbols and its deskew delay in symbols (8 × cycles
-  + lag rotation).
-* ``FREQ_i`` is (``cr_freq_i`` × ``FREQ_SCALE``) / 256, saturated to 16 bits.
+  hold the last frame's peak of partition i. ``DELAY_i`` holds partition i's
+  ``peak_delay`` as sampled at the frame's ``peak_valid`` and its deskew delay
+  in symbols (8 × cycles + lag rotation).
+* ``FREQ_i`` is (``cr_freq_i`` × ``FREQ_SCALE``) >> 8, rounded down, saturated
+  to 16 bits, taken once a frame from ``cr_freq_i`` and ``FREQ_SCALE`` as they
+  stand when the frame's peaks are in.
 * Status registers are sampled from the core at the read edge, so all fields
   of one register belong to one cycle.
 
@@ -273,7 +279,10 @@ Port                       Dir   Width  Edge  Function
 
 The partition counts slots from ``ctrl_frame_start``, and ``in_`` and ``out_``
 slots are counted alike: lane k of the output word in slot s is the input
-symbol of stream index 8s + k - D.
+symbol of stream index 8s + k - D. At a load or a slip the delay register
+changes, and a slip reads pending, at the edge 9 cycles before the marked
+word that first uses the new delay is sampled at ``out_``, and
+``peak_delay`` shows the new delay from 7 cycles before it.
 
 Macros
 ------

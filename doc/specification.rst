@@ -140,8 +140,8 @@ whether the marked slot is the first or the second slot of its read pair,
 which follows from where the frame falls against the buffer's write cycle.
 One or both of the two output words just before
 the marked word (frame slots ``ctrl_marker_slot`` - 2 and - 1) then leave with
-``out_valid`` low and their lanes at 32'h80808080, as if their input words had
-been invalid. The marked word and every word after it are
+``out_valid`` low and their lanes that come from the lost input words at
+32'h80808080. The marked word and every word after it are
 exact. A slip that lengthens the delay, a load that keeps the cycle part or
 moves it by an even number of cycles to a symbol part of 0 (such as 2,048 to
 1,792), and any fixed delay lose nothing.
@@ -257,7 +257,9 @@ Rules at the edges of the loop:
   is pending there is made on it. The loop's first frame is the one after the
   frame that completed CONFIRM, and it is judged against the loaded delay.
   When its update comes before that marked slot, its slip lands on the load.
-  A slip uses pending as it stood at the start of the marked slot.
+  A slip uses pending as it stands at the edge 9 cycles before the marked
+  word is sampled at ``out_``, and ``peak_delay`` shows the new delay from 7
+  cycles before it.
 * When a slip would take D outside 64 to 4,000, no slip is made and pending
   is kept.
 * The flag that the previous frame qualified and the previous phases θ' are
@@ -281,8 +283,9 @@ Each partition's metric stream is captured at the top and written into its
 entry c cycles after its write into an output register, and a deskew of 0
 takes a register bypass with the same latency. An 8:1 lag rotator follows,
 driven by the symbol part r of the deskew: output lag j is lag j - r of the
-current word for j ≥ r, and lag j - r + 8 of the previous word otherwise. The
-deskew of a subcarrier in symbols is 8c + r, from 0 to 511.
+current word for j ≥ r, and lag j - r + 8 of the previous word otherwise. In
+the first word after a change of c, lags j < r take the word read with the
+old deskew. The deskew of a subcarrier in symbols is 8c + r, from 0 to 511.
 
 Fusion and peak search
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -352,9 +355,10 @@ Rules at the edges of the estimator:
   CONFIRM.
 * After the change to LOCK, a partition's ``peak_delay`` still shows the old
   delay until its load takes effect at its first marked slot. The estimator
-  therefore keeps the deskews chosen at the lock until every partition has
-  shown the delay of its first marked slot, which is the loaded delay or one
-  symbol from it, and only then follows D_i.
+  therefore keeps the deskews chosen at the lock, and follows D_i from the
+  peaks of the second frame after the one that completed CONFIRM, when every
+  partition's ``peak_delay`` holds the delay of its first marked slot after
+  the load (the loaded delay or one symbol from it).
 * The expected fused position of a LOCK frame uses the delays from which
   that frame's deskews came.
 
@@ -472,20 +476,22 @@ short:
      - Left running
    * - ``rst_n``, at least 4 ``clk`` cycles
      - lock state machine (to HUNT), joint estimator, fused peak search, and
-       in every partition the peak detector, the tracking loop and the buffer
-       delay (to 2,048)
-     - ``cr_valid_i`` and ``cr_marker_i`` are low from two cycles after the
-       assertion is sampled until the buffer has filled again, 512 cycles
-       after input slot 0
+       in every partition the peak detector, the tracking loop, the buffer
+       delay (to 2,048) and ``cr_freq_i`` (to 0)
+     - ``cr_valid_i`` and ``cr_marker_i`` are low as sampled from the third
+       edge after the one that first samples ``rst_n`` low until the buffer
+       has filled again, 512 cycles after input slot 0
      - register file and AXI slave. Accesses complete normally, status
        registers read their reset values, and settings apply from the first
        cycle after the release.
    * - ``axi_rst_n``, at least 4 ``axi_clk`` cycles
      - AXI slave, register file (every setting to its default), pending events
-     - ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low during
-       the reset and in the first AXI cycle after it. A transfer started in
-       that cycle is accepted in the next, and one in flight at the assertion
-       is dropped with no response.
+     - ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low as
+       sampled from the third AXI edge after the one that first samples
+       ``axi_rst_n`` low, up to the second edge after the one that first
+       samples it high. A transfer started at that last edge is accepted at
+       the next, and one in flight at the assertion is dropped with no
+       response.
      - core. With ``CONTROL.ENABLE`` back at 0 the lock state machine returns to
        HUNT at the next frame boundary and the markers stop, while symbols
        keep flowing through the buffers.
