@@ -193,7 +193,14 @@ metric_latency:
 fourstate:
 	scripts/fourstate.sh
 
-.PHONY: coverage metric_latency fourstate
+# the lock path's directed bench run at the longest correlation length, on a
+# copy of the RTL in which only the package constant differs
+BENCH_LENGTH ?= 24
+BENCH_LENGTH_TESTS ?= lock_rules
+bench_length:
+	scripts/bench_length.sh $(BENCH_LENGTH) $(BENCH_LENGTH_TESTS)
+
+.PHONY: coverage metric_latency fourstate bench_length
 
 # Per-instance IR drop, power ratio and IR maps from the sign-off command's
 # runs of the power virus and of the sustained workload on the routed databases
@@ -311,7 +318,7 @@ handoff: FORCE
 # route, needed more than 48 GB. The IR table, the power ratio and the
 # hand-off come last, because they read the top's sign-off run. Every item
 # runs even when one before it fails, and the summary lists each outcome.
-PARTITION_ITEMS := signoff_$(PARTITION) power_sustained_$(PARTITION) check_floorplan_final metric_latency fourstate
+PARTITION_ITEMS := signoff_$(PARTITION) power_sustained_$(PARTITION) check_floorplan_final metric_latency fourstate bench_length
 TOP_CHECKS := vt_share clock_report flat_timing scan_shift power_sustained_$(TOP)
 LAST_ITEMS := ir_table power_ratio handoff
 PARTITION_SIGNOFF_JOBS ?= 5

@@ -77,7 +77,8 @@
       "+test=frame_edge",
       "+test=ramp",
       "+test=aimed",
-      "+test=load_window"
+      "+test=load_window",
+      "+test=lock_rules"
     ]
   },
   "spec": "doc/specification.rst",

@@ -3,8 +3,9 @@ Eleuthera-FSYNC design review
 
 Each row is a fault of the plan, shown by a failing case, with the fix that
 the specification now carries and the test or run that covers it. Rows R1 to
-R15 come from the review of the plan against the requirements, and rows S1 to
-S6 from a second review of the corrected plan. The last column names the runs
+R15 come from the review of the plan against the requirements, rows S1 to
+S6 from a second review of the corrected plan, and rows S7 to S9 from faults
+of the lock path that were reproduced on the RTL of release 1.0. The last column names the runs
 of the top-level testbench (``+test=`` names), the unit benches and the flow
 runs that cover each row, and states which of them are not run yet. Every
 top-level testbench run named here passed in the bench check of both
@@ -270,3 +271,39 @@ and before it in the recorded run of commit 99db9c7 (runs/make-signoff.rst).
      - The tracking loop unit bench (case ``loop_limit``). Not run yet at
        the top, because the limit needs a drift of more than 1,500 symbols,
        too long for a testbench run.
+   * - S7
+     - The change to LOCK takes the fused position of the frame that
+       completed CONFIRM, measured with the deskews of two frames before,
+       with the deskews from the frame before it. Three subcarriers at 546
+       and one at 646, locked after one CONFIRM frame fused with zero
+       deskews, put every marked word 100 symbols before pilot symbol 0. A
+       pilot lost in a confirming frame lets a data peak set that
+       subcarrier's deskew in the same way.
+     - serious
+     - A frame counts towards CONFIRM only when the deskews that its own
+       peaks give equal those it was fused with and those of the next
+       frame, and the lock takes those deskews with its P.
+     - ``+test=lock_rules`` (both cases, every marked word on pilot symbol
+       0).
+   * - S8
+     - In LOCK a frame is judged against the least delay that the
+       partitions show at its own peaks, while its deskews came from the
+       delays of two frames before. A pilot that moves 2 symbols and makes
+       its loop slip twice turns a frame on its expected position into a
+       miss, and a steady drift of one symbol a frame turns frames 2
+       symbols off into hits.
+     - serious
+     - The delay that deskew 0 stands for travels with the deskews to the
+       frame boundary at which they take effect, and each frame is judged
+       against the one that went with its own deskews.
+     - ``+test=lock_rules`` (the slip case keeps the lock, the drift case
+       counts the misses).
+   * - S9
+     - A CONTROL write that sets ``ENABLE`` reaches the frame's decision
+       with its level a cycle before its restart, so the machine enters
+       CONFIRM and is sent back to HUNT by the same write one frame later.
+     - minor
+     - The decision takes the restart edge of its own cycle together with
+       the level, and clears the pending restart.
+     - ``+test=lock_rules`` (the write placed at the decision and swept
+       around it).

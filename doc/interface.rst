@@ -153,7 +153,10 @@ Requests that meet:
 * A setting written while traffic runs reaches the core within 3 cycles of the
   edge at which the write takes effect. A write to a register marked
   *restart* while ``CONTROL.ENABLE`` is 1 returns the lock state machine to
-  HUNT at the next frame boundary, even when the value is unchanged.
+  HUNT at the next frame boundary, even when the value is unchanged. A write
+  that sets ``ENABLE`` from 0 to 1 is such a write. Each frame's decision
+  sees a write's setting and its restart together, so the first decision
+  that sees ``ENABLE`` at 1 keeps the machine in HUNT.
 * Byte lanes with ``s_axi_wstrb`` low keep their old value. Bits that a
   register does not hold read 0 and ignore writes.
 * A write to a read-only register changes nothing and answers OKAY. An access

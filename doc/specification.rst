@@ -329,15 +329,16 @@ with rel_i = wrapN(p_i - p_0) for every subcarrier whose peak metric reaches
 late - rel_i, limited to 511. A subcarrier below the threshold keeps its last
 deskew. New deskews take effect at the next frame boundary.
 
-At the change to LOCK it chooses the delays. With P the fused position and
-deskew_i the deskews, the latest subcarrier gets D = 1,792 + ((-P) mod 8), the
+At the change to LOCK it chooses the delays. With P the fused position of
+the frame that completed CONFIRM and deskew_i the deskews that this frame was
+fused with, the latest subcarrier gets D = 1,792 + ((-P) mod 8), the
 marker slot is ((D + P)/8) mod F, and subcarrier i gets D + deskew_i. These sit
 near the middle of the buffer, far from both guard limits.
 
 In LOCK the partitions' loops own the delays. The estimator follows them at
 every frame boundary: deskew_i = D_i - min D, and the expected fused position
-is 8·``MARKER_SLOT`` - min D (mod N). So skews that drift while the loops track
-them keep the four peaks on one lag.
+of a frame fused with these deskews is 8·``MARKER_SLOT`` - min D (mod N). So
+skews that drift while the loops track them keep the four peaks on one lag.
 
 The estimator also forms ``FREQ_i`` with one multiplier shared in turn by the
 four subcarriers, as (``cr_freq_i`` × ``FREQ_SCALE``) >> 8, rounded down and
@@ -351,16 +352,23 @@ Rules at the edges of the estimator:
   still set every frame.
 * The rule that sets the deskews follows the state in which the frame was
   seen. The following rule of LOCK is limited to 511 as well.
-* The change to LOCK takes P and the deskews from the frame that completed
-  CONFIRM.
+* Deskews set from the peaks of frame k take effect at frame k + 2. A frame
+  in CONFIRM counts towards ``CONFIRM_FRAMES`` only when the deskews that its
+  own peaks give equal both the deskews that it was fused with and those
+  already in effect for the next frame. Otherwise it fails like a frame off
+  position. The change to LOCK therefore takes P and deskews that come from
+  the same peaks, and so do the first two LOCK frames.
 * After the change to LOCK, a partition's ``peak_delay`` still shows the old
   delay until its load takes effect at its first marked slot. The estimator
   therefore keeps the deskews chosen at the lock, and follows D_i from the
   peaks of the second frame after the one that completed CONFIRM, when every
   partition's ``peak_delay`` holds the delay of its first marked slot after
   the load (the loaded delay or one symbol from it).
-* The expected fused position of a LOCK frame uses the delays from which
-  that frame's deskews came.
+* The expected fused position of a LOCK frame is 8·``MARKER_SLOT`` - B
+  (mod N), where B goes with the deskews that the frame was fused with. For
+  the deskews taken at the change to LOCK, B is the latest subcarrier's D
+  (so the first LOCK frames expect P), and for deskews that follow the
+  loops, B is min D of the frame whose ``peak_delay`` values gave them.
 
 Lock state machine
 ~~~~~~~~~~~~~~~~~~
@@ -369,8 +377,10 @@ Lock state machine
 State       Leaves when                                           To
 ==========  ====================================================  ===========
 HUNT        fused peak ≥ ``FUSED_THRESHOLD``                      CONFIRM
-CONFIRM     a frame whose fused peak is below the threshold       HUNT
-            or more than 1 symbol (mod N) from the last one
+CONFIRM     a frame whose fused peak is below the threshold,      HUNT
+            more than 1 symbol (mod N) from the last one, or
+            whose own deskews differ from those it and the next
+            frame are fused with
 CONFIRM     ``CONFIRM_FRAMES`` frames matched in a row            LOCK
 LOCK        ``MISS_FRAMES`` missed frames in a row                HUNT
 LOCK        any ``peak_limit``                                    HUNT
@@ -382,7 +392,9 @@ one symbol a frame still locks. The frame that started CONFIRM does not count
 towards ``CONFIRM_FRAMES``, and a failed frame returns to HUNT without
 starting a new CONFIRM. In LOCK a frame is missed when the fused peak is
 below the threshold or more than 1 symbol (mod N) from the expected
-position. Frame markers are sent only
+position. Each frame's decision sees an AXI write whole, the setting
+together with its restart, and a write that reaches the core after a
+decision restarts the machine at the next one. Frame markers are sent only
 in LOCK. On leaving LOCK the partitions stop tracking and hold their delays,
 and the next lock chooses centred delays again.
 

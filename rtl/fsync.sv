@@ -150,6 +150,7 @@ module fsync
   logic        evaluate;
   logic        commit;
   logic        distance_ok;
+  logic        deskews_agree;
   logic        limit_any;
   logic        event_locked;
   logic        event_lost;
@@ -526,6 +527,7 @@ module fsync
     .evaluate        (evaluate),
     .commit          (commit),
     .distance_ok     (distance_ok),
+    .deskews_agree   (deskews_agree),
     .limit_any       (limit_any),
     .deskew_apply    (deskew_apply),
     .deskew          (deskew),
@@ -553,6 +555,7 @@ module fsync
     .commit          (commit),
     .fused_metric    (fused_metric),
     .distance_ok     (distance_ok),
+    .deskews_agree   (deskews_agree),
     .limit_any       (limit_any),
     .state           (state),
     .settled         (settled),

@@ -28,6 +28,7 @@ module fsync_joint_estimator
   output logic                                      evaluate,
   output logic                                      commit,
   output logic                                      distance_ok,
+  output logic                                      deskews_agree,
   output logic                                      limit_any,
 
   input  logic                                      deskew_apply,
@@ -50,9 +51,8 @@ module fsync_joint_estimator
   localparam logic [4:0] StepWrapLast = 5'd4;
   localparam logic [4:0] StepReduceLoad = 5'd2;
   localparam logic [4:0] StepDistance = 5'd7;
-  localparam logic [4:0] StepDeskewFirst = 5'd9;
-  localparam logic [4:0] StepDeskewLast = 5'd12;
-  localparam logic [4:0] StepEvaluate = 5'd11;
+  localparam logic [4:0] StepDistanceResult = 5'd11;
+  localparam logic [4:0] StepEvaluate = 5'd12;
   localparam logic [4:0] StepDelayFirst = 5'd12;
   localparam logic [4:0] StepDelayLast = 5'd15;
   localparam logic [4:0] StepCommit = 5'd17;
@@ -73,8 +73,6 @@ module fsync_joint_estimator
 
   logic [1:0]                   wrap_index;
   logic [1:0]                   result_index;
-  logic [1:0]                   deskew_index;
-  logic [1:0]                   saturate_index;
   logic [1:0]                   delay_index;
   logic [1:0]                   write_index;
 
@@ -92,18 +90,19 @@ module fsync_joint_estimator
   logic [1:0][DELAY_BITS-1:0]   delay_pair;
   logic [DELAY_BITS-1:0]        least_delay;
   logic [DELAY_BITS-1:0]        lock_delay;
+  logic [DELAY_BITS-1:0]        base_pending;
+  logic [DELAY_BITS-1:0]        base_next;
+  logic [DELAY_BITS-1:0]        base_fused;
   logic [POSITION_BITS+1:0]     reduce;
   logic [POSITION_BITS+1:0]     reduce_less;
   logic [POSITION_BITS-1:0]     expected;
   logic [POSITION_BITS-1:0]     last_position;
 
-  logic [POSITION_BITS:0]       deskew_first;
-  logic [POSITION_BITS:0]       deskew_second;
-  logic [POSITION_BITS:0]       deskew_minuend;
-  logic [POSITION_BITS:0]       deskew_subtrahend;
-  logic [POSITION_BITS:0]       deskew_difference;
+  logic [SUBCARRIERS-1:0][POSITION_BITS:0] deskew_difference;
   logic [SUBCARRIERS-1:0][8:0]  deskew_new;
+  logic [SUBCARRIERS-1:0][8:0]  deskew_own;
   logic [SUBCARRIERS-1:0][8:0]  deskew_pending;
+  logic [SUBCARRIERS-1:0][8:0]  deskew_fused;
   logic                         apply_clk;
   logic [8:0]                   delay_operand;
 
@@ -229,7 +228,11 @@ module fsync_joint_estimator
     wrap_result <= wrap_modulo[POSITION_BITS-1:0] >= half_symbols ? wrap_modulo - frame_symbols : wrap_modulo;
   end
 
-  assign distance_ok = wrap_result == '0 || wrap_result == 13'h0001 || wrap_result == '1;
+  always_ff @(posedge work_clk) begin
+    if (step == StepDistanceResult) begin
+      distance_ok <= wrap_result == '0 || wrap_result == 13'h0001 || wrap_result == '1;
+    end
+  end
 
   // relative positions and the latest qualified one
   always_ff @(posedge work_clk) begin
@@ -261,7 +264,7 @@ module fsync_joint_estimator
   always_ff @(posedge work_clk) begin
     if (step == StepReduceLoad) begin
       if (state == STATE_LOCK) begin
-        reduce <= {2'b00, marker_slot, 3'b000} - {2'b00, least_delay};
+        reduce <= {2'b00, marker_slot, 3'b000} - {2'b00, base_fused};
       end else begin
         reduce <= {2'b00, lock_delay} + {2'b00, fused_position};
       end
@@ -282,27 +285,26 @@ module fsync_joint_estimator
     end
   end
 
-  // deskews: from the peaks in HUNT and CONFIRM, from the buffer delays in LOCK
-  assign deskew_index = 2'(step - StepDeskewFirst);
-  assign saturate_index = 2'(step - StepDeskewFirst - 2'd2);
-
-  always_comb begin
-    if (state == STATE_LOCK) begin
-      deskew_first = {1'b0, status_delay[deskew_index]};
-      deskew_second = {1'b0, least_delay};
-    end else begin
-      deskew_first = latest;
-      deskew_second = relative[deskew_index];
+  // deskews of the four subcarriers: from the peaks in HUNT and CONFIRM, from the buffer delays in LOCK
+  always_ff @(posedge work_clk) begin
+    for (int index = 0; index < SUBCARRIERS; index++) begin
+      if (state == STATE_LOCK) begin
+        deskew_difference[index] <= {1'b0, status_delay[index]} - {1'b0, least_delay};
+      end else begin
+        deskew_difference[index] <= latest - relative[index];
+      end
+      deskew_new[index] <= deskew_difference[index][POSITION_BITS:9] != '0 ? 9'(DESKEW_MAX) : deskew_difference[index][8:0];
     end
   end
 
+  // A frame counts towards CONFIRM only when its own peaks give the deskews that it was
+  // fused with and that the next frame is fused with, so that P and the deskews agree.
+  for (genvar index = 0; index < SUBCARRIERS; index++) begin : g_own
+    assign deskew_own[index] = qualified[index] ? deskew_new[index] : deskew_pending[index];
+  end
+
   always_ff @(posedge work_clk) begin
-    deskew_minuend <= deskew_first;
-    deskew_subtrahend <= deskew_second;
-    deskew_difference <= deskew_minuend - deskew_subtrahend;
-    if (step >= StepDeskewFirst + 2'd2 && step <= StepDeskewLast + 2'd2) begin
-      deskew_new[saturate_index] <= deskew_difference[POSITION_BITS:9] != '0 ? 9'(DESKEW_MAX) : deskew_difference[8:0];
-    end
+    deskews_agree <= deskew_own == deskew_fused && deskew == deskew_fused;
   end
 
   // lock delays, one subcarrier a cycle
@@ -310,7 +312,7 @@ module fsync_joint_estimator
   assign write_index = 2'(step - StepDelayFirst - 1'b1);
 
   always_ff @(posedge work_clk) begin
-    delay_operand <= deskew[delay_index];
+    delay_operand <= deskew_fused[delay_index];
   end
 
   always_ff @(posedge work_clk) begin
@@ -328,20 +330,19 @@ module fsync_joint_estimator
       expected <= '0;
       last_position <= '0;
       deskew_pending <= '0;
+      base_pending <= '0;
     end else if (commit) begin
       last_position <= fused_position;
       if (entering_lock) begin
         marker_slot <= reduce[POSITION_BITS-1:3];
         expected <= fused_position;
-        deskew_pending <= deskew;
+        deskew_pending <= deskew_fused;
+        base_pending <= lock_delay;
       end else if (state != STATE_LOCK) begin
-        for (int index = 0; index < SUBCARRIERS; index++) begin
-          if (qualified[index]) begin
-            deskew_pending[index] <= deskew_new[index];
-          end
-        end
+        deskew_pending <= deskew_own;
       end else if (staying_lock && settled) begin
         deskew_pending <= deskew_new;
+        base_pending <= least_delay;
       end
     end
   end
@@ -354,7 +355,9 @@ module fsync_joint_estimator
     end
   end
 
-  // new deskews take effect at the frame boundary of the deskew read
+  // New deskews take effect at the frame boundary of the deskew read. The set that the
+  // frame now being estimated was fused with, and the delay that its deskew 0 stands for
+  // in LOCK, move one place on at each boundary.
   fsync_clock_gate u_apply_gate (
     .clk         (clk),
     .enable      (deskew_apply || !rst_n),
@@ -365,8 +368,14 @@ module fsync_joint_estimator
   always_ff @(posedge apply_clk) begin
     if (!rst_n) begin
       deskew <= '0;
+      deskew_fused <= '0;
+      base_next <= '0;
+      base_fused <= '0;
     end else begin
       deskew <= deskew_pending;
+      deskew_fused <= deskew;
+      base_next <= base_pending;
+      base_fused <= base_next;
     end
   end
 

@@ -13,6 +13,7 @@ module fsync_lock_fsm
   input  logic                  commit,
   input  logic [FUSED_BITS-1:0] fused_metric,
   input  logic                  distance_ok,
+  input  logic                  deskews_agree,
   input  logic                  limit_any,
 
   output lock_state_t           state,
@@ -35,18 +36,22 @@ module fsync_lock_fsm
   logic        limit_loss;
   logic        decided_limit;
   logic        restart_previous;
+  logic        restart_edge;
   logic        restart_pending;
   logic [2:0]  event_first;
   logic [2:0]  event_second;
 
-  // a restart register write arrives as a two-cycle level from the AXI side
+  // A restart register write arrives as a two-cycle level from the AXI side, together
+  // with the setting that it wrote. A decision in the cycle of its edge takes both.
+  assign restart_edge = restart && !restart_previous;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       restart_previous <= 1'b0;
       restart_pending <= 1'b0;
     end else begin
       restart_previous <= restart;
-      restart_pending <= (restart_pending && !evaluate) || (restart && !restart_previous);
+      restart_pending <= !evaluate && (restart_pending || restart_edge);
     end
   end
 
@@ -58,7 +63,7 @@ module fsync_lock_fsm
   always_comb begin
     next_state = state;
     next_count = count;
-    if (!enable || restart_pending) begin
+    if (!enable || restart_pending || restart_edge) begin
       next_state = STATE_HUNT;
       next_count = '0;
     end else begin
@@ -70,7 +75,7 @@ module fsync_lock_fsm
           end
         end
         STATE_CONFIRM: begin
-          if (!fused_pass || !distance_ok) begin
+          if (!fused_pass || !distance_ok || !deskews_agree) begin
             next_state = STATE_HUNT;
             next_count = '0;
           end else if (count_plus_one >= {1'b0, confirm_frames}) begin

@@ -2411,6 +2411,312 @@ module fsync_tb;
     if (lock_exits != 0) fail("lock lost after the pilots moved");
   endtask
 
+  // A core reset after which the pilots start afresh at the given positions. The settings are written while the
+  // core is held, and the release puts e0, and with it every even tick, on an AXI edge.
+  task automatic restart_core(input int positions [4], input int confirm, input int miss, input int track,
+                              input logic [31:0] loop, input bit enable);
+    @(negedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+
+    // no pilot until the frames are counted again, and no history from before the reset
+    schedule_ready = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      start_position[i] = positions[i];
+      occurrence_count[i] = 0;
+      shift_from[i].delete();
+      shift_amount[i].delete();
+      tolerance_high[i] = -1;
+      judge_from[i] = 0;
+      exact_from[i] = -1;
+    end
+    wait_cycles(8);
+
+    write_register(ADDR_COUNTS, {20'h0, 4'(miss), 4'h0, 4'(confirm)});
+    confirm_frames = confirm;
+    write_register(ADDR_THRESHOLD, {8'h0, 8'(track), 6'h0, 10'(fused_threshold)});
+    track_threshold = track;
+    write_register(ADDR_LOOP, loop);
+    kf_shift = int'(loop[19:16]);
+    write_register(ADDR_CONTROL, 32'(enable));
+    write_register(ADDR_EVENTS, 32'h0000_0007);
+
+    @(axi_sample);
+    @(negedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_cycles(8);
+  endtask
+
+  task automatic wait_input_slot(input longint slot);
+    while (tick < 4 || longint'(tick) - 4 < slot) @(core_sample);
+  endtask
+
+  // lane 0 of the marked word at output slot slot less the nearest pilot symbol 0, within half a frame
+  function automatic int pilot_distance(int i, int slot);
+    logic [31:0] value;
+    bit valid;
+    bit p0;
+    longint stream_index;
+    stream_index = 8 * longint'(slot) - delay_now[i];
+    for (int distance = 0; distance < frame_symbols / 2; distance++) begin
+      if (lookup(i, stream_index - distance, value, valid, p0) && p0) return distance;
+      if (lookup(i, stream_index + distance, value, valid, p0) && p0) return -distance;
+    end
+    return frame_symbols;
+  endfunction
+
+  // every marked word since the counts were taken has pilot symbol 0 in lane 0
+  task automatic expect_markers_on_pilot(input string what, input int marker_base [4], input int exact_base [4]);
+    int fewest;
+    int judged;
+    int exact;
+    int distance;
+    for (int frames = 0; frames < 8; frames++) begin
+      fewest = 4;
+      for (int i = 0; i < 4; i++) if (marker_count[i] - marker_base[i] < fewest) fewest = marker_count[i] - marker_base[i];
+      if (fewest >= 4) break;
+      wait_frames(1);
+    end
+    for (int i = 0; i < 4; i++) begin
+      judged = marker_count[i] - marker_base[i];
+      exact = markers_exact[i] - exact_base[i];
+      if (judged < 4)
+        fail($sformatf("%s: only %0d marked words of subcarrier %0d in 8 frames of LOCK", what, judged, i));
+      if (judged < 4 || exact == judged) continue;
+      distance = pilot_distance(i, last_marker_slot[i]);
+      fail($sformatf("%s: subcarrier %0d: pilot symbol 0 in lane 0 of %0d of %0d marked words, lane 0 of the last one %0d symbols %s it",
+                     what, i, exact, judged, (distance < 0) ? -distance : distance, (distance < 0) ? "before" : "after"));
+    end
+  endtask
+
+  // Frames 0 and 1 are fused with the reset's deskews of 0, under which subcarrier 3's pilot, 100 symbols later
+  // than the others, stays out of the fused peak. Frame 1's own peaks give other deskews, so it must not complete
+  // CONFIRM, and the lock comes from frames fused with the deskews that the peaks give.
+  task automatic lock_rules_stale_deskews();
+    int marker_base [4];
+    int exact_base [4];
+    restart_core('{546, 546, 546, 646}, 1, 15, 64, 32'h00030E03, 1'b1);
+    marker_base = marker_count;
+    exact_base = markers_exact;
+    wait_state(LOCK, 10);
+    expect_markers_on_pilot("lock_rules 1A", marker_base, exact_base);
+  endtask
+
+  // Subcarrier 0's pilot is lost in the frame after the one that started CONFIRM. Its peak there comes from data
+  // above TRACK_THRESHOLD and moves its deskew, while the other three hold the fused peak in place. That frame must
+  // fail CONFIRM, and so must the one fused with the deskews it gave.
+  task automatic lock_rules_lost_pilot();
+    int marker_base [4];
+    int exact_base [4];
+    longint frame;
+    longint pilot;
+    logic [31:0] value;
+    restart_core('{620, 540, 410, 700}, 2, 4, 24, 32'h00030E03, 1'b1);
+    marker_base = marker_count;
+    exact_base = markers_exact;
+
+    wait_state(CONFIRM, 8);
+    frame = input_frame();
+    pilot = next_pilot[0];
+    if (pilot < 8 * abs_slot || (pilot >>> 3) - base_slot - frame_origin >= (frame + 1) * frame_cycles)
+      fail("lock_rules 1B: subcarrier 0's pilot in the frame after the start of CONFIRM has already begun");
+    for (longint s = pilot >>> 3; s <= (pilot + 31) >>> 3; s++) set_invalid(0, s);
+
+    wait_input_slot(frame_origin + (frame + 1) * frame_cycles + 48);
+    read_register(peak_address(0), value);
+    if (int'(value[23:16]) < track_threshold || int'(value[11:0]) == stream_position(pilot))
+      fail($sformatf("lock_rules 1B: PEAK_0 %08h in the frame without subcarrier 0's pilot, not a data peak of at least TRACK_THRESHOLD %0d",
+                     value, track_threshold));
+
+    wait_state(LOCK, 12);
+    expect_markers_on_pilot("lock_rules 1B", marker_base, exact_base);
+  endtask
+
+  // Locked with the least delay on subcarrier 2, whose pilot then moves 2 symbols earlier. Its loop slips twice, a
+  // frame apart, and each frame must be judged against the delays its deskews came from.
+  task automatic lock_rules_newer_delays();
+    int exits;
+    int early;
+    int late;
+    restart_core('{291, 299, 410, 385}, 2, 1, 64, 32'h00030801, 1'b1);
+    wait_state(LOCK, 10);
+    expect_lock_delays("lock_rules 2");
+    wait_frames(2);
+
+    exits = lock_exits;
+    early = slips_early[2];
+    late = slips_late[2];
+    shift_pilot(2, -2, 0);
+    wait_frames(6);
+    if (lock_exits != exits || state_now != LOCK)
+      fail("lock_rules 2: lock lost while subcarrier 2, the least delay, slipped twice after a step of 2 symbols");
+    if (slips_early[2] - early != 2 || slips_late[2] != late)
+      fail($sformatf("lock_rules 2: subcarrier 2 slipped %0d later and %0d earlier after its step, expected 0 and 2",
+                     slips_late[2] - late, slips_early[2] - early));
+    expect_events(3'b001, "lock_rules 2");
+  endtask
+
+  // Every pilot moves one symbol later each frame. The frames after each lock are judged here from FUSED, MARKER
+  // and DELAY_i: against P up to the third frame after the one that completed CONFIRM, and from then on against
+  // 8 x MARKER_SLOT less the least delay read two frames before. MISS_FRAMES misses in a row must end the lock.
+  task automatic lock_rules_drift();
+    logic [31:0] value;
+    longint lock_frame;
+    longint frame;
+    int lock_position;
+    int marker_slot;
+    int least [longint];
+    int position;
+    int metric;
+    int expected;
+    int misses;
+    int miss_frames;
+    int late;
+    string reason;
+
+    restart_core('{20, 45, 100, 70}, 3, 3, 64, 32'h00030801, 1'b1);
+    miss_frames = int'(model_value[ADDR_COUNTS][11:8]);
+    for (int i = 0; i < 4; i++) begin
+      for (int k = 1; k < 40; k++) begin
+        shift_from[i].push_back(8 * (base_slot + frame_origin + longint'(k) * frame_cycles));
+        shift_amount[i].push_back(1);
+      end
+      if (next_pilot[i] >= 8 * abs_slot) apply_shifts(i);
+    end
+
+    for (int locks = 0; locks < 2; locks++) begin
+      wait_state(LOCK, 12);
+      lock_frame = input_frame() - 1;
+      wait_input_slot(frame_origin + (lock_frame + 1) * frame_cycles + 48);
+      read_register(ADDR_FUSED, value);
+      lock_position = int'(value[11:0]);
+      late = latest_subcarrier();
+      if (lock_position != stream_position(occurrences[late][occurrence_in_frame(late, lock_frame)].abs_index))
+        fail($sformatf("lock_rules 2, drift: FUSED at %0d for frame %0d, whose latest pilot is at %0d", lock_position,
+                       lock_frame, stream_position(occurrences[late][occurrence_in_frame(late, lock_frame)].abs_index)));
+      read_register(ADDR_MARKER, value);
+      marker_slot = int'(value[8:0]);
+      if (marker_slot != int'(posmod((1792 + posmod(-lock_position, 8) + lock_position) / 8, frame_cycles)))
+        fail($sformatf("lock_rules 2, drift: MARKER_SLOT %0d for a lock at %0d", marker_slot, lock_position));
+
+      misses = 0;
+      for (frame = lock_frame + 1; frame <= lock_frame + 12; frame++) begin
+        wait_input_slot(frame_origin + (frame + 1) * frame_cycles + 48);
+        read_register(ADDR_FUSED, value);
+        position = int'(value[11:0]);
+        metric = int'(value[25:16]);
+        least[frame] = 4095;
+        for (int i = 0; i < 4; i++) begin
+          read_register(delay_address(i), value);
+          if (int'(value[11:0]) < least[frame]) least[frame] = int'(value[11:0]);
+        end
+
+        // read ahead of the next marked slot, DELAY_i still holds the delays shown at this frame's peak
+        if (frame_slot_of(longint'(tick) - 4) >= marker_slot)
+          fail($sformatf("lock_rules 2, drift: DELAY_i of frame %0d read after the next marked slot %0d", frame,
+                         marker_slot));
+
+        if (frame <= lock_frame + 3) begin
+          expected = lock_position;
+          reason = "the fused position P of the lock";
+        end else begin
+          expected = int'(posmod(8 * marker_slot - least[frame - 2], frame_symbols));
+          reason = $sformatf("8 x MARKER_SLOT %0d less the least delay %0d of frame %0d", marker_slot,
+                             least[frame - 2], frame - 2);
+        end
+        if (metric >= fused_threshold && wrap_frame(position - expected) <= 1 && wrap_frame(position - expected) >= -1)
+          misses = 0;
+        else
+          misses++;
+
+        wait_input_slot(frame_origin + (frame + 1) * frame_cycles + 100);
+        if (misses >= miss_frames) begin
+          if (state_now == LOCK)
+            fail($sformatf("lock_rules 2, drift: frame %0d is the miss %0d in a row, FUSED %0d at %0d against %0d (%s), and the lock is kept",
+                           frame, misses, metric, position, expected, reason));
+          else
+            $display("%t: lock_rules 2, drift: lock left after frame %0d, the miss %0d in a row at %0d against %0d (%s)",
+                     $realtime, frame, misses, position, expected, reason);
+          break;
+        end
+        if (state_now != LOCK) begin
+          fail($sformatf("lock_rules 2, drift: lock left after frame %0d, miss %0d in a row, FUSED %0d at %0d against %0d (%s)",
+                         frame, misses, metric, position, expected, reason));
+          break;
+        end
+      end
+      if (state_now == LOCK) break;
+    end
+    expect_events(3'b011, "lock_rules 2, drift");
+  endtask
+
+  function automatic string state_names(int states [3]);
+    string names [3] = '{"HUNT", "CONFIRM", "LOCK"};
+    return $sformatf("%s, %s, %s", names[states[0]], names[states[1]], names[states[2]]);
+  endfunction
+
+  // From HUNT with ENABLE 0, CONTROL is written with ENABLE 1 so that the write takes effect about when a frame is
+  // decided, 35 cycles after the edge that samples its last word, and then at every AXI edge 8 either side. The
+  // decision that sees the write goes to HUNT and uses up its restart. Between the points, a step of the pilots
+  // ends CONFIRM and ENABLE goes back to 0.
+  task automatic lock_rules_enable();
+    logic [31:0] value;
+    longint frame;
+    longint target;
+    int offset;
+    int states [3];
+    bit seen [int];
+    bit both;
+    restart_core('{400, 392, 350, 260}, 15, 4, 64, 32'h00030E03, 1'b0);
+    frame = 3;
+    for (int n = 0; n < 17; n++) begin
+      offset = (n == 0) ? 0 : ((n <= 8) ? n - 9 : n - 8);
+      target = frame_origin + (frame + 1) * frame_cycles + 3 + 35 + 2 * offset;
+      access_at(target, ADDR_CONTROL, 32'h1, 4'hF, ADDR_CONTROL, value);
+      if (value != 0)
+        fail($sformatf("lock_rules 3: CONTROL read at the edge of its write returned %08h, not the old 0", value));
+      for (int d = 0; d < 3; d++) begin
+        wait_input_slot(frame_origin + (frame + 1 + d) * frame_cycles + 96);
+        states[d] = state_now;
+        if (d == 1 && n < 16) for (int i = 0; i < 4; i++) shift_pilot(i, 3, -3, 1);
+      end
+      if (states[0] == HUNT && states[1] == CONFIRM && states[2] == CONFIRM) begin
+        seen[offset] = 1'b1;
+      end else if (states[0] == HUNT && states[1] == HUNT && states[2] == CONFIRM) begin
+        seen[offset] = 1'b0;
+      end else begin
+        fail($sformatf("lock_rules 3: ENABLE set at tick %0d, 35 cycles and %0d AXI cycles after the last word of frame %0d: %s after the next three decisions, expected HUNT, CONFIRM, CONFIRM (write seen) or HUNT, HUNT, CONFIRM (not seen)",
+                       target, offset, frame, state_names(states)));
+      end
+      $display("%t: lock_rules 3: ENABLE set 35 cycles and %0d AXI cycles after the last word of frame %0d: %s",
+               $realtime, offset, frame, state_names(states));
+      if (n < 16) write_register(ADDR_CONTROL, 0);
+      frame += 4;
+    end
+
+    // a decision sees every write before its edge and none after it
+    both = 1'b0;
+    for (int a = -8; a <= 8; a++) begin
+      for (int b = a + 1; b <= 8; b++) begin
+        if (seen.exists(a) && seen.exists(b) && !seen[a] && seen[b])
+          fail($sformatf("lock_rules 3: a write at %0d AXI cycles went unseen and a later one at %0d was seen", a, b));
+        if (seen.exists(a) && seen.exists(b) && seen[a] && !seen[b]) both = 1'b1;
+      end
+    end
+    if (!both) fail("lock_rules 3: no write of the sweep met the decision");
+  endtask
+
+  task automatic test_lock_rules();
+    string which;
+    if (!$value$plusargs("case=%s", which)) which = "all";
+    if (which == "all" || which == "1A") lock_rules_stale_deskews();
+    if (which == "all" || which == "1B") lock_rules_lost_pilot();
+    if (which == "all" || which == "2") lock_rules_newer_delays();
+    if (which == "all" || which == "2" || which == "drift") lock_rules_drift();
+    if (which == "all" || which == "3") lock_rules_enable();
+  endtask
+
   task automatic test_invalid();
     longint frame_start;
     longint pilot;
@@ -2848,7 +3154,8 @@ module fsync_tb;
       end
     end
 
-    // the deskews in use come from the peaks of two frames before, so the skews must not have changed since
+    // The deskews in use come from the peaks of two frames before, so the skews must not have changed since. A
+    // frame in which the metric shift changed may peak on data, and the deskews from it are not judged.
     read_register(ADDR_FUSED, value);
     if (frame == zero_fused_frame) begin
       sweep_fused_checks++;
@@ -2871,6 +3178,7 @@ module fsync_tb;
         for (int back = 1; back <= 2; back++) begin
           older = occurrence_in_frame(i, frame - back);
           if (occurrence_in_frame(0, frame - back) < 0 || older < 0 || !occurrence_clean(i, older) ||
+              quiet_frame(frame - back) ||
               wrap_frame(stream_position(occurrences[i][older].abs_index) -
                          stream_position(occurrences[0][occurrence_in_frame(0, frame - back)].abs_index)) != relative)
             aligned = 1'b0;
@@ -2918,15 +3226,16 @@ module fsync_tb;
     rotation = '{7, -5, 11, 3};
     symbol_mode = SYMBOLS_ROTATED;
 
-    // Every pilot moves 3 symbols a frame, so each subcarrier's peak visits all 8 lags in each setting. The
-    // quantized symbols stay within 7 at every shift, the metric saturates in the fourth setting, and the last two
-    // bring the low bits of the metric into view. Noise makes the terms of a correlation differ.
+    // Every pilot moves 3 symbols a frame, so each subcarrier's peak visits all 8 lags in each setting, and three
+    // times in the last two. The quantized symbols stay within 7 at every shift, the metric saturates in the fourth
+    // setting, and the last two bring the low bits of the metric into view, where a single bit of one square shows.
+    // Noise makes the terms of a correlation differ.
     for (int phase = 0; phase < 7; phase++) begin
       if (phase == 0) metric = rotated_metric_shift();
       else metric = sweep_metric_shift(ratios[phase]) - ((phase == 3) ? 1 : 0);
       change_quant(quants[phase], metric, ratios[phase] * real'(1 << quants[phase]));
       symbol_noise = 0.3 * symbol_amplitude;
-      for (int step = 0; step < 8; step++) begin
+      for (int step = 0; step < (phase >= 5 ? 24 : 8); step++) begin
         for (int i = 0; i < 4; i++) shift_pilot(i, 3, 0, 1);
         wait_frame_slot(40);
         check_sweep();
@@ -3585,6 +3894,11 @@ module fsync_tb;
         positive_byte = 8'h3C;
         negative_byte = 8'hC4;
       end
+      "lock_rules": begin
+        start_position = '{546, 546, 546, 646};
+        positive_byte = 8'h60;
+        negative_byte = 8'hA0;
+      end
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
         $finish;
@@ -3660,6 +3974,7 @@ module fsync_tb;
       "aimed": test_aimed();
       "guard": test_guard();
       "load_window": test_load_window();
+      "lock_rules": test_lock_rules();
       default: ;
     endcase
     finish_run();
