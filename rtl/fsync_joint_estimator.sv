@@ -286,8 +286,8 @@ module fsync_joint_estimator
   end
 
   // deskews of the four subcarriers: from the peaks in HUNT and CONFIRM, from the buffer delays in LOCK
-  always_ff @(posedge work_clk) begin
-    for (int index = 0; index < SUBCARRIERS; index++) begin
+  for (genvar index = 0; index < SUBCARRIERS; index++) begin : g_deskew
+    always_ff @(posedge work_clk) begin
       if (state == STATE_LOCK) begin
         deskew_difference[index] <= {1'b0, status_delay[index]} - {1'b0, least_delay};
       end else begin
