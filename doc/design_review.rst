@@ -4,14 +4,17 @@ Eleuthera-FSYNC design review
 Each row is a fault of the plan, shown by a failing case, with the fix that
 the specification now carries and the test or run that covers it. Rows R1 to
 R15 come from the review of the plan against the requirements, rows S1 to
-S6 from a second review of the corrected plan, and rows S7 to S9 from faults
-of the lock path that were reproduced on the RTL of release 1.0. The last column names the runs
-of the top-level testbench (``+test=`` names), the unit benches and the flow
+S6 from a second review of the corrected plan, and rows S7 to S9 from
+faults of the lock path that were reproduced on the RTL of release 1.0. The
+last column names the runs of the top-level testbench (``+test=`` names), the unit benches and the flow
 runs that cover each row, and states which of them are not run yet. Every
 top-level testbench run named here passed in the bench check of both
 levels' ``signoff`` runs in the release run, ``make signoff`` with
 ``--release`` from a clean clone of commit 32d7667 (runs/release-1.0.rst),
 and before it in the recorded run of commit 99db9c7 (runs/make-signoff.rst).
+The run ``lock_rules`` of rows S7 to S9 is newer: it passed in the bench
+check of both levels' ``signoff`` function runs on commit 8fe401a, and at
+correlation length 24 in ``make bench_length`` (runs/lock-path.rst).
 
 .. list-table::
    :header-rows: 1
