@@ -5,6 +5,41 @@ The release run, ``make signoff`` with ``--release`` from a clean clone of
 commit 32d7667, is recorded in runs/release-1.0.rst; it rebuilt the run of
 commit 99db9c7 below layout for layout and figure for figure.
 
+Run of commit 8fe401a (not finished)
+------------------------------------
+
+``make signoff THREADS=8 TOP_ROUTE_THREADS=14 SIGNOFF_ARGS=--record`` started
+at 18:43 on 2026-12-24 on a fresh clone of commit 8fe401a (the lock-path
+corrections, runs/lock-path.rst) with an empty HOME, its build folder a link
+to a cache that held the partition's stages of the same netlist, built
+from the same flow at 8 threads earlier that day. The partition's synthesis
+ran again and wrote the same netlist, so no partition stage ran again. The
+top was built from synthesis, with the partition's items beside it::
+
+   pass check_floorplan_final (103 s)
+   pass metric_latency (701 s)
+   pass fourstate (788 s)
+   pass power_sustained_fsync_subcarrier (957 s), SIGNOFF PARTIAL
+   pass bench_length (874 s)
+   pass signoff_fsync_subcarrier (3503 s), SIGNOFF PASS
+
+The partition's ``signoff`` (28 checks) gave setup +11.6 ps, hold +12.6 ps
+and 43.12 mW, every main figure equal to release 1.0's, so its rows of
+runs/signoff.csv stay as they were; its sustained workload drew 40.50 mW.
+``bench_length`` ran ``lock_rules`` at correlation length 24 and passed.
+
+The top's global route (19:45) reported::
+
+   stage global_route, cells 25680, cell_area_um2 3926.2, lvt_pct 25.0, slvt_pct 3.8,
+   setup_wns_ps 70.6, setup_tns_ps 0.0, hold_wns_ps 20.0
+
+against +75.9 ps and +20.0 ps, 3,652.7 um², in the run of commit 99db9c7.
+The top's detailed route was still running at 20:45, an hour in (the run
+of 99db9c7 took 41 minutes), and the run was stopped with the session
+there. The top's ``signoff``, its project checks, the IR table, power ratio
+and hand-off did not run, and runs/signoff.csv holds no figure of the new
+top.
+
 Run of commit 99db9c7
 ---------------------
 

@@ -126,3 +126,5 @@ global_route (release run),fsync,32d7667,0.0759,0.000,0.0200,0,,3652.7
 route (release run; 36 min at 14 threads; no violation; final.def equal to the run of 99db9c7),fsync,32d7667,,,,,0,
 signoff --release (SIGNOFF PASS, 28 checks, record 19 of 19; layout equal to the run of 99db9c7),fsync_subcarrier,32d7667,0.0116,,0.0126,,0,
 signoff --release (SIGNOFF PASS, 29 checks, record 20 of 20; every project check of make signoff passes; release 1.0),fsync,32d7667,0.0569,,0.0114,,0,
+global_route (record run of the lock-path corrections; detailed route unfinished),fsync,8fe401a,0.0706,0.000,0.0200,0,,3926.2
+signoff --record (SIGNOFF PASS, 28 checks; figures equal to release 1.0),fsync_subcarrier,8fe401a,0.0116,,0.0126,,0,

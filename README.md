@@ -18,32 +18,39 @@ integration notes are `doc/integration.rst`.
 
 ## Status
 
-**Release 1.0 is commit 32d7667, signed off.** `make signoff THREADS=8
-TOP_ROUTE_THREADS=14 SIGNOFF_ARGS=--release` from a clean clone of that
-commit with an empty HOME ran 2 h 34 min (9,242 s) in one piece and gave
-**SIGNOFF PASS at `fsync_subcarrier` (28 checks) and at `fsync` (29
-checks)**, each with the record check passing (19 of 19 and 20 of 20 main
-figures against the committed record), and every project check of `make
-signoff` passing: floorplan check, metric latency, four-state run, SLVT
-share, clock report, flat timing, scan shift through all 40 chains,
-per-instance IR table, power ratio and the hand-off (30 files and the
-manifest, naming commit 32d7667 with no local change). The record is
-runs/release-1.0.rst, with what was not run.
+**The latest release is 1.1, commit b3219cb: the documents of release 1.0
+made exact (runs/release-1.1.rst), on the layouts of release 1.0, which is
+signed off.** Release 1.0 is commit 32d7667: `make signoff THREADS=8
+TOP_ROUTE_THREADS=14 SIGNOFF_ARGS=--release` from a clean clone of it gave
+SIGNOFF PASS at `fsync_subcarrier` (28 checks) and at `fsync` (29 checks)
+and every project check of `make signoff` (runs/release-1.0.rst). In that
+run the partition has setup +11.6 ps at SS, hold +12.6 ps at FF and
+0.456%/0.493% of IR drop against its 0.6% share; the top has setup +56.9 ps,
+hold +11.4 ps, no router violation and 1.707%/1.754% of drop against its
+1.8% share, and the per-instance drop at 1.25 times the power is 2.810% at
+worst against 3%. The outline is fixed (partition 203.742 × 100.440 um, die
+214.110 × 474.930 um).
 
-The figures in this README come from that release run. Its routed layouts
-are those of the recorded run of commit 99db9c7 (runs/make-signoff.rst),
-byte for byte, and so are all its `signoff` figures and project-check
-figures; the IR maps and layout pictures drawn from it equal the committed
-ones. Later commits change only records, documents, the layout-picture script
-(paths) and a clock pin skew section in the flat-timing report. The RTL is frozen at commit 86883b4 and the outline is fixed from
-its netlist (partition 203.742 × 100.440 um, die 214.110 × 474.930 um).
-
-In the release run the partition has setup +11.6 ps at SS, hold +12.6 ps
-at FF, 43.12 mW and 0.456%/0.493% of IR drop against its 0.6% share; the
-top has setup +56.9 ps at SS, hold +11.4 ps at FF, slew 306 ps at worst
-against 320, clock edge 48.9 ps at TT against 60, no router violation,
-187.5 mW and 1.707%/1.754% of drop against its 1.8% share, and the
-per-instance drop at 1.25 times the power is 2.810% at worst against 3%.
+**The lock-path corrections are on main and are not released yet.** Commit
+8fe401a mends three faults of the top's estimator and lock state machine
+that release 1.0 carries (runs/lock-path.rst, review table rows S7 to S9):
+the change to LOCK could take deskews that did not put pilot symbol 0 in
+lane 0, LOCK judged a frame against newer delays than those of its deskews,
+and a CONTROL write that set `ENABLE` reached the decision a cycle before
+its restart. The bench's new run `lock_rules` fails on the RTL of release
+1.0 and passes on 8fe401a at correlation lengths 12 and 24, and the
+function checks of `signoff` (design, bench, mutants, coverage) pass at both
+levels. Its `make signoff THREADS=8 TOP_ROUTE_THREADS=14
+SIGNOFF_ARGS=--record` from a clean clone of 8fe401a (the partition's
+stages taken from the build cache, since its netlist is unchanged) had not
+finished when this was written (runs/make-signoff.rst): the partition's
+`signoff` gave SIGNOFF PASS (28 checks) with every main figure equal to
+release 1.0's, the metric latency (14 cycles), four-state run, floorplan
+check, sustained-workload power and `lock_rules` at length 24 passed, and
+the top reached global route with setup +70.6 ps and hold +20.0 ps
+(25,680 cells, 3,926 um²); the top's detailed route, its `signoff` and the
+top's project checks had not ended. No record of the top and no release
+run of 8fe401a exist yet.
 
 The top's classes were fixed in the stages that made them
 (runs/top-closure.rst): an M7 band at the partitions' east and west edges
@@ -59,7 +66,23 @@ repaired at global route to a 70 ps margin, which covers the 66 ps that the
 status registers' reset path lost from the global routes to the extracted
 wires in one route.
 
-Open (none of these stops sign-off; each is a known weakness of release 1.0):
+Open (none of these stops sign-off in release 1.0; the first three are new
+with the lock-path corrections):
+- The release run of the lock-path corrections, `make signoff` with
+  `--release` from a clean checkout, has not been made.
+- With every pilot drifting one symbol a frame, LOCK cannot hold: the
+  corrected rule judges each frame against the delays of two frames before,
+  so the fused peak lies 2 to 3 symbols from the expected position, and the
+  lock ends after `MISS_FRAMES` frames and is taken again (bench
+  `lock_rules`, drift part). A slower drift, such as the bench's `drift`
+  run, keeps the lock.
+- The bench's `resets` run fails at correlation length 24 on the RTL of
+  release 1.0 and on 8fe401a alike (`PEAK 00ff06ac, expected position 1924
+  metric 255`, after the AXI reset returns `METRIC_SHIFT` to 8, where the
+  metric saturates at that length); `make bench_length` runs only
+  `lock_rules` at 24, and the other ten runs pass there. The bench's fused
+  check judges positions stable from the pilots' places alone, not from
+  whether their words were valid.
 - The partition's timing models are optimistic against flat timing at the
   partition pins, up to 102.9 ps of setup (`u_subcarrier_1/ctrl_pilot_y[50]`)
   and 45.2 ps of hold (`u_subcarrier_2/peak_valid`) at SS in the release
@@ -81,16 +104,18 @@ Open (none of these stops sign-off; each is a known weakness of release 1.0):
   pins after each incremental reroute while the stage's report lists none
   (runs/top-closure.rst).
 - The partition's repair stage on the routed wires still stops once on
-  DRT-1231 and routes a second time; the top's repair stage (`make top_eco`)
-  is not in the chain.
+  DRT-1231 and routes a second time. The top's repair stage (`make top_eco`,
+  flow/top/eco.tcl) is not in the chain; it was last run on the build of
+  commit 5e38929 (runs/top-eco.rst).
 - The partition holds about 53,000 cells against the planned 24,000, at the
   shortest allowed correlation length (12).
 - Mutant survivors: loop corrections when the timing phase wraps just before
-  an update, a stuck low bit of the phase adder, one partial-product bit of a
-  lag's metric, an inverted deskew RAM write clock (writes half a cycle early,
-  read 1 to 63 cycles later), the estimator's wait counter, a prediction off
-  by a whole frame, and partition inputs that the top never drives to those
-  values. The run `guard` is not listed, for its 24 s.
+  an update, a stuck low bit of the phase adder, an inverted deskew RAM write
+  clock (writes half a cycle early, read 1 to 63 cycles later), the count of
+  a failed CONFIRM frame (4 in place of 0, which HUNT never reads), the
+  estimator's wait counter, a prediction off by a whole frame, and partition
+  inputs that the top never drives to those values. The run `guard` is not
+  listed, for its 24 s.
 
 The IR maps of the power virus at the whole block, from that run
 (`scripts/ir_maps.py`, `make ir_maps`; all twelve maps are in doc/images):
@@ -106,7 +131,9 @@ detailed route at 14), and its `signoff` runs, the power virus
 in `build/signoff/<level>` and the sustained workload in
 `build/signoff/power_sustained_<level>`, unless a row names another run.
 Bench, mutant and coverage figures are those of that run's `signoff`
-checks.
+checks. They are figures of the RTL of release 1.0; the lock-path
+corrections change the top's netlist, and the record run of commit 8fe401a
+is in runs/make-signoff.rst.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -174,6 +201,7 @@ Nothing of the kit is copied into the repository; run-time copies go under
 | `scripts/wire_coupling.py build/fsync/final.def build/fsync/final.spef` | extracted against estimated wire capacitance of the routed nets, by the long wires beside them |
 | `make metric_latency` | pilot metric latency, from the partition's input port to the fused metric |
 | `tests/unit/run_all.sh` | unit benches of the acquisition path, the partition and the top |
+| `make bench_length` | the bench's `lock_rules` run at correlation length 24 (`BENCH_LENGTH`, `BENCH_LENGTH_TESTS`), on a copy of the RTL in which only the package constant differs; an item of `make signoff` |
 | `make fourstate` | four-state run in Icarus (`scripts/fourstate.sh`): no control output unknown after reset; an item of `make signoff` |
 | `python3 tests/model/run_all.py` | self-tests of the reference model in `model/` |
 
