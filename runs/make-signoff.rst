@@ -34,9 +34,10 @@ The top's global route (19:45) reported::
    setup_wns_ps 70.6, setup_tns_ps 0.0, hold_wns_ps 20.0
 
 against +75.9 ps and +20.0 ps, 3,652.7 um², in the run of commit 99db9c7.
-The top's detailed route was still running at 20:45, an hour in (the run
-of 99db9c7 took 41 minutes), and the run was stopped with the session
-there. The top's ``signoff``, its project checks, the IR table, power ratio
+The top's detailed route was still in its first pass (80% done, 5,489
+violations) at 21:16, 91 minutes in (the whole route of 99db9c7 took 41
+minutes, with less running beside it), and the run was stopped there to
+leave the machine to a CI run. The top's ``signoff``, its project checks, the IR table, power ratio
 and hand-off did not run, and runs/signoff.csv holds no figure of the new
 top.
 

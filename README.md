@@ -42,14 +42,14 @@ its restart. The bench's new run `lock_rules` fails on the RTL of release
 function checks of `signoff` (design, bench, mutants, coverage) pass at both
 levels. Its `make signoff THREADS=8 TOP_ROUTE_THREADS=14
 SIGNOFF_ARGS=--record` from a clean clone of 8fe401a (the partition's
-stages taken from the build cache, since its netlist is unchanged) had not
-finished when this was written (runs/make-signoff.rst): the partition's
+stages taken from the build cache, since its netlist is unchanged) was
+stopped during the top's detailed route (runs/make-signoff.rst): the partition's
 `signoff` gave SIGNOFF PASS (28 checks) with every main figure equal to
 release 1.0's, the metric latency (14 cycles), four-state run, floorplan
 check, sustained-workload power and `lock_rules` at length 24 passed, and
 the top reached global route with setup +70.6 ps and hold +20.0 ps
 (25,680 cells, 3,926 um²); the top's detailed route, its `signoff` and the
-top's project checks had not ended. No record of the top and no release
+top's project checks did not finish. No record of the top and no release
 run of 8fe401a exist yet.
 
 The top's classes were fixed in the stages that made them
