@@ -12,9 +12,12 @@ top-level testbench run named here passed in the bench check of both
 levels' ``signoff`` runs in the release run, ``make signoff`` with
 ``--release`` from a clean clone of commit 32d7667 (runs/release-1.0.rst),
 and before it in the recorded run of commit 99db9c7 (runs/make-signoff.rst).
-The run ``lock_rules`` of rows S7 to S9 is newer: it passed in the bench
-check of both levels' ``signoff`` function runs on commit 8fe401a, and at
-correlation length 24 in ``make bench_length`` (runs/lock-path.rst).
+The run ``lock_rules`` of rows S7 to S9 is newer and is listed at the top
+only, since it runs the top's lock path: it passed in the bench check of
+the top's ``signoff`` function run on commit 8fe401a, and at correlation
+length 24 in ``make bench_length`` (runs/lock-path.rst). In the recorded
+run of commit 20b9981 (runs/make-signoff.rst) the top's bench check passed
+all twelve runs and the partition's its eleven.
 
 .. list-table::
    :header-rows: 1

@@ -32,21 +32,21 @@ comes from the register-to-register paths between the two clocks, timed
 flat (``make flat_timing``, its section on clock pin skew). A clock that
 reaches its pin later gains setup and loses hold on the paths that it
 captures, and loses setup and gains hold on those that it launches. On the
-release databases (the flat timing script of commit 67ada72 over the release
-run's build, runs/flat-timing.rst) the paths bound it to:
+databases of the recorded run of commit 20b9981 (runs/make-signoff.rst)
+the paths bound it to:
 
 =====  ====================================  ====================================
        ``axi_clk`` after ``clk``, at most    ``axi_clk`` before ``clk``, at most
 =====  ====================================  ====================================
-SS     141.2 ps (hold, core to AXI)          86.0 ps (hold, AXI to core)
-TT     78.2 ps (hold, core to AXI)           57.2 ps (hold, AXI to core)
-FF     40.0 ps (hold, core to AXI)           29.8 ps (hold, AXI to core)
+SS     143.2 ps (hold, core to AXI)          59.7 ps (hold, AXI to core)
+TT     83.7 ps (hold, core to AXI)           42.7 ps (hold, AXI to core)
+FF     47.7 ps (hold, core to AXI)           31.4 ps (hold, AXI to core)
 =====  ====================================  ====================================
 
-That is, the chip must hold ``axi_clk`` within 40.0 ps after and 29.8 ps
+That is, the chip must hold ``axi_clk`` within 47.7 ps after and 31.4 ps
 before the aligned ``clk`` edge at the block's pins, at the fast corner,
 beyond the 8 ps hold and 30 ps setup uncertainty that the block's
-constraints already take. The setup slack of the same paths is 285.9 ps or
+constraints already take. The setup slack of the same paths is 300.9 ps or
 more, so hold binds on both sides: the AXI register file's pilot settings
 into the core domain's copies (``pilot_x`` to ``core_pilot_x``) and the
 status and metric registers into the AXI read data (``s_axi_rdata``).
@@ -55,16 +55,16 @@ The block's own trees start at its clock pins. Inside it, the top drives
 each partition's clock pin early by the partition's insertion delay, so the
 block presents one mean arrival at its registers. The hand-off has no
 Liberty model of the whole block, so the insertion delay from each clock
-pin, the mean arrival at the block's registers (``signoff`` clocks, release
-run of commit 32d7667), is given here for the chip's tree to balance
-against:
+pin, the mean arrival at the block's registers (``signoff`` clocks,
+recorded run of commit 20b9981), is given here for the chip's tree to
+balance against:
 
 =====  ===========  ===========
        ``clk``      ``axi_clk``
 =====  ===========  ===========
-SS     304.0 ps     310.4 ps
-TT     239.5 ps     247.9 ps
-FF     206.1 ps     214.7 ps
+SS     301.7 ps     309.9 ps
+TT     235.5 ps     247.2 ps
+FF     200.9 ps     213.7 ps
 =====  ===========  ===========
 
 These are means over the registers of each clock; the skew bounds above
@@ -115,8 +115,8 @@ bumps and the package is the chip's.
 
 The macro power used for the analysis is an estimate of 12 mW a partition
 and 4.8 mW at the top, 52.8 mW in all. The figures below come from the
-release run, ``make signoff`` with ``--release`` from a clean clone of
-commit 32d7667 (runs/release-1.0.rst), each
+recorded run, ``make signoff`` with ``--record`` from a clean clone of
+commit 20b9981 (runs/make-signoff.rst), each
 level's ``signoff`` power and IR checks on the routed netlist, the power
 virus in the sign-off run and the sustained workload in a second run of
 its own.
@@ -126,8 +126,8 @@ Figure                     virus         sustained     limit         run
 =========================  ============  ============  ============  ============
 partition power            43.12 mW      40.5 mW                     ``signoff``
 partition drop VDD / VSS   0.456/0.493%  0.368/0.406%  0.6%          ``signoff``
-block power (top run)      187.5 mW      178.3 mW                    ``signoff``
-top drop VDD / VSS         1.707/1.754%  1.603/1.647%  1.8%          ``signoff``
+block power (top run)      187.5 mW      178.6 mW                    ``signoff``
+top drop VDD / VSS         1.707/1.754%  1.602/1.646%  1.8%          ``signoff``
 worst instance at 1.25x    2.810%        2.565%        3%            ``make ir_table``
 =========================  ============  ============  ============  ============
 
@@ -135,8 +135,8 @@ The top's run counts each partition at the partition's own run of the same
 workload. The per-instance figure adds the top's worst drop at a
 partition's supply pins to the partition's own worst drop and scales the
 sum to 1.25 times the power. Cell power (total less macros) is 1.097 times
-higher on the virus in the partition and 1.077 times in the whole block,
-while the top's own cells draw 0.885 times the sustained workload's,
+higher on the virus in the partition and 1.076 times in the whole block,
+while the top's own cells draw 0.871 times the sustained workload's,
 since the virus's complementing words leave the metrics nearly still. The
 IR maps of both workloads are in the hand-off (``ir_maps/``).
 
@@ -223,12 +223,12 @@ and the layout, and from the routed database its LEF and timing models at
 SS, TT and FF, each written in a session of its own corner from
 constraints without input drivers. Those models hold the partition's
 propagated clock tree in their arcs, 221.5 ps of mean insertion at SS and
-155.0 ps at FF in the release run of commit 32d7667. The top's stages run
+155.0 ps at FF in the recorded run of commit 20b9981. The top's stages run
 on those views, and the top delays its own trees so that its registers meet
 the partitions' mean arrival. In that run both levels are signed off by
-``signoff`` (SIGNOFF PASS with ``--release``) and every project check
-passes (runs/release-1.0.rst); its layouts and figures are those of the
-recorded run of commit 99db9c7 (runs/make-signoff.rst).
+``signoff`` (SIGNOFF PASS) and every project check passes
+(runs/make-signoff.rst); the partition's layout and figures are those of
+release 1.0 (runs/release-1.0.rst).
 
 The timing models were judged against flat timing on that run
 (``scripts/flat_timing.tcl``: the top and all four partition netlists with
@@ -239,8 +239,8 @@ most the figures below, so the models are optimistic there by as much.
 =====  ==============================================  ===============================================
        setup                                           hold
 =====  ==============================================  ===============================================
-SS     102.9 ps, ``u_subcarrier_1/ctrl_pilot_y[50]``   45.2 ps, ``u_subcarrier_2/peak_valid``
-FF     49.6 ps, ``u_subcarrier_1/ctrl_pilot_y[36]``    26.4 ps, ``u_subcarrier_2/peak_valid``
+SS     108.4 ps, ``u_subcarrier_3/ctrl_pilot_y[26]``   60.1 ps, ``u_subcarrier_2/peak_valid``
+FF     53.4 ps, ``u_subcarrier_3/ctrl_delay[3]``       18.7 ps, ``u_subcarrier_0/peak_delay[1]``
 =====  ==============================================  ===============================================
 
 The cause was traced on the databases of the clean run of commit 16e2979
@@ -259,7 +259,7 @@ times setup from a budgeted edge, with the derates, put every input pin's
 setup gap on the pessimistic side (``in_`` pins by 4 to 6 ps) and the
 ``in_`` pins' hold within 1.2 ps; it changes the top's inputs and is not
 in the flow. Flat timing met setup
-(+11.6 ps at SS, inside a partition) and hold (+11.4 ps at FF) everywhere.
+(+11.6 ps at SS, inside a partition) and hold (+8.9 ps at FF) everywhere.
 
 What rests on estimates
 -----------------------
@@ -274,9 +274,9 @@ What rests on estimates
   corner. The constraints derate its cell delays by 10% early and late,
   twice the standard cells' 5%, in place of slow and fast views.
 - Size. The plan estimated about 24,000 cells a partition and 16,000 at the
-  top. The frozen RTL synthesizes to 50,412 cells a partition (53,458
-  placed with scan, the tree and the repairs) and 16,750 at the top (24,671
-  placed), 238,503 placed cells in the whole block, at the shortest allowed
+  top. The RTL synthesizes to 50,412 cells a partition (53,458
+  placed with scan, the tree and the repairs) and 17,534 at the top (25,942
+  placed), 239,774 placed cells in the whole block, at the shortest allowed
   correlation length (12). The outline was computed from that netlist at
   the RTL freeze, so the die (214.110 by 474.930 um) is the measured size,
   not the plan's estimate.

@@ -106,8 +106,10 @@ at both levels, on clean clones of commits 3adeb47 and 8fe401a:
   logic (85%), survivors 7, 12, 14 and 28, and 98, 101 and 103 in control;
   all 12 bench runs and coverage pass.
 - ``fsync_subcarrier`` (3adeb47, whose partition RTL 8fe401a keeps): mutants
-  90% and 70% in control, as in release 1.0; all 12 bench runs, through
-  the four instances, and coverage pass.
+  90% and 70% in control, as in release 1.0; the 11 bench runs of the
+  partition's list and coverage pass. ``lock_rules`` runs the top's lock
+  path and is listed at the top only (an earlier text of this record
+  counted 12 runs here).
 
 The four-state run of 8fe401a passes (2,629 cycles, 217,806 checks, no
 unknown control output), and ``make bench_length`` passed as an item of the

@@ -5,16 +5,157 @@ The release run, ``make signoff`` with ``--release`` from a clean clone of
 commit 32d7667, is recorded in runs/release-1.0.rst; it rebuilt the run of
 commit 99db9c7 below layout for layout and figure for figure.
 
-Run of commit 8fe401a (not finished)
-------------------------------------
+Run of commit 20b9981
+---------------------
+
+``make signoff THREADS=8 TOP_ROUTE_THREADS=14 SIGNOFF_ARGS=--record`` ran
+from 22:00:40 on 2026-12-24 to 00:57:53 on 2026-12-25, 10,633 s (2 h 57 min)
+in one piece, on a fresh clone of commit 20b9981 with an empty HOME::
+
+   git clone /work/main rec13 && cd rec13                 # HEAD 20b9981, no local change
+   ln -s /var/cache/fsync/build build
+   env -i PATH=/usr/local/sbin:/usr/local/bin:/usr/sbin:/usr/bin:/sbin:/bin HOME=/tmp/empty_home_rec13 \
+     FLOW_HOME=/opt/orfs/flow PYTHON_EXE=/opt/eda/bin/python3 \
+     make signoff THREADS=8 TOP_ROUTE_THREADS=14 SIGNOFF_ARGS=--record
+
+Commit 20b9981 has the RTL, flow and bench of commit 8fe401a (the lock-path
+corrections, runs/lock-path.rst); the commits between them change only the
+README and runs/. The build folder was a link to the cache of the stopped
+run of 8fe401a below, which held every stage of the partition and the top's
+stages up to global route, all with the same inputs, so the run began with
+the top's detailed route; the items whose inputs were unchanged
+(metric latency, floorplan check, ``bench_length``) took their results from
+the same cache. Nothing else ran beside it. Every item passed::
+
+   pass metric_latency (1 s)
+   pass check_floorplan_final (100 s)
+   pass bench_length (7 s)
+   pass fourstate (857 s)
+   pass power_sustained_fsync_subcarrier (1348 s), SIGNOFF PARTIAL
+   pass signoff_fsync_subcarrier (4096 s), SIGNOFF PASS
+   pass vt_share (18 s)
+   pass clock_report (202 s)
+   pass flat_timing (1701 s)
+   pass scan_shift (537 s)
+   pass power_sustained_fsync (984 s), SIGNOFF PARTIAL
+   pass signoff_fsync (3762 s), SIGNOFF PASS
+   pass ir_table (11 s)
+   pass power_ratio (0 s)
+   pass handoff (177 s)
+   wall time 10633 s
+
+==========================================  ==========  ========
+Step (from the files' times)                Time        Ended
+==========================================  ==========  ========
+top detailed route (14 threads)             1 h 48 min  23:50
+top final stage and GDS                     2 min       23:52
+top sign-off, checks and hand-off           66 min      00:58
+==========================================  ==========  ========
+
+The top's global route (from the stopped run, same inputs) reported::
+
+   stage global_route, cells 25680, cell_area_um2 3926.2, lvt_pct 25.0, slvt_pct 3.8,
+   setup_wns_ps 70.6, setup_tns_ps 0.0, hold_wns_ps 20.0
+
+Its detailed route ended with no violation and no antenna violation, after
+1 h 44 min in the router at 14 threads, 18 h 33 min of processor time and
+a peak of 37.1 GB (in the stubborn-tiles pass); the partition's items ran
+beside its first two passes, to 23:09. Violations by pass::
+
+   0th optimization iteration   9378   (36.7 min)
+   1st optimization iteration   1944   (41.4 min)
+   2nd optimization iteration   1156   (9.8 min)
+   3rd optimization iteration     65   (6.7 min)
+   4th to 6th guides tiles      4, 3, 3 (M3 and M7 spacing)
+   7th stubborn tiles iteration    0   (6.1 min)
+
+The route of commit 99db9c7 took 41 minutes, and that of the release 1.0
+run 36. The lock-path corrections add 784 synthesized cells to the top
+(16,750 to 17,534) and 274 um² of cell area at global route (3,652.7 to
+3,926.2 um²); the global route had no overflow, and its most used layer was
+M3 at 23.3%. Why the router needs about three times the work is not traced.
+
+``signoff`` (build/signoff/NAME/report.json):
+
+==============================  ==============================  ==============================
+figure                          ``fsync_subcarrier``            ``fsync``
+==============================  ==============================  ==============================
+verdict                         SIGNOFF PASS, 28 checks         SIGNOFF PASS, 29 checks
+setup at SS                     +11.6 ps                        +16.6 ps
+hold at FF (func and shift)     +12.6 ps                        +8.9 ps
+slew at SS, worst               289.6 ps (limit 320)            297.9 ps (limit 320)
+clock edge at TT, worst         45.0 ps (limit 60)              55.0 ps (limit 60)
+port skew, func at SS           15.8 ps                         24.8 ps (limit 100 for axi_clk)
+power, power virus              43.12 mW                        187.5 mW
+IR drop VDD, VSS (virus)        0.456%, 0.493% (share 0.6%)     1.707%, 1.754% (share 1.8%)
+power, sustained workload       40.5 mW                         178.6 mW
+IR drop VDD, VSS (sustained)    0.368%, 0.406%                  1.602%, 1.646%
+router violations, DRC          0, 0                            0, 0
+mutants, control mutants        90%, 70%                        86.7%, 85%
+lines, branches                 96.0%, 95.2%                    98.0%, 97.8%
+cells (synthesized, placed)     50,412, 53,458                  17,534, 25,942
+==============================  ==============================  ==============================
+
+The partition's figures are those of release 1.0 (same netlist and layout);
+its rows of runs/signoff.csv were written again unchanged. The lock check
+passed (the clone lay beside the lock), and the record check reads N/A in a
+run that writes the record.
+
+The top's worst setup path runs from the core reset synchronizer
+(``u_core_reset.stage_second``) to ``status_phase_y[2]``, the status
+registers' reset path at the die's north edge: +70.6 ps at global route,
++16.6 ps on the extracted wires. It lost 54 ps there, against 23 to 66 ps in
+earlier routes (runs/top-closure.rst). The next paths are AXI read paths
+(``s_axi_araddr[10]`` to ``s_axi_rdata[24]``, +82.3 ps) and the estimator's
+``deskew_pending`` (+79.9 ps). Worst hold is ``core_pilot_x[72]`` to
+``ctrl_delay[22]`` (scan input) at FF, +8.9 ps.
+
+Project checks of the run:
+
+- clock report: 109 port registers at the top, worst -24.8 ps from the mean
+  of axi_clk at SS (``u_axi.address_taken``) and +19.6 ps from core_clk at
+  FF (``u_estimator.u_freq.product[27]``); partition registers +11.5 ps
+  (SS) and +23.2 ps (FF) from the top's mean; the partition's own report as
+  in release 1.0.
+- flat timing: setup +11.6 ps at SS (inside a partition), hold +8.9 ps at
+  FF. The models against flat timing at the partition pins, flat less
+  models at worst: setup -108.4 ps at SS (``u_subcarrier_3/ctrl_pilot_y[26]``)
+  and -53.4 ps at FF (``u_subcarrier_3/ctrl_delay[3]``), hold -60.1 ps at
+  SS (``u_subcarrier_2/peak_valid``) and -18.7 ps at FF
+  (``u_subcarrier_0/peak_delay[1]``).
+- scan shift through all 40 chains, no mismatch and no unknown.
+- SLVT share 1.19% of the partition's cells, 3.74% of the top's, 1.47% of
+  the whole block (limit 32%).
+- metric latency 14 cycles (limit 16); floorplan check of the routed
+  partition passes; four-state run passes.
+- per-instance IR drop at 1.25 times the power: 2.810% on the virus,
+  2.565% on the sustained workload (limit 3%).
+- power ratio of standard cells, virus over sustained: 1.097 at the
+  partition, 1.076 for the whole block (134.71 against 125.22 mW); the
+  top's own cells 0.871 (recorded, not judged).
+- hand-off: 30 files with the manifest, which names the commit as
+  ``20b9981...-dirty``, since the record rewrote runs/signoff.csv before
+  the hand-off.
+
+runs/signoff.csv is this run's record: the top's cell area, hold and setup
+slack, power, synthesized cells, timed endpoints and wire length changed.
+The eight IR maps of the top and the whole block in doc/images are this
+run's (``build/handoff/ir_maps``); the partition's four came out equal,
+byte for byte, to the committed ones. The top's layout picture drawn from
+this run's final database by ``scripts/layout_picture.py`` (with the
+partition's LEF abstract and ``--straps M7``) came out equal, byte for
+byte, to the committed one.
+
+Stopped run of commit 8fe401a
+-----------------------------
 
 ``make signoff THREADS=8 TOP_ROUTE_THREADS=14 SIGNOFF_ARGS=--record`` started
-at 18:43 on 2026-12-24 on a fresh clone of commit 8fe401a (the lock-path
-corrections, runs/lock-path.rst) with an empty HOME, its build folder a link
-to a cache that held the partition's stages of the same netlist, built
-from the same flow at 8 threads earlier that day. The partition's synthesis
-ran again and wrote the same netlist, so no partition stage ran again. The
-top was built from synthesis, with the partition's items beside it::
+at 18:43 on 2026-12-24 on a fresh clone of commit 8fe401a with an empty
+HOME, its build folder a link to a cache that held the partition's stages
+of the same netlist, built from the same flow at 8 threads earlier that
+day. The partition's synthesis ran again and wrote the same netlist, so no
+partition stage ran again. The top was built from synthesis, with the
+partition's items beside it::
 
    pass check_floorplan_final (103 s)
    pass metric_latency (701 s)
@@ -24,22 +165,14 @@ top was built from synthesis, with the partition's items beside it::
    pass signoff_fsync_subcarrier (3503 s), SIGNOFF PASS
 
 The partition's ``signoff`` (28 checks) gave setup +11.6 ps, hold +12.6 ps
-and 43.12 mW, every main figure equal to release 1.0's, so its rows of
-runs/signoff.csv stay as they were; its sustained workload drew 40.50 mW.
-``bench_length`` ran ``lock_rules`` at correlation length 24 and passed.
-
-The top's global route (19:45) reported::
-
-   stage global_route, cells 25680, cell_area_um2 3926.2, lvt_pct 25.0, slvt_pct 3.8,
-   setup_wns_ps 70.6, setup_tns_ps 0.0, hold_wns_ps 20.0
-
-against +75.9 ps and +20.0 ps, 3,652.7 um², in the run of commit 99db9c7.
-The top's detailed route was still in its first pass (80% done, 5,489
-violations) at 21:16, 91 minutes in (the whole route of 99db9c7 took 41
-minutes, with less running beside it), and the run was stopped there to
-leave the machine to a CI run. The top's ``signoff``, its project checks, the IR table, power ratio
-and hand-off did not run, and runs/signoff.csv holds no figure of the new
-top.
+and 43.12 mW, every main figure equal to release 1.0's; its sustained
+workload drew 40.50 mW. ``bench_length`` ran ``lock_rules`` at correlation
+length 24 and passed. The top's global route ended at 19:45 with the
+figures given above. The top's detailed route had ended its first two
+passes (9,378 and 1,944 violations, 36 and 50 minutes, the second beside a
+CI run from 20:46) when the run was stopped at 21:16 to leave the machine to that CI
+run. An earlier account of this run placed the stop in the first pass at
+80%; the router's log shows the second pass ended at 21:14.
 
 Run of commit 99db9c7
 ---------------------

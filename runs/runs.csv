@@ -128,3 +128,6 @@ signoff --release (SIGNOFF PASS, 28 checks, record 19 of 19; layout equal to the
 signoff --release (SIGNOFF PASS, 29 checks, record 20 of 20; every project check of make signoff passes; release 1.0),fsync,32d7667,0.0569,,0.0114,,0,
 global_route (record run of the lock-path corrections; detailed route unfinished),fsync,8fe401a,0.0706,0.000,0.0200,0,,3926.2
 signoff --record (SIGNOFF PASS, 28 checks; figures equal to release 1.0),fsync_subcarrier,8fe401a,0.0116,,0.0126,,0,
+route (record run; 1 h 44 min at 14 threads; no violation),fsync,20b9981,,,,,0,
+signoff --record (SIGNOFF PASS, 28 checks; figures equal to release 1.0),fsync_subcarrier,20b9981,0.0116,,0.0126,,0,
+signoff --record (SIGNOFF PASS, 29 checks; every project check of make signoff passes),fsync,20b9981,0.0166,,0.0089,,0,3937.6

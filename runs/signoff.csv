@@ -4,19 +4,19 @@ fsync,bench_cycles,6434
 fsync,bench_virus_toggle_pct,99.59
 fsync,bench_window_end_ns,6434
 fsync,bench_window_start_ns,5410
-fsync,cell_area_um2,3664.11
+fsync,cell_area_um2,3937.62
 fsync,core_area_um2,100204
 fsync,die_area_um2,101687
 fsync,excepted_endpoints,8
 fsync,exceptions,8
-fsync,hold_slack_ns,0.011357
+fsync,hold_slack_ns,0.008869
 fsync,max_delays_ns,3
 fsync,period_ns,1
-fsync,power_mw,187.473
-fsync,setup_slack_ns,0.056863
-fsync,synth_cells,16750
-fsync,timed_endpoints,22228
-fsync,wire_length_um,374364
+fsync,power_mw,187.513
+fsync,setup_slack_ns,0.01662
+fsync,synth_cells,17534
+fsync,timed_endpoints,22576
+fsync,wire_length_um,404271
 fsync_subcarrier,bench_aggregate_gbaud,32
 fsync_subcarrier,bench_cycles,6434
 fsync_subcarrier,bench_virus_toggle_pct,99.59

@@ -31,26 +31,26 @@ hold +11.4 ps, no router violation and 1.707%/1.754% of drop against its
 worst against 3%. The outline is fixed (partition 203.742 × 100.440 um, die
 214.110 × 474.930 um).
 
-**The lock-path corrections are on main and are not released yet.** Commit
-8fe401a mends three faults of the top's estimator and lock state machine
-that release 1.0 carries (runs/lock-path.rst, review table rows S7 to S9):
-the change to LOCK could take deskews that did not put pilot symbol 0 in
-lane 0, LOCK judged a frame against newer delays than those of its deskews,
-and a CONTROL write that set `ENABLE` reached the decision a cycle before
-its restart. The bench's new run `lock_rules` fails on the RTL of release
-1.0 and passes on 8fe401a at correlation lengths 12 and 24, and the
-function checks of `signoff` (design, bench, mutants, coverage) pass at both
-levels. Its `make signoff THREADS=8 TOP_ROUTE_THREADS=14
-SIGNOFF_ARGS=--record` from a clean clone of 8fe401a (the partition's
-stages taken from the build cache, since its netlist is unchanged) was
-stopped during the top's detailed route (runs/make-signoff.rst): the partition's
-`signoff` gave SIGNOFF PASS (28 checks) with every main figure equal to
-release 1.0's, the metric latency (14 cycles), four-state run, floorplan
-check, sustained-workload power and `lock_rules` at length 24 passed, and
-the top reached global route with setup +70.6 ps and hold +20.0 ps
-(25,680 cells, 3,926 um²); the top's detailed route, its `signoff` and the
-top's project checks did not finish. No record of the top and no release
-run of 8fe401a exist yet.
+**The lock-path corrections are on main, signed off in a recorded run, and
+not released yet.** Commit 8fe401a mends three faults of the top's
+estimator and lock state machine that release 1.0 carries
+(runs/lock-path.rst, review table rows S7 to S9): the change to LOCK could
+take deskews that did not put pilot symbol 0 in lane 0, LOCK judged a frame
+against newer delays than those of its deskews, and a CONTROL write that
+set `ENABLE` reached the decision a cycle before its restart. The bench's
+new run `lock_rules` fails on the RTL of release 1.0 and passes on 8fe401a
+at correlation lengths 12 and 24. `make signoff THREADS=8
+TOP_ROUTE_THREADS=14 SIGNOFF_ARGS=--record` from a clean clone of commit
+20b9981 (the RTL, flow and bench of 8fe401a) with an empty HOME gave
+SIGNOFF PASS at `fsync_subcarrier` (28 checks) and at `fsync` (29 checks)
+and passed every project check of `make signoff`, in 2 h 57 min from the
+top's detailed route on, the earlier stages taken from the build cache of
+the same inputs (runs/make-signoff.rst). The partition's layout and figures
+are release 1.0's; the top has setup +16.6 ps at SS, hold +8.9 ps at FF,
+no router violation, 1.707%/1.754% of drop against its 1.8% share, and
+25,942 placed cells. runs/signoff.csv is that run's record. The release
+run of these corrections, `make signoff` with `--release` from a clean
+checkout, has not been made.
 
 The top's classes were fixed in the stages that made them
 (runs/top-closure.rst): an M7 band at the partitions' east and west edges
@@ -66,10 +66,16 @@ repaired at global route to a 70 ps margin, which covers the 66 ps that the
 status registers' reset path lost from the global routes to the extracted
 wires in one route.
 
-Open (none of these stops sign-off in release 1.0; the first three are new
-with the lock-path corrections):
+Open (none of these stops sign-off in release 1.0 or in the recorded run of
+20b9981; the first four are new with the lock-path corrections):
 - The release run of the lock-path corrections, `make signoff` with
-  `--release` from a clean checkout, has not been made.
+  `--release` from a clean checkout, has not been made. From an empty
+  build folder it should take about 4 hours, since the top's detailed
+  route now takes 1 h 44 min at 14 threads (36 minutes in release 1.0).
+- The top's detailed route needs about three times the router's work of
+  release 1.0 (18 h 33 min of processor time, 9,378 violations after the
+  first pass, a peak of 37.1 GB) for 7.5% more cell area and no overflow
+  at global route; the cause is not traced (runs/make-signoff.rst).
 - With every pilot drifting one symbol a frame, LOCK cannot hold: the
   corrected rule judges each frame against the delays of two frames before,
   so the fused peak lies 2 to 3 symbols from the expected position, and the
@@ -84,9 +90,10 @@ with the lock-path corrections):
   check judges positions stable from the pilots' places alone, not from
   whether their words were valid.
 - The partition's timing models are optimistic against flat timing at the
-  partition pins, up to 102.9 ps of setup (`u_subcarrier_1/ctrl_pilot_y[50]`)
-  and 45.2 ps of hold (`u_subcarrier_2/peak_valid`) at SS in the release
-  run; flat timing meets both everywhere. Cause traced
+  partition pins, up to 108.4 ps of setup (`u_subcarrier_3/ctrl_pilot_y[26]`)
+  and 60.1 ps of hold (`u_subcarrier_2/peak_valid`) at SS in the recorded
+  run of 20b9981 (102.9 and 45.2 ps in the release 1.0 run); flat timing
+  meets both everywhere. Cause traced
   (runs/views-against-flat.rst): the models' check values are timed with
   an ideal input edge and without the derates, while the top drives some
   `ctrl_` pins with 150 to 248 ps edges into hold buffers; at the outputs
@@ -96,9 +103,11 @@ with the lock-path corrections):
   and is not taken, since it changes the top's inputs.
 - The status registers' reset path runs from the core reset synchronizer
   to their reset gates at the die's north edge and back 215 um; it lost
-  23 to 66 ps from the global routes to the extracted wires, which the
-  70 ps setup margin covers at global route (+56.9 ps routed at the top's
-  worst) but the placement that makes it stays (runs/top-closure.rst).
+  23 to 66 ps from the global routes to the extracted wires in earlier
+  routes and 54 ps in the recorded run of 20b9981 (+70.6 ps at global
+  route, +16.6 ps routed, the top's worst setup path), which the 70 ps
+  setup margin at global route covers, but the placement that makes it
+  stays (runs/top-closure.rst, runs/make-signoff.rst).
 - A status-logic net of 27 loads across the northern partition reads 400
   to 412 ps on a fresh global route, and the electrical rounds count its
   pins after each incremental reroute while the stage's report lists none
@@ -117,29 +126,29 @@ with the lock-path corrections):
   inputs that the top never drives to those values. The run `guard` is not
   listed, for its 24 s.
 
-The IR maps of the power virus at the whole block, from that run
-(`scripts/ir_maps.py`, `make ir_maps`; all twelve maps are in doc/images):
+The IR maps of the power virus at the whole block, from the recorded run
+of 20b9981 (`scripts/ir_maps.py`, `make ir_maps`; all twelve maps are in doc/images):
 
 ![whole block, VDD, power virus](doc/images/ir_block_vdd_virus.png)
 ![whole block, VSS, power virus](doc/images/ir_block_vss_virus.png)
 
 ## Targets and results
 
-Figures come from the release run, `make signoff` with `--release` from a
-clean clone of commit 32d7667 (runs/release-1.0.rst, 8 threads, the top's
-detailed route at 14), and its `signoff` runs, the power virus
-in `build/signoff/<level>` and the sustained workload in
-`build/signoff/power_sustained_<level>`, unless a row names another run.
-Bench, mutant and coverage figures are those of that run's `signoff`
-checks. They are figures of the RTL of release 1.0; the lock-path
-corrections change the top's netlist, and the record run of commit 8fe401a
-is in runs/make-signoff.rst.
+Figures come from the recorded run of the lock-path corrections, `make
+signoff` with `--record` from a clean clone of commit 20b9981
+(runs/make-signoff.rst, 8 threads, the top's detailed route at 14), and
+its `signoff` runs, the power virus in `build/signoff/<level>` and the
+sustained workload in `build/signoff/power_sustained_<level>`, unless a
+row names another run. Bench, mutant and coverage figures are those of
+that run's `signoff` checks. The partition's figures equal those of the
+release 1.0 run (runs/release-1.0.rst), whose top figures are those of the
+RTL of release 1.0.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Aggregate throughput | 32.0 GBd | 32.0 GBd | `signoff` bench, `+test=workload` |
 | Metric latency | at most 16 cycles | 14 | `make metric_latency` |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks with `--release` (record 19 of 19) | `signoff` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (with `--release` and record 19 of 19 in the release 1.0 run) | `signoff` |
 | Partition setup at SS, routed | no negative slack | +11.6 ps | `signoff` slack |
 | Partition hold at FF, routed | no negative slack | +12.6 ps (func and shift) | `signoff` slack |
 | Partition insertion delay at SS | about 250 ps at most | 221.5 ps mean (204.3 to 268.5) | `scripts/clock_report.tcl` |
@@ -147,28 +156,29 @@ is in runs/make-signoff.rst.
 | Partition power | virus above sustained | virus 43.12 mW (cells 31.11), sustained 40.5 mW (cells 28.36), ratio 1.097 | `signoff` power, `scripts/power_ratio.py` |
 | Partition static IR drop | 0.6% share | virus 0.456% VDD, 0.493% VSS; sustained 0.368% and 0.406% | `signoff` ir |
 | Partition cells | about 24,000 (estimate) | 50,412 synthesized, 53,458 routed | `signoff` size |
+| Top cells | about 16,000 (estimate) | 17,534 synthesized, 25,942 routed | `signoff` size |
 | Partition utilization (plan's definition) | 56% | 56.0% | `make check_floorplan_final` |
 | Partition outline | fixed at RTL freeze | 203.742 × 100.440 um (20,463.8 um²), frozen | specification, RTL freeze |
 | Die | fixed at RTL freeze | 214.110 × 474.930 um (101,687 um²), frozen | specification, RTL freeze |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with `--release` (record 20 of 20) | `signoff` |
-| Top setup and hold, routed | no negative slack | setup +56.9 ps at SS; hold +11.4 ps at FF (func and shift) | `signoff` slack |
-| Flat timing across the hierarchy | no negative slack | setup +11.6 ps at SS, hold +11.4 ps at FF; views against flat at the partition pins up to 102.9 ps (setup, SS) and 45.2 ps (hold, SS) optimistic | `make flat_timing` |
-| Skew between `clk` and `axi_clk` at the pins | none given (integration) | `axi_clk` within 40.0 ps after and 29.8 ps before `clk` at FF (141.2 and 86.0 ps at SS); hold of the crossing paths binds | `make flat_timing` of commit 67ada72 on the release build |
-| Top slew at SS | 320 ps | none over, 306 ps at worst | `signoff` electrical |
-| Top clock edge at TT | 60 ps | none over, 48.9 ps at worst | `signoff` clocks |
-| Top port registers | within 30 ps of the mean (script), 100 ps (`signoff` port skew) | 109 registers, worst +23.4 ps at SS and +21.5 ps at FF (`u_estimator.fresh[0]`, core_clk); AXI port registers -19.6 to +11.5 ps; `signoff` port skew 27.7 ps | `scripts/clock_report.tcl`, `signoff` clocks |
-| Top partition registers against the top's mean | within 30 ps | +8.8 ps at SS, +18.1 ps at FF | `scripts/clock_report.tcl` |
-| Top static IR drop | 1.8% share | virus 1.707% VDD, 1.754% VSS; sustained 1.603% and 1.647% | `signoff` ir |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (release run not made) | `signoff` |
+| Top setup and hold, routed | no negative slack | setup +16.6 ps at SS (`status_phase_y[2]`, reset path); hold +8.9 ps at FF (func and shift) | `signoff` slack |
+| Flat timing across the hierarchy | no negative slack | setup +11.6 ps at SS, hold +8.9 ps at FF; views against flat at the partition pins up to 108.4 ps (setup, SS) and 60.1 ps (hold, SS) optimistic | `make flat_timing` |
+| Skew between `clk` and `axi_clk` at the pins | none given (integration) | `axi_clk` within 47.7 ps after and 31.4 ps before `clk` at FF (143.2 and 59.7 ps at SS); hold of the crossing paths binds | `make flat_timing` |
+| Top slew at SS | 320 ps | none over, 297.9 ps at worst | `signoff` electrical |
+| Top clock edge at TT | 60 ps | none over, 55.0 ps at worst | `signoff` clocks |
+| Top port registers | within 30 ps of the mean (script), 100 ps (`signoff` port skew) | 109 registers, worst -24.8 ps at SS (`u_axi.address_taken`, axi_clk) and +19.6 ps at FF (`u_estimator.u_freq.product[27]`, core_clk); `signoff` port skew 24.8 ps (func), 38.9 ps (shift, limit 500) | `scripts/clock_report.tcl`, `signoff` clocks |
+| Top partition registers against the top's mean | within 30 ps | +11.5 ps at SS, +23.2 ps at FF | `scripts/clock_report.tcl` |
+| Top static IR drop | 1.8% share | virus 1.707% VDD, 1.754% VSS; sustained 1.602% and 1.646% | `signoff` ir |
 | Per-instance IR drop at 1.25 times the power | 3% | virus 2.810%, sustained 2.565% (`u_subcarrier_0`, VSS) | `make ir_table` |
-| Block power | virus above sustained | 187.5 mW on the virus, 178.3 mW sustained; cells of the whole block 134.67 against 124.99 mW (1.077), the top's own cells 0.885 (recorded) | `signoff` power, `scripts/power_ratio.py` |
-| SLVT share | at most 32% | 1.19% of the partition's cells, 4.14% of the top's, 1.50% of the whole block | `scripts/vt_share.tcl` |
+| Block power | virus above sustained | 187.5 mW on the virus, 178.6 mW sustained; cells of the whole block 134.71 against 125.22 mW (1.076), the top's own cells 0.871 (recorded) | `signoff` power, `scripts/power_ratio.py` |
+| SLVT share | at most 32% | 1.19% of the partition's cells, 3.74% of the top's, 1.47% of the whole block | `scripts/vt_share.tcl` |
 | Scan chains | at most 1,000 flops (from the shift time) | 744 and 745 (8 chains); shift passes through all 40 chains of the top | `make check_floorplan_final`, `scripts/scan_shift.sh` |
 | Routing, DRC, LVS | clean | both levels clean, no router violation | `signoff` routing, drc, lvs |
 | Mutants, all | at least 85% of 30 | 86.7% top (26 of 30), 90% partition (27 of 30) | `signoff` mutants |
 | Mutants, control | at least 70% of 20 | 85% top (17 of 20), 70% partition (14 of 20) | `signoff` mutants |
-| Line and branch coverage | at least 90% | 97.7% and 96.9% (all RTL), 96.0% and 95.2% in the partition | `signoff` coverage |
-| Hand-off | every view with a manifest | all 30 files and the manifest written, commit 32d7667 with no local change | `make handoff` |
-| `make signoff` wall time | about 4 h | 2 h 34 min (top detailed route 36 min at 14 threads) | `make signoff` |
+| Line and branch coverage | at least 90% | 98.0% and 97.8% (all RTL), 96.0% and 95.2% in the partition | `signoff` coverage |
+| Hand-off | every view with a manifest | all 30 files and the manifest written, commit 20b9981 with the record's runs/signoff.csv (`-dirty`) | `make handoff` |
+| `make signoff` wall time | about 4 h | 2 h 57 min from the top's detailed route on (1 h 44 min at 14 threads), earlier stages from the cache; 2 h 34 min from an empty build folder in the release 1.0 run | `make signoff` |
 | CI time | aim at 20 minutes | 15 min 9 s at the default 8 threads alone (commit c9130ce), 14 min 24 s beside a 4-thread flat timing run (commit 663d80d), 36 min 36 s at the default 8 threads and the lowest priority beside a clean `make signoff` (commit b465c84), 22 min 41 s at 4 threads beside a top sign-off (commit b81e94c), 20 min 7 s beside a top detailed route (commit 4b9a7e2); clean clones with an empty HOME | `.ci/run`, runs/ci-empty-home.rst |
 
 ## Tools
