@@ -128,3 +128,9 @@ release build.
 A fresh clone of commit c9130ce (the flat-timing skew section and the
 integration notes) passed in 15 min 9 s (909 s) the same way, alone on the
 machine.
+
+A fresh clone of commit 18b3d0b (the record of the lock-path corrections)
+passed in 33 min 38 s (2,018 s), run as ``env -i PATH=... HOME=<empty>
+nice -n 5 .ci/run`` at the Makefile's default threads, from 02:20 on
+2026-12-25 beside the end of a ``signoff --release`` run (7 jobs) and a
+14-thread detailed route of the top.

@@ -73,7 +73,39 @@ The route of commit 99db9c7 took 41 minutes, and that of the release 1.0
 run 36. The lock-path corrections add 784 synthesized cells to the top
 (16,750 to 17,534) and 274 um² of cell area at global route (3,652.7 to
 3,926.2 um²); the global route had no overflow, and its most used layer was
-M3 at 23.3%. Why the router needs about three times the work is not traced.
+M3 at 23.3%.
+
+The same router time comes with the RTL of release 1.0. A clone of commit
+20b9981 with ``rtl/`` checked out from commit 32d7667 (release 1.0) built
+the top from synthesis on copies of the same partition stages and views
+(``make build/fsync/route.odb THREADS=8 TOP_ROUTE_THREADS=14``, build folder
+outside the cache, from 01:04 on 2026-12-25, beside the release bars'
+``signoff`` run below). Its global route gave 24,409 cells, 3,652.7 um², setup
++75.9 ps and hold +20.0 ps, the area and slacks of the release 1.0 run,
+and its router's first pass took 40.9 minutes and 6 h 19 min of
+processor time for 9,180 violations, against 36.7 minutes, 6 h 26 min and
+9,378 for commit 20b9981. The router's work therefore does not come from
+the lock-path corrections; the 36 minutes of the release 1.0 run (on
+2026-12-23) are not reached by either netlist on this machine today
+(15 cores of an Intel Xeon at 2.00 GHz). That build was stopped during the
+router's second pass; its layout is not used.
+
+Release bars on the recorded databases
+--------------------------------------
+
+``signoff run signoff/fsync.toml -j 7 -D build=/var/cache/fsync/build
+--release --out /var/cache/fsync/relbars/fsync`` ran in the clone of the
+run above, on its databases and with its record, from 00:58 to 02:43 on
+2026-12-25::
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS fsync: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+So the top meets the release bars on the recorded layout, with every main
+figure within 2% of the record. The partition's ``--release`` run was not
+made on these databases; its layout and record rows are those of release
+1.0, whose release run passed them (runs/release-1.0.rst). The release run
+from a clean checkout is still to be made.
 
 ``signoff`` (build/signoff/NAME/report.json):
 

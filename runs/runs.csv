@@ -131,3 +131,5 @@ signoff --record (SIGNOFF PASS, 28 checks; figures equal to release 1.0),fsync_s
 route (record run; 1 h 44 min at 14 threads; no violation),fsync,20b9981,,,,,0,
 signoff --record (SIGNOFF PASS, 28 checks; figures equal to release 1.0),fsync_subcarrier,20b9981,0.0116,,0.0126,,0,
 signoff --record (SIGNOFF PASS, 29 checks; every project check of make signoff passes),fsync,20b9981,0.0166,,0.0089,,0,3937.6
+global_route (RTL of release 1.0 on the flow of 20b9981; router time control),fsync,20b9981+,0.0759,0.000,0.0200,0,,3652.7
+signoff --release on the recorded databases (SIGNOFF PASS, 30 checks, record 20 of 20),fsync,20b9981,0.0166,,0.0089,,0,

@@ -67,15 +67,20 @@ status registers' reset path lost from the global routes to the extracted
 wires in one route.
 
 Open (none of these stops sign-off in release 1.0 or in the recorded run of
-20b9981; the first four are new with the lock-path corrections):
+20b9981; the first four are new with the lock-path corrections or their
+runs):
 - The release run of the lock-path corrections, `make signoff` with
-  `--release` from a clean checkout, has not been made. From an empty
-  build folder it should take about 4 hours, since the top's detailed
-  route now takes 1 h 44 min at 14 threads (36 minutes in release 1.0).
-- The top's detailed route needs about three times the router's work of
-  release 1.0 (18 h 33 min of processor time, 9,378 violations after the
-  first pass, a peak of 37.1 GB) for 7.5% more cell area and no overflow
-  at global route; the cause is not traced (runs/make-signoff.rst).
+  `--release` from a clean checkout, has not been made. `signoff --release`
+  on the recorded run's own databases gives SIGNOFF PASS at the top
+  (30 checks, record 20 of 20); the partition's layout is release 1.0's.
+  From an empty build folder the run should take about 4 hours here.
+- The top's detailed route took 1 h 44 min at 14 threads (18 h 33 min of
+  processor time, a peak of 37.1 GB), against 36 minutes in the release
+  1.0 run. The RTL of release 1.0, built on the same flow here, gave the
+  same global route as in that release and a router pass as slow as the
+  new RTL's, so the time does not come from the lock-path corrections
+  (runs/make-signoff.rst); what made the release 1.0 route faster is not
+  known.
 - With every pilot drifting one symbol a frame, LOCK cannot hold: the
   corrected rule judges each frame against the delays of two frames before,
   so the fused peak lies 2 to 3 symbols from the expected position, and the
@@ -179,7 +184,7 @@ RTL of release 1.0.
 | Line and branch coverage | at least 90% | 98.0% and 97.8% (all RTL), 96.0% and 95.2% in the partition | `signoff` coverage |
 | Hand-off | every view with a manifest | all 30 files and the manifest written, commit 20b9981 with the record's runs/signoff.csv (`-dirty`) | `make handoff` |
 | `make signoff` wall time | about 4 h | 2 h 57 min from the top's detailed route on (1 h 44 min at 14 threads), earlier stages from the cache; 2 h 34 min from an empty build folder in the release 1.0 run | `make signoff` |
-| CI time | aim at 20 minutes | 15 min 9 s at the default 8 threads alone (commit c9130ce), 14 min 24 s beside a 4-thread flat timing run (commit 663d80d), 36 min 36 s at the default 8 threads and the lowest priority beside a clean `make signoff` (commit b465c84), 22 min 41 s at 4 threads beside a top sign-off (commit b81e94c), 20 min 7 s beside a top detailed route (commit 4b9a7e2); clean clones with an empty HOME | `.ci/run`, runs/ci-empty-home.rst |
+| CI time | aim at 20 minutes | 15 min 9 s at the default 8 threads alone (commit c9130ce), 14 min 24 s beside a 4-thread flat timing run (commit 663d80d), 36 min 36 s at the default 8 threads and the lowest priority beside a clean `make signoff` (commit b465c84), 22 min 41 s at 4 threads beside a top sign-off (commit b81e94c), 20 min 7 s beside a top detailed route (commit 4b9a7e2), 33 min 38 s at nice 5 beside a 14-thread top detailed route and a `signoff` run (commit 18b3d0b); clean clones with an empty HOME | `.ci/run`, runs/ci-empty-home.rst |
 
 ## Tools
 
