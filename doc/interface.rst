@@ -216,8 +216,8 @@ Field notes:
   ``peak_delay`` as sampled at the frame's ``peak_valid`` and its deskew delay
   in symbols (8 × cycles + lag rotation).
 * ``FREQ_i`` is (``cr_freq_i`` × ``FREQ_SCALE``) >> 8, rounded down, saturated
-  to 16 bits, taken once a frame from ``cr_freq_i`` and ``FREQ_SCALE`` as they
-  stand when the frame's peaks are in.
+  to 16 bits, taken once a frame, for each subcarrier at one cycle within the
+  64 cycles after the frame's peaks are in.
 * Status registers are sampled from the core at the read edge, so all fields
   of one register belong to one cycle.
 
