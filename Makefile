@@ -193,10 +193,11 @@ metric_latency:
 fourstate:
 	scripts/fourstate.sh
 
-# the lock path's directed bench run at the longest correlation length, on a
-# copy of the RTL in which only the package constant differs
+# the bench runs with directed cases of the lock path and of pilot offset
+# changes at the longest correlation length, on a copy of the RTL in which
+# only the package constant differs
 BENCH_LENGTH ?= 24
-BENCH_LENGTH_TESTS ?= lock_rules
+BENCH_LENGTH_TESTS ?= lock_rules aimed
 bench_length:
 	scripts/bench_length.sh $(BENCH_LENGTH) $(BENCH_LENGTH_TESTS)
 

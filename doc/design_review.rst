@@ -4,8 +4,9 @@ Eleuthera-FSYNC design review
 Each row is a fault of the plan, shown by a failing case, with the fix that
 the specification now carries and the test or run that covers it. Rows R1 to
 R15 come from the review of the plan against the requirements, rows S1 to
-S6 from a second review of the corrected plan, and rows S7 to S9 from
-faults of the lock path that were reproduced on the RTL of release 1.0. The
+S6 from a second review of the corrected plan, rows S7 to S9 from
+faults of the lock path that were reproduced on the RTL of release 1.0, and
+row S10 from a fault of the peak positions reproduced on commit abace78. The
 last column names the runs of the top-level testbench (``+test=`` names), the unit benches and the flow
 runs that cover each row, and states which of them are not run yet. Every
 top-level testbench run named here passed in the bench check of both
@@ -313,3 +314,19 @@ all twelve runs and the partition's its eleven.
        the level, and clears the pending restart.
      - ``+test=lock_rules`` (the write placed at the decision and swept
        around it).
+   * - S10
+     - A change of ``PILOT_OFFSET`` while traffic runs moves one frame's
+       peak positions by the change, although the pilots stay in place.
+       The partition's peak detector formed its position with the offset
+       standing at the end of the frame, and the top's peak search with
+       the offset standing at the start of the fused frame, while the
+       winning metric was correlated with the offset of its own slot.
+     - minor
+     - The offset travels with each metric: in the partition beside the
+       correlation from the correlator's pilot register to the running
+       maximum, and at the top through a delay that matches the metric
+       path of the subcarrier with the least deskew. Each position takes
+       the offset of its own peak.
+     - ``+test=aimed`` (its two ``PILOT_OFFSET`` sweeps: the write
+       around the frame's last input slot, and from the start of the
+       frame to before its pilots).

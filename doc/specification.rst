@@ -88,7 +88,9 @@ Peak detector and pilot phase
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The detector keeps, over the metrics of input slots 0 to F-1 of each frame,
-the largest metric, its position, and the four correlation values there. On
+the largest metric, its position, and the four correlation values there.
+The position is formed with the ``PILOT_OFFSET`` that the peak's own
+correlation used, which travels with each metric. On
 equal metrics the earlier slot and then the lower lag wins. After the frame a
 CORDIC turns (C_XI, C_XQ) and (C_YI, C_YQ) into the phases of the two
 polarizations, in 1,024 steps a turn (0 is the positive real axis, and the
@@ -295,7 +297,9 @@ A pipelined adder tree sums the four deskewed metrics of each lag into a
 of each frame and its position, with the earlier slot and lower lag winning
 ties. The compare and update close in one cycle. The position is expressed in
 the partitions' input slots, as for ``peak_position``, and stands for the
-subcarrier with the least deskew.
+subcarrier with the least deskew. It is formed with the ``PILOT_OFFSET`` with
+which the partitions correlated the peak's slot, which the top delays to
+match the metric path.
 
 Metric latency
 ~~~~~~~~~~~~~~

@@ -31,14 +31,16 @@ module fsync_acquisition (
 
   // pilot correlator, cycles 2 to 4
   logic [319:0] correlation;
+  logic [4:0]   correlation_offset;
 
   fsync_correlator u_correlator (
-    .clk         (clk),
-    .levels      (levels),
-    .pilot_x     (pilot_x),
-    .pilot_y     (pilot_y),
-    .pilot_offset(pilot_offset),
-    .correlation (correlation)
+    .clk               (clk),
+    .levels            (levels),
+    .pilot_x           (pilot_x),
+    .pilot_y           (pilot_y),
+    .pilot_offset      (pilot_offset),
+    .correlation       (correlation),
+    .correlation_offset(correlation_offset)
   );
 
   // metric, cycles 5 and 6
@@ -61,18 +63,18 @@ module fsync_acquisition (
 
   // peak detector and pilot phase
   fsync_peak_detector u_peak_detector (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .metric       (metric),
-    .correlation  (correlation),
-    .frame_start  (frame_start),
-    .frame_cycles (frame_cycles),
-    .pilot_offset (pilot_offset),
-    .peak_valid   (peak_valid),
-    .peak_position(peak_position),
-    .peak_metric  (peak_metric),
-    .peak_phase_x (peak_phase_x),
-    .peak_phase_y (peak_phase_y)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .metric            (metric),
+    .correlation       (correlation),
+    .correlation_offset(correlation_offset),
+    .frame_start       (frame_start),
+    .frame_cycles      (frame_cycles),
+    .peak_valid        (peak_valid),
+    .peak_position     (peak_position),
+    .peak_metric       (peak_metric),
+    .peak_phase_x      (peak_phase_x),
+    .peak_phase_y      (peak_phase_y)
   );
 
 endmodule

@@ -4,7 +4,8 @@ module fsync_correlator (
   input  logic [63:0]  pilot_x,
   input  logic [63:0]  pilot_y,
   input  logic [4:0]   pilot_offset,
-  output logic [319:0] correlation
+  output logic [319:0] correlation,
+  output logic [4:0]   correlation_offset
 );
 
   localparam int LENGTH = fsync_pkg::CORR_LENGTH;
@@ -49,6 +50,18 @@ module fsync_correlator (
     pilot_bits[0] <= (2*LENGTH)'(pilot_x >> {pilot_offset, 1'b0});
     pilot_bits[1] <= (2*LENGTH)'(pilot_y >> {pilot_offset, 1'b0});
   end
+
+  // the offset of the pilot symbols that meet the window, taken with them and
+  // carried through the tree's two registers beside the correlation
+  logic [4:0] offset_delay [3];
+
+  always_ff @(posedge clk) begin
+    offset_delay[0] <= pilot_offset;
+    offset_delay[1] <= offset_delay[0];
+    offset_delay[2] <= offset_delay[1];
+  end
+
+  assign correlation_offset = offset_delay[2];
 
   logic [LENGTH-1:0] sign_i [2];
   logic [LENGTH-1:0] sign_q [2];

@@ -3,9 +3,9 @@ module fsync_peak_detector (
   input  logic         rst_n,
   input  logic [63:0]  metric,
   input  logic [319:0] correlation,
+  input  logic [4:0]   correlation_offset,
   input  logic         frame_start,
   input  logic [9:0]   frame_cycles,
-  input  logic [4:0]   pilot_offset,
   output logic         peak_valid,
   output logic [11:0]  peak_position,
   output logic [7:0]   peak_metric,
@@ -15,9 +15,10 @@ module fsync_peak_detector (
 
   localparam int LENGTH = fsync_pkg::CORR_LENGTH;
 
-  // frame start and correlations, aligned with the metric
+  // frame start, correlations and their pilot offset, aligned with the metric
   logic [5:0] start_delay;
   logic [319:0] correlation_delay [2];
+  logic [4:0] offset_delay [2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -30,6 +31,8 @@ module fsync_peak_detector (
   always_ff @(posedge clk) begin
     correlation_delay[0] <= correlation;
     correlation_delay[1] <= correlation_delay[0];
+    offset_delay[0] <= correlation_offset;
+    offset_delay[1] <= offset_delay[0];
   end
 
   // frame slot of the metric
@@ -104,6 +107,7 @@ module fsync_peak_detector (
   logic candidate_last;
   logic [7:0] candidate_metric;
   logic [11:0] candidate_index;
+  logic [4:0] candidate_offset;
   logic [39:0] candidate_correlation;
 
   always_ff @(posedge clk) begin
@@ -119,12 +123,14 @@ module fsync_peak_detector (
     candidate_last <= last;
     candidate_metric <= winner_metric;
     candidate_index <= {current_slot, winner_lag};
+    candidate_offset <= offset_delay[1];
     candidate_correlation <= winner_correlation;
   end
 
   // running maximum, earlier slot on ties
   logic [7:0] best_metric;
   logic [11:0] best_index;
+  logic [4:0] best_offset;
   logic [39:0] best_correlation;
   logic update;
 
@@ -134,6 +140,7 @@ module fsync_peak_detector (
     if (update) begin
       best_metric <= candidate_metric;
       best_index <= candidate_index;
+      best_offset <= candidate_offset;
       best_correlation <= candidate_correlation;
     end
   end
@@ -169,10 +176,11 @@ module fsync_peak_detector (
   end
 
   // position of pilot symbol 0, LENGTH - 1 + PILOT_OFFSET symbols before the
-  // newest symbol of the lag; N = 4096 reads as 0 in 12 bits, which is exact
+  // newest symbol of the lag, with the offset that the peak's correlation
+  // used; N = 4096 reads as 0 in 12 bits, which is exact
   logic signed [12:0] difference;
 
-  assign difference = signed'({1'b0, best_index}) - 13'(LENGTH - 1) - 13'(pilot_offset);
+  assign difference = signed'({1'b0, best_index}) - 13'(LENGTH - 1) - 13'(best_offset);
 
   always_ff @(posedge clk) begin
     if (load) begin

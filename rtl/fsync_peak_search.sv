@@ -28,7 +28,8 @@ module fsync_peak_search
   logic [SLOT_BITS-1:0]       word_slot;
   logic [FUSED_BITS-1:0]      best_value;
   logic [POSITION_BITS-1:0]   best_index;
-  logic [5:0]                 best_offset;
+  logic [4:0]                 word_offset;
+  logic [4:0]                 best_offset;
   logic                       active;
   logic                       frame_done;
   logic [FUSED_BITS-1:0]      frame_value;
@@ -69,17 +70,31 @@ module fsync_peak_search
     end
   end
 
+  // The pilot offset with which the partitions correlated the slot of the
+  // word. A partition's control register samples pilot_offset one cycle
+  // after the slot's input word, METRIC_LATENCY - 1 cycles before the fused
+  // metric, and its correlator uses it from the next edge; the maximum of the
+  // lags adds three registers. The subcarrier with the least deskew, whose
+  // slots the position counts, adds no delay.
+  localparam int OffsetStages = METRIC_LATENCY + 3;
+
+  logic [4:0] offset_delay [OffsetStages];
+
+  always_ff @(posedge clk) begin
+    offset_delay[0] <= pilot_offset;
+    for (int stage = 1; stage < OffsetStages; stage++) begin
+      offset_delay[stage] <= offset_delay[stage-1];
+    end
+  end
+
+  assign word_offset = offset_delay[OffsetStages-1];
+
   // running maximum, closed in one cycle: a later word must be strictly larger
   always_ff @(posedge clk) begin
     if (word_start || word_value > best_value) begin
       best_value <= word_value;
       best_index <= {word_slot, word_lag};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (word_start) begin
-      best_offset <= 6'(PositionOffset) + pilot_offset;
+      best_offset <= word_offset;
     end
   end
 
@@ -103,7 +118,7 @@ module fsync_peak_search
   always_ff @(posedge clk) begin
     if (word_start) begin
       frame_value <= best_value;
-      frame_position <= {2'b00, best_index} - {8'b0, best_offset};
+      frame_position <= {2'b00, best_index} - (POSITION_BITS+2)'(PositionOffset) - {9'b0, best_offset};
     end
   end
 

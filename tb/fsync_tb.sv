@@ -2717,6 +2717,74 @@ module fsync_tb;
     if (which == "all" || which == "3") lock_rules_enable();
   endtask
 
+  // The pilots stay where they are while PILOT_OFFSET changes, so every peak must stand for the position that its
+  // own correlation gives, whatever the offset is when the frame ends. The write takes effect at an AXI edge a set
+  // number of cycles from the edge that samples input slot edge_slot of a frame, for each of the cycles in
+  // first_cycle to last_cycle that an AXI edge meets; PEAK_i and FUSED of that frame and of the next one must read
+  // the pilots' positions, FUSED at the subcarrier with the least deskew.
+  task automatic pilot_offset_sweep(input string what, input int edge_slot, input int first_cycle, input int last_cycle);
+    logic [31:0] value;
+    logic [31:0] peak [4];
+    int largest;
+    int written [2];
+    int old_offset;
+    int new_offset;
+    int writes;
+    int slot;
+    int expected;
+    int late;
+    int metrics;
+    longint frame;
+    longint target;
+
+    largest = 32 - CORR_LENGTH;
+    written = '{7, (largest < 19) ? largest : 19};
+    restart_core('{290, 298, 307, 315}, 15, 4, 64, 32'h00030E03, 1'b0);
+    frame_origin = 0;
+    wait_cycles(6 * frame_cycles);
+    writes = 0;
+    for (int cycle = first_cycle; cycle <= last_cycle; cycle++) begin
+      frame = input_frame() + 2;
+      target = frame_origin + frame * frame_cycles + edge_slot + 4 + cycle;
+      if ((target - axi_tick_q) % 2 != 0) continue;
+      old_offset = pilot_offset;
+      new_offset = (old_offset == 0) ? written[(writes / 2) % 2] : 0;
+      access_at(target, ADDR_PILOT_OFFSET, 32'(new_offset), 4'hF, ADDR_PILOT_OFFSET, value);
+      pilot_offset = new_offset;
+      writes++;
+      for (longint k = frame; k <= frame + 1; k++) begin
+        wait_input_slot(frame_origin + (k + 1) * frame_cycles + 48);
+        metrics = 0;
+        for (int i = 0; i < 4; i++) begin
+          read_register(peak_address(i), peak[i]);
+          metrics += int'(peak[i][23:16]);
+          slot = occurrence_in_frame(i, k);
+          if (slot < 0) begin
+            fail($sformatf("%s: no pilot of subcarrier %0d in frame %0d", what, i, k));
+            continue;
+          end
+          expected = stream_position(occurrences[i][slot].abs_index);
+          if (int'(peak[i][11:0]) != expected)
+            fail($sformatf("%s: PILOT_OFFSET %0d to %0d at %0d cycles from the edge that samples slot %0d of frame %0d: PEAK_%0d of frame %0d reads %0d at %0d, its pilot is at %0d",
+                           what, old_offset, new_offset, cycle, edge_slot, frame, i, k, peak[i][23:16], peak[i][11:0],
+                           expected));
+        end
+        read_register(ADDR_FUSED, value);
+        late = latest_subcarrier();
+        slot = occurrence_in_frame(late, k);
+        if (slot < 0) continue;
+        expected = stream_position(occurrences[late][slot].abs_index);
+        if (int'(value[11:0]) != expected || int'(value[25:16]) != metrics)
+          fail($sformatf("%s: PILOT_OFFSET %0d to %0d at %0d cycles from the edge that samples slot %0d of frame %0d: FUSED of frame %0d reads %0d at %0d, expected the sum %0d of the peaks at %0d, subcarrier %0d's pilot",
+                         what, old_offset, new_offset, cycle, edge_slot, frame, k, value[25:16], value[11:0], metrics,
+                         expected, late));
+      end
+      $display("%t: %s: PILOT_OFFSET %0d to %0d at %0d cycles from the edge that samples slot %0d of frame %0d",
+               $realtime, what, old_offset, new_offset, cycle, edge_slot, frame);
+    end
+    if (writes < 5) fail($sformatf("%s: only %0d writes met an AXI edge", what, writes));
+  endtask
+
   task automatic test_invalid();
     longint frame_start;
     longint pilot;
@@ -2858,6 +2926,7 @@ module fsync_tb;
     bit found;
     int hunts;
     longint state_edge;
+    string sweep;
 
     // QUANT_SHIFT 4 keeps the pilots below the fused threshold, and the aimed write raises them
     wait_frames(3);
@@ -2972,6 +3041,12 @@ module fsync_tb;
     for (int i = 0; i < 4; i++) expect_slips(i, 0, 0, "aimed accesses");
 
     change_frame_length(160);
+
+    // PILOT_OFFSET written after every pilot metric of a frame, around the edge that samples its last input slot,
+    // and after the fused frame has started but before the pilots (+offset_sweep=end or start runs one alone)
+    if (!$value$plusargs("offset_sweep=%s", sweep)) sweep = "both";
+    if (sweep != "start") pilot_offset_sweep("aimed PILOT_OFFSET, end of frame", frame_cycles - 1, -9, 9);
+    if (sweep != "end") pilot_offset_sweep("aimed PILOT_OFFSET, start of frame", 0, 2, 38);
   endtask
 
   // A write of FRAME_CYCLES while locked restarts the lock at the next frame boundary. Where the first frame of
