@@ -4,8 +4,9 @@ module peak_tb;
   import fsync_pkg::*;
 
   localparam int Frame = 128;
-  localparam int Frames = 14;
+  localparam int Frames = 16;
   localparam int Slots = Frame * Frames;
+  localparam int OffsetLead = 12;
 
   logic                                          clk = 1'b0;
   logic                                          rst_n = 1'b0;
@@ -106,7 +107,7 @@ module peak_tb;
       end
     end
     for (int frame_index = 0; frame_index < Frames; frame_index++) begin
-      offsets[frame_index] = frame_index < 9 ? 0 : 32 - CORR_LENGTH;
+      offsets[frame_index] = (frame_index < 9 || frame_index == 14) ? 0 : 32 - CORR_LENGTH;
     end
 
     // ordinary peak, peak whose position wraps below zero, the last and first symbols of a frame
@@ -133,6 +134,10 @@ module peak_tb;
     plant(12, Frame - 1, 4, 255);
     plant(13, 60, 0, 90);
 
+    // the offset changes at the frame boundary, between peaks on the last and the first slot
+    plant(14, Frame - 1, 7, 255);
+    plant(15, 0, 0, 255);
+
     repeat (3) @(posedge clk);
     #0.2 rst_n = 1'b1;
     for (slot = 0; slot < Slots + 40; slot++) begin
@@ -146,8 +151,10 @@ module peak_tb;
         end
       end
       search_start = slot >= 2 && (slot - 2) % Frame == 0;
-      if (search_start && (slot - 2) / Frame < Frames) begin
-        pilot_offset = 5'(offsets[(slot - 2) / Frame]);
+      // the offset with which the partitions correlated a slot reaches the
+      // peak search 12 cycles before the slot's metrics reach the fusion
+      if ((slot + OffsetLead) % Frame == 0 && (slot + OffsetLead) / Frame < Frames) begin
+        pilot_offset = 5'(offsets[(slot + OffsetLead) / Frame]);
       end
     end
     wait (case_finished);
