@@ -75,6 +75,39 @@ The failures on abace78 come from its binary with this bench, one sweep at
 a time (the whole run stops at 40 errors in the first sweep). On the fixed
 RTL the ``aimed`` run takes 6.9 s at length 12 and 6.8 s at 24.
 
+At length 24 every other run passes on the fixed RTL except ``resets``,
+which fails there on the earlier RTL too (``PEAK 00ff06ac, expected
+position 1924 metric 255``, the metric saturated after the AXI reset
+returns ``METRIC_SHIFT`` to 8); ``aimed`` takes 14 s there when all runs go
+one after another.
+
+The top unit bench of the peak search (``tests/unit/top/peak_tb.sv``) now
+gives each frame's offset 12 cycles ahead of the frame's first metrics at
+the fusion, as the partitions do, and puts peaks on the last slot before an
+offset change and the first slot after it. With the top's delay of 16 or
+18 registers in place of 17 it fails (frames 14 and 15), and with 17 it
+passes; ``tests/unit/run_all.sh`` passes.
+
+Function checks
+---------------
+
+``make function_fsync`` and ``make function_fsync_subcarrier``
+(``signoff run ... --only lock,design,bench,mutants,coverage``, 2 jobs) on
+the working tree of commit e4e8e73, beside the partition's flow:
+
+- ``fsync``: all 12 bench runs pass (32.2 s of simulation together, under
+  the command's 40 s); mutants 26 of 30 (86.7%) and 17 of 20 in control
+  logic (85%), survivors 7, 12, 14 and 28, and 98, 101 and 104 in control;
+  lines 98.1%, branches 97.8%.
+- ``fsync_subcarrier``: the 11 runs of the partition's list pass; mutants
+  27 of 30 (90%) and 14 of 20 in control logic (70%), survivors 16, 22 and
+  28, and 92, 94, 97, 102, 104 and 109 in control; lines 96.1%, branches
+  95.2%. The draw follows the RTL's text, so the drawn mutants differ from
+  release 1.0's. Survivors 94 and 97 change when the partition's
+  ``peak_position`` register loads (every cycle, or at every cycle but
+  ``peak_valid``); its value at ``peak_valid`` is the same, and the top
+  reads it only there, so no run at the top's ports can tell them apart.
+
 What was not run
 ----------------
 
