@@ -18,7 +18,11 @@ only, since it runs the top's lock path: it passed in the bench check of
 the top's ``signoff`` function run on commit 8fe401a, and at correlation
 length 24 in ``make bench_length`` (runs/lock-path.rst). In the recorded
 run of commit 20b9981 (runs/make-signoff.rst) the top's bench check passed
-all twelve runs and the partition's its eleven.
+all twelve runs and the partition's its eleven. The sweeps of row S10 are
+part of the run ``aimed``, which passed in both levels' ``signoff``
+function runs on commit e4e8e73 and at correlation length 24
+(runs/pilot-offset.rst), and in the partition's bench check of the stopped
+run of commit ddd5830; no ``make signoff`` of that commit has passed.
 
 .. list-table::
    :header-rows: 1

@@ -792,12 +792,14 @@ wider at the planned height, and the die with it.
 RTL freeze and the fixed outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The RTL is frozen at commit 86883b4, the last commit that changes ``rtl/``.
-The physical runs of this pass call for no further RTL change: the misses
-that they list are in the clock trees, the repair and the port budgets, not
-in the logic. The outline below is computed by the floorplan scripts from the
-netlist that this RTL synthesizes, at 56% partition utilization by the
-definition above, and it stays fixed from here on.
+The RTL was frozen at commit 86883b4. The outline below was computed by the
+floorplan scripts from the netlist that this RTL synthesizes, at 56%
+partition utilization by the definition above, and it stays fixed: for a
+later netlist the partition's floorplan takes the frozen core width instead
+of sizing it, and the floorplan check holds that netlist's utilization
+within half a point of 56%. The corrections after the freeze (review table,
+rows S7 to S10) change the top's control logic and, in row S10, add 35
+register bits to the partition.
 
 Against the estimate, the macro channel is 7.992 um (the routing grid's
 nearest step to 8 um, for the nets that leave the channel at its north end),

@@ -51,12 +51,16 @@ before_clock_tree
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable {*}$clustering -balance_levels {*}$clock_tree_options
 
-# each memory onto the leaf net whose driver lies nearest its clock pin
+# Each memory onto the leaf net whose driver lies nearest its clock pin,
+# one memory clock pin a leaf: a pin loads its leaf as much as about 50
+# registers, and two on one leaf gave a 64 ps edge at TT.
+set memory_leaves {}
 proc nearest_leaf_net {root_net x y} {
   set best {}
   set best_distance inf
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
+    if {[$net getName] in $::memory_leaves} continue
     set driver NULL
     set registers 0
     foreach iterm [$net getITerms] {
@@ -115,6 +119,7 @@ foreach {pin net} $memory_clocks {
     error "no register leaf net of [$net getName] for $name"
   }
   $pin connect $leaf
+  lappend memory_leaves [$leaf getName]
   puts "memory clock $name on [$leaf getName]"
 }
 

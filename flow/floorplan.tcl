@@ -36,7 +36,12 @@ set pairs [expr {[llength $macros] / 2}]
 set macro_area [expr {[llength $macros] * $macro_width * $macro_height}]
 set channel_area [expr {$pairs * $macro_channel * $macro_height}]
 set free_area [expr {$cell_area / $utilization}]
-set core_width [expr {ceil(($free_area + $macro_area + $channel_area) / $core_height / $site_width) * $site_width}]
+if {[info exists frozen_core_width]} {
+  # the outline fixed at RTL freeze holds for later netlists
+  set core_width $frozen_core_width
+} else {
+  set core_width [expr {ceil(($free_area + $macro_area + $channel_area) / $core_height / $site_width) * $site_width}]
+}
 
 set core_left $core_margin
 set core_bottom $core_margin

@@ -13,6 +13,10 @@ set scan_chain_limit 700
 # floorplan
 set utilization 0.56
 set core_height 96.12
+# The core width that the frozen netlist gave at 56% (specification, RTL
+# freeze and the fixed outline); later netlists keep it, and the floorplan
+# check holds their utilization within half a point of the plan's.
+set frozen_core_width 199.422
 set east_width 12.096
 set macro_channel 7.992
 set macro_halo_x 0.216

@@ -5,6 +5,64 @@ The release run, ``make signoff`` with ``--release`` from a clean clone of
 commit 32d7667, is recorded in runs/release-1.0.rst; it rebuilt the run of
 commit 99db9c7 below layout for layout and figure for figure.
 
+Stopped run of commit ddd5830
+-----------------------------
+
+``make signoff THREADS=8 TOP_ROUTE_THREADS=14 SIGNOFF_ARGS=--record`` started
+at 07:36:14 on 2026-12-25 on a fresh clone of commit ddd5830 (the lock-path
+corrections and the pilot-offset fix, runs/pilot-offset.rst) with an empty
+HOME, its build folder a link to the cache, where the partition had just been
+built from synthesis to its views from the same inputs (05:14 to 07:36, at 8
+threads; its detailed route once stopped by the kernel's out-of-memory killer
+while four Verilator builds ran beside it, and resumed from global route).
+The top was built from synthesis beside the partition's items::
+
+   pass check_floorplan_final (83 s)
+   pass metric_latency (548 s)
+   pass fourstate (639 s)
+   pass power_sustained_fsync_subcarrier (978 s), SIGNOFF PARTIAL
+   pass bench_length (1043 s)
+   FAIL signoff_fsync_subcarrier (3690 s), SIGNOFF FAIL
+
+The partition's ``signoff`` failed two checks and passed the other 26::
+
+   FAIL  clocks       8 of 10 items passed
+           fail slew/func/TT: 64.052 ps (at most 60), lane_select[1]$_DFF_P_/CLK; 12 of 5990 pins over
+           fail slew/shift/TT: 64.052 ps (at most 60), lane_select[1]$_DFF_P_/CLK; 12 of 5990 pins over
+   FAIL  goals        1 of 2 items passed
+           fail die_area_um2/max: 20480 (at most 20465)
+
+Its other figures: setup +8.5 ps at SS, hold +3.7 ps at FF, 43.14 mW and
+0.520% of drop (VSS) on the virus, 40.57 mW and 0.371% sustained, no
+router violation, mutants 90% and 70%, 50,621 synthesized and 53,744 placed
+cells (5,990 registers). ``bench_length`` ran ``lock_rules`` and ``aimed``
+at correlation length 24 and passed.
+
+Causes:
+
+- The floorplan sized the partition's core from the synthesized cell area
+  at 56%, so the 35 register bits of the pilot-offset fix widened it from
+  199.422 to 199.584 um, and the outline from 20,463.8 to 20,480 um²
+  (the top's die followed, to 214.272 um wide). The outline is fixed at
+  RTL freeze (specification, RTL freeze and the fixed outline); the flow
+  had only ever sized it for the frozen netlist, and the lock-path
+  corrections left the partition's netlist unchanged.
+- The clock tree hangs each memory's clock pin on the leaf net whose
+  driver lies nearest it. The new placement put one leaf's driver nearest to
+  the clock pins of ``u_ram_2`` and ``u_ram_3``, so one
+  ``BUFx8`` drove 12 registers and two memory clock pins of 25 fF each,
+  57 fF in all, with a 64 ps edge at TT.
+
+Fixes, in the commit after this record: the partition's floorplan takes the
+frozen core width (``frozen_core_width`` in ``flow/fsync_subcarrier.tcl``),
+which puts the new netlist at 56.06% by the plan's definition, and the
+clock tree stage hangs one memory clock pin on a leaf at most. The top's
+global route (08:05 to 08:26, on the widened partition) had given setup
++70.1 ps and hold +20.0 ps, 25,057 cells and 3,737.4 um² of cell area, with
+no overflow. The run was stopped at 08:47 in the top's detailed route,
+which could no longer lead to a record, and the partition was rebuilt from
+synthesis with both fixes.
+
 Run of commit 20b9981
 ---------------------
 

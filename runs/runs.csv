@@ -133,3 +133,7 @@ signoff --record (SIGNOFF PASS, 28 checks; figures equal to release 1.0),fsync_s
 signoff --record (SIGNOFF PASS, 29 checks; every project check of make signoff passes),fsync,20b9981,0.0166,,0.0089,,0,3937.6
 global_route (RTL of release 1.0 on the flow of 20b9981; router time control),fsync,20b9981+,0.0759,0.000,0.0200,0,,3652.7
 signoff --release on the recorded databases (SIGNOFF PASS, 30 checks, record 20 of 20),fsync,20b9981,0.0166,,0.0089,,0,
+global_route (pilot-offset fix; outline sized from the netlist),fsync_subcarrier,e4e8e73,0.0039,0.000,0.0121,0,,7253.3
+eco (pilot-offset fix; outline sized from the netlist),fsync_subcarrier,e4e8e73,0.0105,0.000,0.0044,,,7261.6
+signoff --record (SIGNOFF FAIL: die area 20480 over 20465; clock edge 64.1 ps at TT over 60),fsync_subcarrier,ddd5830,0.0085,,0.0037,,0,7261.6
+global_route (record run, on the widened partition; stopped in the detailed route),fsync,ddd5830,0.0701,0.000,0.0200,0,,3737.4
