@@ -134,3 +134,12 @@ passed in 33 min 38 s (2,018 s), run as ``env -i PATH=... HOME=<empty>
 nice -n 5 .ci/run`` at the Makefile's default threads, from 02:20 on
 2026-12-25 beside the end of a ``signoff --release`` run (7 jobs) and a
 14-thread detailed route of the top.
+
+A fresh clone of commit bcc96ab (the pilot-offset fix, the frozen outline
+and one memory clock pin a leaf) passed in 42 min 19 s (2,539 s), run as
+``env -i PATH=... HOME=<empty> FLOW_HOME=/opt/orfs/flow
+PYTHON_EXE=/opt/eda/bin/python3 nice -n 5 .ci/run`` at the Makefile's
+default threads, from 08:48 on 2026-12-25 beside an 8-thread build of the
+partition. Its floorplan check read 56.1% utilization on the frozen
+outline, and the top's and the partition's bench, mutant and coverage
+checks passed.

@@ -63,6 +63,16 @@ no overflow. The run was stopped at 08:47 in the top's detailed route,
 which could no longer lead to a record, and the partition was rebuilt from
 synthesis with both fixes.
 
+The rebuild (``make views build/fsync_subcarrier/final.gds THREADS=8``
+from 08:48, with the fixes of commit bcc96ab, beside a CI run to 09:31)
+sized the core at 199.422 × 96.120 um, 56.1% by the plan's definition;
+the four memory clock pins went to four leaves, at about 33 ps of edge at
+TT on the placement estimate; the global route had no overflow, setup
++0.5 ps and hold -6.3 ps; and the detailed route ended at 10:20 with no
+violation and no antenna violation (12,933, 1,855, 1,207, 44, 3, 1, 1 and
+0 violations by pass). The repair stage on the routed wires, the views and
+the top were not run to the end.
+
 Run of commit 20b9981
 ---------------------
 

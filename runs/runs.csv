@@ -137,3 +137,5 @@ global_route (pilot-offset fix; outline sized from the netlist),fsync_subcarrier
 eco (pilot-offset fix; outline sized from the netlist),fsync_subcarrier,e4e8e73,0.0105,0.000,0.0044,,,7261.6
 signoff --record (SIGNOFF FAIL: die area 20480 over 20465; clock edge 64.1 ps at TT over 60),fsync_subcarrier,ddd5830,0.0085,,0.0037,,0,7261.6
 global_route (record run, on the widened partition; stopped in the detailed route),fsync,ddd5830,0.0701,0.000,0.0200,0,,3737.4
+global_route (frozen outline; one memory clock pin a leaf),fsync_subcarrier,bcc96ab,0.0005,0.000,-0.0063,0,,7263.0
+route (frozen outline; 8 threads; no violation; repair stage not reached),fsync_subcarrier,bcc96ab,,,,0,0,

@@ -31,26 +31,34 @@ hold +11.4 ps, no router violation and 1.707%/1.754% of drop against its
 worst against 3%. The outline is fixed (partition 203.742 × 100.440 um, die
 214.110 × 474.930 um).
 
-**The lock-path corrections are on main, signed off in a recorded run, and
-not released yet.** Commit 8fe401a mends three faults of the top's
+**On main and not released: the lock-path corrections and the pilot-offset
+fix, to be laid out and released together.** Commit 8fe401a mends three faults of the top's
 estimator and lock state machine that release 1.0 carries
 (runs/lock-path.rst, review table rows S7 to S9): the change to LOCK could
 take deskews that did not put pilot symbol 0 in lane 0, LOCK judged a frame
 against newer delays than those of its deskews, and a CONTROL write that
-set `ENABLE` reached the decision a cycle before its restart. The bench's
-new run `lock_rules` fails on the RTL of release 1.0 and passes on 8fe401a
-at correlation lengths 12 and 24. `make signoff THREADS=8
+set `ENABLE` reached the decision a cycle before its restart. Commit
+e4e8e73 makes every peak position take the `PILOT_OFFSET` of its own
+correlation, in the partition and at the top (runs/pilot-offset.rst, row
+S10); a change of the offset had moved one frame's `PEAK_i` or `FUSED`
+by the change. The bench's run `lock_rules` and the `PILOT_OFFSET` sweeps
+of its run `aimed` fail on the RTL before each fix and pass after it, at
+correlation lengths 12 and 24. `make signoff THREADS=8
 TOP_ROUTE_THREADS=14 SIGNOFF_ARGS=--record` from a clean clone of commit
-20b9981 (the RTL, flow and bench of 8fe401a) with an empty HOME gave
-SIGNOFF PASS at `fsync_subcarrier` (28 checks) and at `fsync` (29 checks)
-and passed every project check of `make signoff`, in 2 h 57 min from the
-top's detailed route on, the earlier stages taken from the build cache of
-the same inputs (runs/make-signoff.rst). The partition's layout and figures
-are release 1.0's; the top has setup +16.6 ps at SS, hold +8.9 ps at FF,
-no router violation, 1.707%/1.754% of drop against its 1.8% share, and
-25,942 placed cells. runs/signoff.csv is that run's record. The release
-run of these corrections, `make signoff` with `--release` from a clean
-checkout, has not been made.
+ddd5830 stopped at the partition: its `signoff` failed on the outline,
+which the floorplan had widened to 20,480 um² for the 35 added register
+bits, and on a 64 ps clock edge at TT where two memory clock pins shared
+one leaf (runs/make-signoff.rst, "Stopped run of commit ddd5830"). The flow
+now keeps the outline frozen at RTL freeze and hangs one memory clock pin
+on a leaf at most. The partition's rebuild with both
+fixes (build from 08:48 on 2026-12-25) gave a core of 199.422 × 96.120 um at 56.1%, each memory clock
+pin on a leaf of its own, and a global route without overflow at setup
++0.5 ps and hold -6.3 ps, for the repair on the routed wires to take up;
+its detailed route ended with no violation and no antenna violation. The
+repair stage, the views and the top were not run to the end on it. No
+`make signoff` of main has passed, and the release run has not been made.
+The interface manual's note on `FREQ_i` now says when each subcarrier
+takes `cr_freq_i` and `FREQ_SCALE` (commit 78c5537, documents only).
 
 The top's classes were fixed in the stages that made them
 (runs/top-closure.rst): an M7 band at the partitions' east and west edges
@@ -66,14 +74,16 @@ repaired at global route to a 70 ps margin, which covers the 66 ps that the
 status registers' reset path lost from the global routes to the extracted
 wires in one route.
 
-Open (none of these stops sign-off in release 1.0 or in the recorded run of
-20b9981; the first four are new with the lock-path corrections or their
-runs):
-- The release run of the lock-path corrections, `make signoff` with
-  `--release` from a clean checkout, has not been made. `signoff --release`
-  on the recorded run's own databases gives SIGNOFF PASS at the top
-  (30 checks, record 20 of 20); the partition's layout is release 1.0's.
-  From an empty build folder the run should take about 4 hours here.
+Open (none of these but the first stops sign-off in release 1.0 or in the
+recorded run of 20b9981; the first five are new with the corrections after
+release 1.0 or their runs):
+- Main is not signed off. No `make signoff` of the pilot-offset fix has
+  passed: its record run stopped on the partition's outline and one clock
+  edge, which the flow now holds and mends, and the record and release runs
+  with those fixes are still to be made (about 4 and 5 hours here). The
+  recorded run of 20b9981 signs off the lock-path corrections alone, and
+  `signoff --release` on its databases gives SIGNOFF PASS at the top
+  (30 checks, record 20 of 20).
 - The top's detailed route took 1 h 44 min at 14 threads (18 h 33 min of
   processor time, a peak of 37.1 GB), against 36 minutes in the release
   1.0 run. The RTL of release 1.0, built on the same flow here, gave the
@@ -88,12 +98,12 @@ runs):
   `lock_rules`, drift part). A slower drift, such as the bench's `drift`
   run, keeps the lock.
 - The bench's `resets` run fails at correlation length 24 on the RTL of
-  release 1.0 and on 8fe401a alike (`PEAK 00ff06ac, expected position 1924
-  metric 255`, after the AXI reset returns `METRIC_SHIFT` to 8, where the
-  metric saturates at that length); `make bench_length` runs only
-  `lock_rules` at 24, and the other ten runs pass there. The bench's fused
-  check judges positions stable from the pilots' places alone, not from
-  whether their words were valid.
+  release 1.0, on 8fe401a and on e4e8e73 alike (`PEAK 00ff06ac, expected
+  position 1924 metric 255`, after the AXI reset returns `METRIC_SHIFT` to
+  8, where the metric saturates at that length); `make bench_length` runs
+  `lock_rules` and `aimed` at 24, and on e4e8e73 the other nine runs pass
+  there too. The bench's fused check judges positions stable from the
+  pilots' places alone, not from whether their words were valid.
 - The partition's timing models are optimistic against flat timing at the
   partition pins, up to 108.4 ps of setup (`u_subcarrier_3/ctrl_pilot_y[26]`)
   and 60.1 ps of hold (`u_subcarrier_2/peak_valid`) at SS in the recorded
@@ -127,8 +137,10 @@ runs):
   an update, a stuck low bit of the phase adder, an inverted deskew RAM write
   clock (writes half a cycle early, read 1 to 63 cycles later), the count of
   a failed CONFIRM frame (4 in place of 0, which HUNT never reads), the
-  estimator's wait counter, a prediction off by a whole frame, and partition
-  inputs that the top never drives to those values. The run `guard` is not
+  estimator's wait counter, a prediction off by a whole frame, partition
+  inputs that the top never drives to those values, and the cycles at which
+  the partition's `peak_position` register loads, which the top reads only
+  at `peak_valid` (runs/pilot-offset.rst). The run `guard` is not
   listed, for its 24 s.
 
 The IR maps of the power virus at the whole block, from the recorded run
@@ -139,8 +151,9 @@ of 20b9981 (`scripts/ir_maps.py`, `make ir_maps`; all twelve maps are in doc/ima
 
 ## Targets and results
 
-Figures come from the recorded run of the lock-path corrections, `make
-signoff` with `--record` from a clean clone of commit 20b9981
+Figures come from the recorded run of the lock-path corrections, before
+the pilot-offset fix, `make signoff` with `--record` from a clean clone of
+commit 20b9981
 (runs/make-signoff.rst, 8 threads, the top's detailed route at 14), and
 its `signoff` runs, the power virus in `build/signoff/<level>` and the
 sustained workload in `build/signoff/power_sustained_<level>`, unless a
@@ -184,7 +197,7 @@ RTL of release 1.0.
 | Line and branch coverage | at least 90% | 98.0% and 97.8% (all RTL), 96.0% and 95.2% in the partition | `signoff` coverage |
 | Hand-off | every view with a manifest | all 30 files and the manifest written, commit 20b9981 with the record's runs/signoff.csv (`-dirty`) | `make handoff` |
 | `make signoff` wall time | about 4 h | 2 h 57 min from the top's detailed route on (1 h 44 min at 14 threads), earlier stages from the cache; 2 h 34 min from an empty build folder in the release 1.0 run | `make signoff` |
-| CI time | aim at 20 minutes | 15 min 9 s at the default 8 threads alone (commit c9130ce), 14 min 24 s beside a 4-thread flat timing run (commit 663d80d), 36 min 36 s at the default 8 threads and the lowest priority beside a clean `make signoff` (commit b465c84), 22 min 41 s at 4 threads beside a top sign-off (commit b81e94c), 20 min 7 s beside a top detailed route (commit 4b9a7e2), 33 min 38 s at nice 5 beside a 14-thread top detailed route and a `signoff` run (commit 18b3d0b); clean clones with an empty HOME | `.ci/run`, runs/ci-empty-home.rst |
+| CI time | aim at 20 minutes | 15 min 9 s at the default 8 threads alone (commit c9130ce), 14 min 24 s beside a 4-thread flat timing run (commit 663d80d), 36 min 36 s at the default 8 threads and the lowest priority beside a clean `make signoff` (commit b465c84), 22 min 41 s at 4 threads beside a top sign-off (commit b81e94c), 20 min 7 s beside a top detailed route (commit 4b9a7e2), 33 min 38 s at nice 5 beside a 14-thread top detailed route and a `signoff` run (commit 18b3d0b), 42 min 19 s at nice 5 beside an 8-thread partition build (commit bcc96ab); clean clones with an empty HOME | `.ci/run`, runs/ci-empty-home.rst |
 
 ## Tools
 
@@ -216,7 +229,7 @@ Nothing of the kit is copied into the repository; run-time copies go under
 | `scripts/wire_coupling.py build/fsync/final.def build/fsync/final.spef` | extracted against estimated wire capacitance of the routed nets, by the long wires beside them |
 | `make metric_latency` | pilot metric latency, from the partition's input port to the fused metric |
 | `tests/unit/run_all.sh` | unit benches of the acquisition path, the partition and the top |
-| `make bench_length` | the bench's `lock_rules` run at correlation length 24 (`BENCH_LENGTH`, `BENCH_LENGTH_TESTS`), on a copy of the RTL in which only the package constant differs; an item of `make signoff` |
+| `make bench_length` | the bench's `lock_rules` and `aimed` runs at correlation length 24 (`BENCH_LENGTH`, `BENCH_LENGTH_TESTS`), on a copy of the RTL in which only the package constant differs; an item of `make signoff` |
 | `make fourstate` | four-state run in Icarus (`scripts/fourstate.sh`): no control output unknown after reset; an item of `make signoff` |
 | `python3 tests/model/run_all.py` | self-tests of the reference model in `model/` |
 
