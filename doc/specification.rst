@@ -437,15 +437,19 @@ script, is the judge of both.
 The partition's tree is built from SLVT buffers on M4 to M6, its sinks
 clustered in groups of at most 12 within 20 um, with a repeater every 40 um
 of tree wire, and each clock gate is the kit's SLVT ``ICGx2``, whose shorter
-branch leaves the enable paths more time than the smallest gate. Wire delay
+branch leaves the enable paths more time than the smallest gate. A branch
+buffer that falls on a memory is moved by the legalizer to the channel
+beside it, at most 17 um away. The tree builder's own obstruction handling
+is not used, because it moves such a buffer back along its branch, up to
+125 um from its sinks. Wire delay
 shrinks less from SS to FF than cell delay, so a register at the end of a
 long leaf wire is early against the mean at SS and late at FF, and a port
 register there narrows its port's window at both corners. Every register
 farther than 30 um from its clock buffer therefore gets a buffer of its own
 beside it after the tree is built. The four buffer memories are taken off the
 clock while the tree is built and are then each hung on the register leaf
-net whose buffer lies nearest their clock pin, so that they are clocked with
-the registers and not ahead of them. A strong buffer at the clock pin drives
+net whose buffer lies nearest their clock pin, one memory a leaf, so that
+they are clocked with the registers and not ahead of them. A strong buffer at the clock pin drives
 the run to the roots of the tree, and the partition's flow writes the mean
 arrival at its registers beside each timing model.
 

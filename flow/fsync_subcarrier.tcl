@@ -53,8 +53,12 @@ set clock_tree_hooks {}
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_cluster_size 12
 set clock_cluster_diameter 20
-# long tree wires get repeaters, and clock nets are repaired inside the tree builder
-set clock_tree_options {-repair_clock_nets -distance_between_buffers 40}
+# Long tree wires get repeaters, and clock nets are repaired inside the tree
+# builder. Its obstruction awareness moved branch buffers that fell on a
+# memory back along their branch, up to 125 um from their sinks, and the
+# ports' registers behind them came 50 ps late. Without it the legalizer
+# moves them to the channel beside the memory, at most 17 um.
+set clock_tree_options {-repair_clock_nets -distance_between_buffers 40 -no_obstruction_aware}
 # sinks farther than this from their clock buffer get one beside them (um)
 set clock_sink_reach 30
 set clock_sink_cluster 20
