@@ -90,3 +90,67 @@ proc split_far_clock_sinks {leaf_nets reach cluster buffer_cell prefix} {
   puts "clock leaves: [dict size $split] nets with far sinks, [expr {$::clock_leaf_buffers - $first}] buffers beside them"
   return $split
 }
+
+# x of each strap of the net on the layer outside the macros, with the rows
+# that it spans, as {x y_min y_max} in dbu
+proc strap_columns {net_name layer_name} {
+  set block [ord::get_db_block]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [$inst getBBox]
+    }
+  }
+  set columns {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne $layer_name} continue
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y_min [$box yMin]
+      set y_max [$box yMax]
+      set over_macro 0
+      foreach macro $macros {
+        if {$x > [$macro xMin] && $x < [$macro xMax] && $y_max > [$macro yMin] && $y_min < [$macro yMax]} {
+          set over_macro 1
+        }
+      }
+      if {!$over_macro} {
+        lappend columns [list $x $y_min $y_max]
+      }
+    }
+  }
+  return $columns
+}
+
+# Clock buffers farther than reach (um) from a strap of the net are moved
+# onto the nearest strap that spans their row; the caller legalizes.
+proc move_clock_buffers_to_straps {net_name layer_name reach} {
+  set reach [ord::microns_to_dbu $reach]
+  set columns [strap_columns $net_name $layer_name]
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output [$iterm getNet]
+      }
+    }
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+    lassign [center $inst] x y
+    set best_distance inf
+    foreach column $columns {
+      lassign $column strap_x y_min y_max
+      if {$y < $y_min || $y > $y_max} continue
+      if {abs($x - $strap_x) < $best_distance} {
+        set best_distance [expr {abs($x - $strap_x)}]
+        set best_x $strap_x
+      }
+    }
+    if {$best_distance <= $reach} continue
+    lassign [$inst getLocation] left bottom
+    $inst setLocation [expr {$best_x - [[$inst getMaster] getWidth] / 2}] $bottom
+    incr moved
+  }
+  puts "clock buffers: $moved moved onto a strap of $net_name"
+}

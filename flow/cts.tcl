@@ -149,6 +149,15 @@ after_port_buffers
 split_far_clock_sinks [clock_leaf_nets] $clock_sink_reach $clock_sink_cluster $clock_leaf_buffer cts
 
 detailed_placement
+
+# A rail beside a memory is fed from one side only, and the legalizer can
+# leave a clock buffer at its far end, where a pair of them read 0.8% of
+# static drop. On a level with M5 straps, clock buffers farther than half a
+# strap pitch from one are moved onto the nearest, and legalized again.
+if {[info exists strap_pitch_m5]} {
+  move_clock_buffers_to_straps VDD M5 [expr {$strap_pitch_m5 / 2}]
+  detailed_placement
+}
 check_placement -verbose
 
 set_propagated_clock [all_clocks]
