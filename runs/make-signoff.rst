@@ -5,6 +5,128 @@ The release run, ``make signoff`` with ``--release`` from a clean clone of
 commit 32d7667, is recorded in runs/release-1.0.rst; it rebuilt the run of
 commit 99db9c7 below layout for layout and figure for figure.
 
+Stopped run of commit cc31220
+-----------------------------
+
+``make signoff THREADS=8 TOP_ROUTE_THREADS=14 SIGNOFF_ARGS=--record`` started
+at 12:18:45 on 2026-12-25 on a fresh clone of commit cc31220 (the partition's
+tree without the tree builder's obstruction handling, below) with an empty
+HOME, its build folder a link to the cache. The partition was built from
+synthesis to its views by 14:37 (detailed route 12:53 to 13:51, no
+violation), and the top from floorplanning beside the partition's items::
+
+   stage global_route, cells 53531, cell_area_um2 7239.8, setup_wns_ps 0.5, hold_wns_ps 11.4
+   stage eco, cells 53604, cell_area_um2 7247.9, setup_wns_ps 10.1, hold_wns_ps 2.5
+   stage final, cells 53604, cell_area_um2 7247.9, setup_wns_ps 6.5, hold_wns_ps 0.3
+
+   pass metric_latency (0 s)
+   pass check_floorplan_final (91 s)
+   pass bench_length (19 s)
+   pass fourstate (532 s)
+   FAIL power_sustained_fsync_subcarrier (914 s), SIGNOFF FAIL
+   FAIL signoff_fsync_subcarrier (2962 s), SIGNOFF FAIL
+
+The partition's ``signoff`` passed 27 checks and failed static IR drop, on
+both workloads::
+
+   FAIL  ir           0 of 2 items passed, 2658 s
+           fail drop/VDD: 0.90143 % (at most 0.6), 6.31 mV at clkbuf_5_16_0_clk_regs (190.296, 75.87)
+           fail drop/VSS: 0.85957 % (at most 0.6), 6.02 mV at clkbuf_5_16_0_clk_regs (190.296, 76.14)
+
+and 0.808% and 0.772% on the sustained workload at the same buffer. Its
+other figures: setup +9.3 ps at SS, hold +3.1 ps at FF (func and shift),
+clock edge 46.9 ps at TT, port skew 27.3 ps, 43.15 mW on the virus and
+40.51 mW sustained, no router or DRC violation, mutants 90% and 70%, lines
+and branches 96.1% and 95.2%, 50,621 synthesized and 53,604 placed cells.
+The top's stages had reached the global route (tree's repair: setup
+-9.0 ps, hold +17.0 ps) when the top's build was stopped at 15:03, since
+the partition had to change.
+
+The lowest supply voltages of the sustained run lie at the west ends of
+the rows in the strip east of ``u_ram_3`` and beside the east edge of
+``u_ram_2``, each at a branch buffer of the clock tree::
+
+   clkbuf_5_16_0_clk_regs   190.296, 75.87   0.694347 V (5.65 mV)
+   clkbuf_5_17_0_clk_regs   191.268, 75.87   0.695033 V
+   clkbuf_3_4_0_clk_regs    165.618, 61.83   0.696138 V
+   clkbuf_5_19_0_clk_regs   165.618, 80.19   0.696845 V
+
+The core grid's M5 straps are cut by the memories and their halo, so a
+rail beside a memory is fed from one side only, and the first strap east of
+``u_ram_3`` lies 3.7 um from the rows' ends (3.2 um from the buffer). The
+legalizer had put the branch buffers that the tree builder placed on the
+memories at those ends, two of them side by side. The M1 and M2 followpins,
+0.018 um wide, carry their current to the strap.
+
+Commit c84d4e7 moves every clock buffer that lies farther than half a
+strap pitch (2.16 um) from an M5 VDD strap onto the nearest strap that
+spans its row, and legalizes again, in the tree stage of every level with
+an M5 strap grid (the partition). In the rebuild from the tree stage
+(build from 15:09, 8 threads) 17 buffers moved; the tree's repair gave
+setup +1.6 ps and hold +18.8 ps, the global route +0.1 ps and +15.9 ps
+with no overflow, and the project's clock report on the tree's repair
+database put the port registers within 27.9 ps of the mean at SS and
+20.4 ps at FF. A drop analysis of the tree stage's database by the flow's
+own tool, with its default activity and placement estimates, read 6.45 mV
+at ``clkbuf_5_16_0`` before the move and 2.46 mV after it; its worst drop
+lies in the correlator and did not change. That analysis is an estimate
+for the flow and stands in for no sign-off figure.
+
+Stopped run of commit fceac03
+-----------------------------
+
+``make signoff THREADS=8 TOP_ROUTE_THREADS=14 SIGNOFF_ARGS=--record`` started
+at 11:09:44 on 2026-12-25 on a fresh clone of commit fceac03 with an empty
+HOME, its build folder a link to the cache, which held the partition's
+stages up to the detailed route from the rebuild of commit bcc96ab (same
+inputs, below). It began with the partition's repair stage on the routed
+wires, which ended at 11:57, and the final stage's report at 12:00 showed
+hold misses at FF on the ``ctrl_`` inputs::
+
+   stage eco, cells 53881, cell_area_um2 7275.9, setup_wns_ps 10.5, hold_wns_ps -6.4
+   stage final, cells 53881, cell_area_um2 7275.9, setup_wns_ps 1.5, hold_wns_ps -14.3
+
+   pilot_y[36]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)          202.98  188.69  -14.29 (VIOLATED)
+   track_threshold[0]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)   202.01  187.74  -14.27 (VIOLATED)
+
+The run was stopped at 12:03, while the views were written.
+
+The capture clock of ``pilot_y[36]`` passes ``clkbuf_5_19_0_clk_regs`` at
+(130.5, 28.2) um, whose leaf buffers lie 95 to 105 um away in the strip
+north of the memories. The leaf buffer's input edge was 127.5 ps at FF
+after 41.9 ps of wire, and the register was clocked at 188.9 ps against
+134.0 ps at the register that the port delays count from. The tree builder
+had put all four branch buffers of the north-east quarter
+(``clkbuf_5_16_0`` to ``clkbuf_5_19_0``) at x = 130.5 um, in the channel
+between ``u_ram_0`` and ``u_ram_1``, 100 to 125 um from their leaves: its
+obstruction handling moves a branch buffer that falls on a memory back
+along its branch. The repairs could not make up the late capture clock on
+these paths. At the global route the hold repair stopped at -6.0 ps on
+``pilot_y[36]`` (RSZ-0064), where an ``HB4xp67`` of 105 ps at SS already
+stood and setup had 109.9 ps left. The project's clock report on the tree's
+repair database (placement estimates) put the 1,048 port registers up to
++49.6 ps from the mean at SS and +33.1 ps at FF, against its 30 ps.
+
+Commit cc31220 builds the partition's tree with ``-no_obstruction_aware``.
+A branch buffer that falls on a memory is then moved by the legalizer to
+the channel beside it. The tree stages and the global route were run again
+from the same placement in a build folder outside the cache (4 threads)::
+
+   stage cts_repair, cells 53418, cell_area_um2 7224.6, setup_wns_ps 1.6, hold_wns_ps 19.0
+   stage global_route, cells 53531, cell_area_um2 7239.8, setup_wns_ps 0.5, hold_wns_ps 11.4
+
+==========================================  ======================  ======================
+Figure (placement estimates but the route)  tree of commit fceac03  tree of commit cc31220
+==========================================  ======================  ======================
+branch buffer to its leaves, worst          125.1 um                65.2 um
+legalizer's largest move after the tree     2.9 um                  15.6 um
+register arrivals at SS                     207.1 to 277.7 ps       209.8 to 262.4 ps
+port registers from the mean, SS / FF       +49.6 / +33.1 ps        +27.9 / +20.5 ps
+tree's repair, setup / hold                 +1.8 / -0.9 ps          +1.6 / +19.0 ps
+global route, setup / hold                  +0.5 / -6.3 ps          +0.5 / +11.4 ps
+global route overflow                       0                       0
+==========================================  ======================  ======================
+
 Stopped run of commit ddd5830
 -----------------------------
 

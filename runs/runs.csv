@@ -139,3 +139,7 @@ signoff --record (SIGNOFF FAIL: die area 20480 over 20465; clock edge 64.1 ps at
 global_route (record run, on the widened partition; stopped in the detailed route),fsync,ddd5830,0.0701,0.000,0.0200,0,,3737.4
 global_route (frozen outline; one memory clock pin a leaf),fsync_subcarrier,bcc96ab,0.0005,0.000,-0.0063,0,,7263.0
 route (frozen outline; 8 threads; no violation; repair stage not reached),fsync_subcarrier,bcc96ab,,,,0,0,
+final (record run; hold misses at the ctrl_ inputs behind a displaced tree branch; stopped),fsync_subcarrier,fceac03,0.0015,0.000,-0.0143,,,7275.9
+global_route (tree without obstruction handling; from the same placement; 4 threads),fsync_subcarrier,cc31220,0.0005,0.000,0.0114,0,,7239.8
+signoff --record (SIGNOFF FAIL: IR drop 0.901% over the 0.6% share at clock buffers beside a memory; 27 checks passed),fsync_subcarrier,cc31220,0.0093,,0.0031,,0,7247.9
+global_route (clock buffers within half a strap pitch of an M5 strap),fsync_subcarrier,c84d4e7,0.0001,0.000,0.0159,0,,7244.4

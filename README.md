@@ -43,20 +43,27 @@ correlation, in the partition and at the top (runs/pilot-offset.rst, row
 S10); a change of the offset had moved one frame's `PEAK_i` or `FUSED`
 by the change. The bench's run `lock_rules` and the `PILOT_OFFSET` sweeps
 of its run `aimed` fail on the RTL before each fix and pass after it, at
-correlation lengths 12 and 24. `make signoff THREADS=8
-TOP_ROUTE_THREADS=14 SIGNOFF_ARGS=--record` from a clean clone of commit
-ddd5830 stopped at the partition: its `signoff` failed on the outline,
-which the floorplan had widened to 20,480 um² for the 35 added register
-bits, and on a 64 ps clock edge at TT where two memory clock pins shared
-one leaf (runs/make-signoff.rst, "Stopped run of commit ddd5830"). The flow
-now keeps the outline frozen at RTL freeze and hangs one memory clock pin
-on a leaf at most. The partition's rebuild with both
-fixes (build from 08:48 on 2026-12-25) gave a core of 199.422 × 96.120 um at 56.1%, each memory clock
-pin on a leaf of its own, and a global route without overflow at setup
-+0.5 ps and hold -6.3 ps, for the repair on the routed wires to take up;
-its detailed route ended with no violation and no antenna violation. The
-repair stage, the views and the top were not run to the end on it. No
-`make signoff` of main has passed, and the release run has not been made.
+correlation lengths 12 and 24. Three record runs, `make signoff
+THREADS=8 TOP_ROUTE_THREADS=14 SIGNOFF_ARGS=--record` from clean clones,
+stopped at the partition, and each left a fix in the flow
+(runs/make-signoff.rst). At commit ddd5830 the floorplan had widened the
+outline to 20,480 um² for the 35 added register bits, and two memory clock
+pins shared a leaf (a 64 ps clock edge at TT). The flow now keeps the
+outline frozen at RTL freeze and hangs one memory clock pin on a leaf at
+most. At commit fceac03 the tree builder's obstruction handling had put
+the branch buffers of the partition's north-east quarter 100 to 125 um
+from their leaves, and the flow's final report read hold -14.3 ps at FF
+on the `ctrl_` input registers behind them. The partition's tree is now
+built without it. At commit cc31220 the partition's `signoff` passed 27
+checks (setup +9.3 ps, hold +3.1 ps) and failed static IR drop, 0.901% against its 0.6% share, at two
+branch buffers that the legalizer had left at the far end of rails beside a
+memory. Since commit c84d4e7 every clock buffer of the partition sits
+within half a strap pitch of an M5 strap. The partition's rebuild on that
+flow from its tree stage (build from 15:09 on 2026-12-25) gave a global
+route without overflow at setup +0.1 ps and hold +15.9 ps; its routing,
+repair, views and `signoff` and the whole top had not ended when these
+figures were written. No `make signoff` of main has passed, and the
+release run has not been made.
 The interface manual's note on `FREQ_i` now says when each subcarrier
 takes `cr_freq_i` and `FREQ_SCALE` (commit 78c5537, documents only).
 
@@ -78,9 +85,12 @@ Open (none of these but the first stops sign-off in release 1.0 or in the
 recorded run of 20b9981; the first five are new with the corrections after
 release 1.0 or their runs):
 - Main is not signed off. No `make signoff` of the pilot-offset fix has
-  passed: its record run stopped on the partition's outline and one clock
-  edge, which the flow now holds and mends, and the record and release runs
-  with those fixes are still to be made (about 4 and 5 hours here). The
+  passed. Its record runs stopped at the partition three times, on the
+  outline and a clock edge, on hold at the `ctrl_` inputs behind a
+  displaced branch of the clock tree, and on static IR drop at clock
+  buffers beside a memory. Each cause is mended in the flow, but the
+  partition on the last fix has no `signoff` run yet, and the record and
+  release runs are still to be made (about 5 hours each here). The
   recorded run of 20b9981 signs off the lock-path corrections alone, and
   `signoff --release` on its databases gives SIGNOFF PASS at the top
   (30 checks, record 20 of 20).
