@@ -122,10 +122,13 @@ proc strap_columns {net_name layer_name} {
   return $columns
 }
 
-# Clock buffers farther than reach (um) from a strap of the net are moved
-# onto the nearest strap that spans their row; the caller legalizes.
-proc move_clock_buffers_to_straps {net_name layer_name reach} {
-  set reach [ord::microns_to_dbu $reach]
+# A rail between two straps a pitch apart is fed from both ends, and one
+# that ends at a memory from one end only, which at a quarter pitch from its
+# strap drops as much as a fed rail at its middle. Clock buffers on a rail
+# fed from one end and farther than a quarter pitch from its strap are
+# moved onto that strap; the caller legalizes.
+proc move_clock_buffers_to_straps {net_name layer_name pitch} {
+  set pitch [ord::microns_to_dbu $pitch]
   set columns [strap_columns $net_name $layer_name]
   set moved 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -138,18 +141,24 @@ proc move_clock_buffers_to_straps {net_name layer_name reach} {
     }
     if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
     lassign [center $inst] x y
-    set best_distance inf
+    set west inf
+    set east inf
     foreach column $columns {
       lassign $column strap_x y_min y_max
       if {$y < $y_min || $y > $y_max} continue
-      if {abs($x - $strap_x) < $best_distance} {
-        set best_distance [expr {abs($x - $strap_x)}]
-        set best_x $strap_x
+      if {$strap_x <= $x && $x - $strap_x < $west} {
+        set west [expr {$x - $strap_x}]
+      }
+      if {$strap_x > $x && $strap_x - $x < $east} {
+        set east [expr {$strap_x - $x}]
       }
     }
-    if {$best_distance <= $reach} continue
+    if {$west + $east <= 1.01 * $pitch} continue
+    set distance [expr {min($west, $east)}]
+    if {$distance == inf || $distance <= $pitch / 4} continue
+    set strap_x [expr {$west < $east ? $x - $west : $x + $east}]
     lassign [$inst getLocation] left bottom
-    $inst setLocation [expr {$best_x - [[$inst getMaster] getWidth] / 2}] $bottom
+    $inst setLocation [expr {round($strap_x - [[$inst getMaster] getWidth] / 2)}] $bottom
     incr moved
   }
   puts "clock buffers: $moved moved onto a strap of $net_name"

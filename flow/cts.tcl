@@ -150,12 +150,11 @@ split_far_clock_sinks [clock_leaf_nets] $clock_sink_reach $clock_sink_cluster $c
 
 detailed_placement
 
-# A rail beside a memory is fed from one side only, and the legalizer can
-# leave a clock buffer at its far end, where a pair of them read 0.8% of
-# static drop. On a level with M5 straps, clock buffers farther than half a
-# strap pitch from one are moved onto the nearest, and legalized again.
+# The legalizer can leave a clock buffer at the far end of a rail that ends
+# at a memory, where a pair of them read 0.8% of static drop. On a level
+# with M5 straps those buffers are moved onto the strap, and legalized again.
 if {[info exists strap_pitch_m5]} {
-  move_clock_buffers_to_straps VDD M5 [expr {$strap_pitch_m5 / 2}]
+  move_clock_buffers_to_straps VDD M5 $strap_pitch_m5
   detailed_placement
 }
 check_placement -verbose
