@@ -441,9 +441,11 @@ branch leaves the enable paths more time than the smallest gate. A branch
 buffer that falls on a memory is moved by the legalizer to the channel
 beside it, at most 17 um away. The tree builder's own obstruction handling
 is not used, because it moves such a buffer back along its branch, up to
-125 um from its sinks. A rail beside a memory is fed from one side only, so
-a clock buffer that the legalizer leaves more than half a strap pitch
-(2.16 um) from an M5 strap is moved onto the nearest strap. Wire delay
+125 um from its sinks. A rail that ends at a memory or at the core's edge is
+fed from one end only, and a quarter strap pitch (1.08 um) from its M5
+strap it drops as much as a rail fed from both ends does at its middle. A
+clock buffer that the legalizer leaves on such a rail farther than that from
+the strap is moved onto the strap. Wire delay
 shrinks less from SS to FF than cell delay, so a register at the end of a
 long leaf wire is early against the mean at SS and late at FF, and a port
 register there narrows its port's window at both corners. Every register

@@ -143,3 +143,8 @@ default threads, from 08:48 on 2026-12-25 beside an 8-thread build of the
 partition. Its floorplan check read 56.1% utilization on the frozen
 outline, and the top's and the partition's bench, mutant and coverage
 checks passed.
+
+A fresh clone of commit 305066b (the partition's clock tree without the
+tree builder's obstruction handling and with its clock buffers on the
+straps) passed in 26 min 29 s (1,589 s), run as above from 15:41 on
+2026-12-25 beside an 8-thread detailed route of the partition.

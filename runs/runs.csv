@@ -143,3 +143,4 @@ final (record run; hold misses at the ctrl_ inputs behind a displaced tree branc
 global_route (tree without obstruction handling; from the same placement; 4 threads),fsync_subcarrier,cc31220,0.0005,0.000,0.0114,0,,7239.8
 signoff --record (SIGNOFF FAIL: IR drop 0.901% over the 0.6% share at clock buffers beside a memory; 27 checks passed),fsync_subcarrier,cc31220,0.0093,,0.0031,,0,7247.9
 global_route (clock buffers within half a strap pitch of an M5 strap),fsync_subcarrier,c84d4e7,0.0001,0.000,0.0159,0,,7244.4
+route (clock buffers on straps; no violation; signoff power and IR on the virus before the repair stage: 0.567% drop),fsync_subcarrier,c84d4e7,0.0067,,0.0079,,0,7244.4

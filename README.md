@@ -57,12 +57,15 @@ on the `ctrl_` input registers behind them. The partition's tree is now
 built without it. At commit cc31220 the partition's `signoff` passed 27
 checks (setup +9.3 ps, hold +3.1 ps) and failed static IR drop, 0.901% against its 0.6% share, at two
 branch buffers that the legalizer had left at the far end of rails beside a
-memory. Since commit c84d4e7 every clock buffer of the partition sits
-within half a strap pitch of an M5 strap. The partition's rebuild on that
-flow from its tree stage (build from 15:09 on 2026-12-25) gave a global
-route without overflow at setup +0.1 ps and hold +15.9 ps; its routing,
-repair, views and `signoff` and the whole top had not ended when these
-figures were written. No `make signoff` of main has passed, and the
+memory. The partition's clock buffers are now moved onto their M5 strap
+where the legalizer leaves them at the far end of a rail. On a first form
+of that rule (commit c84d4e7, half a strap pitch) the partition routed
+without violation and its `signoff` power and IR checks passed on the power
+virus before the repair stage, at 0.567% of drop against 0.6%, the worst at
+two buffers 1.9 um from the strap of a rail fed from one end. Commit
+1eb8081 moves those too (a quarter pitch on such rails). The partition's
+rebuild on it started at 16:37 on 2026-12-25, and it and the whole top had
+not ended when these figures were written. No `make signoff` of main has passed, and the
 release run has not been made.
 The interface manual's note on `FREQ_i` now says when each subcarrier
 takes `cr_freq_i` and `FREQ_SCALE` (commit 78c5537, documents only).
@@ -207,7 +210,7 @@ RTL of release 1.0.
 | Line and branch coverage | at least 90% | 98.0% and 97.8% (all RTL), 96.0% and 95.2% in the partition | `signoff` coverage |
 | Hand-off | every view with a manifest | all 30 files and the manifest written, commit 20b9981 with the record's runs/signoff.csv (`-dirty`) | `make handoff` |
 | `make signoff` wall time | about 4 h | 2 h 57 min from the top's detailed route on (1 h 44 min at 14 threads), earlier stages from the cache; 2 h 34 min from an empty build folder in the release 1.0 run | `make signoff` |
-| CI time | aim at 20 minutes | 15 min 9 s at the default 8 threads alone (commit c9130ce), 14 min 24 s beside a 4-thread flat timing run (commit 663d80d), 36 min 36 s at the default 8 threads and the lowest priority beside a clean `make signoff` (commit b465c84), 22 min 41 s at 4 threads beside a top sign-off (commit b81e94c), 20 min 7 s beside a top detailed route (commit 4b9a7e2), 33 min 38 s at nice 5 beside a 14-thread top detailed route and a `signoff` run (commit 18b3d0b), 42 min 19 s at nice 5 beside an 8-thread partition build (commit bcc96ab); clean clones with an empty HOME | `.ci/run`, runs/ci-empty-home.rst |
+| CI time | aim at 20 minutes | 15 min 9 s at the default 8 threads alone (commit c9130ce), 14 min 24 s beside a 4-thread flat timing run (commit 663d80d), 36 min 36 s at the default 8 threads and the lowest priority beside a clean `make signoff` (commit b465c84), 22 min 41 s at 4 threads beside a top sign-off (commit b81e94c), 20 min 7 s beside a top detailed route (commit 4b9a7e2), 33 min 38 s at nice 5 beside a 14-thread top detailed route and a `signoff` run (commit 18b3d0b), 42 min 19 s at nice 5 beside an 8-thread partition build (commit bcc96ab), 26 min 29 s at nice 5 beside an 8-thread partition route (commit 305066b); clean clones with an empty HOME | `.ci/run`, runs/ci-empty-home.rst |
 
 ## Tools
 
