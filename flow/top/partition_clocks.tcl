@@ -89,6 +89,35 @@ proc after_port_buffers {} {
 # follows the balance of the trees and leaves the clocks propagated: after
 # unset_propagated_clock, a second set_propagated_clock in the same session
 # gave the partitions' clock pins a minimum arrival near -40 ps.
+#
+# A candidate leaf must also hang from the same root: the net above the
+# chain of buffers, which is the clock port's for a free tree and a clock
+# gate's output for a gated one. On the top of commit 44381ab a far-sink
+# buffer of the free core_clk tree was fed from a leaf behind the frequency
+# estimator's clock gate, 1.9 um away, so that core_track_threshold[3] took
+# its setting only while that gate was open; signoff's equivalence check
+# found its next state changed.
+#
+# Where the new leaf's buffer stands within clock_sink_reach of every sink
+# of the far-sink buffer, the buffer is a stage too many: its sinks go onto
+# the leaf and the buffer is removed. On the same top the scan chain's last
+# register u_estimator.fresh[1] sat behind such a buffer 8.8 um from its new
+# leaf and was clocked 36.4 ps after the mean of core_clk at SS, outside the
+# port registers' 30 ps window.
+proc clock_tree_root {net} {
+  for {set step 0} {$step < 64} {incr step} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+  error "clock tree above [$net getName] is more than 64 buffers deep"
+}
+
 proc feed_far_sinks_from_nearest_leaf {prefix} {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
@@ -109,11 +138,13 @@ proc feed_far_sinks_from_nearest_leaf {prefix} {
     set output [get_pins [$inst getName]/[[$driver getMTerm] getName]]
     if {[get_property $output arrival_max_rise] eq ""} continue
     set clock_names [lmap clock [get_property $output clocks] { get_name $clock }]
-    dict set leaves [$net getName] [list $net [center $inst] [get_property $output arrival_max_rise] $clock_names]
+    dict set leaves [$net getName] [list $net [center $inst] [get_property $output arrival_max_rise] $clock_names \
+      [clock_tree_root $net]]
   }
   set window $::clock_leaf_arrival_window
   set moved 0
   set removed 0
+  set dissolved 0
   foreach inst [$block getInsts] {
     if {![string match ${prefix}_clkbuf_* [$inst getName]]} continue
     set input [$inst findITerm A]
@@ -129,14 +160,14 @@ proc feed_far_sinks_from_nearest_leaf {prefix} {
       puts "far-sink buffer [$inst getName]: no leaf of the tree builder above [$source getName]"
       continue
     }
-    lassign [dict get $leaves [$leaf getName]] - leaf_at leaf_arrival leaf_clocks
+    lassign [dict get $leaves [$leaf getName]] - leaf_at leaf_arrival leaf_clocks leaf_root
     lassign [center $inst] x y
     set distance [expr {abs([lindex $leaf_at 0] - $x) + abs([lindex $leaf_at 1] - $y)}]
     set best $leaf
     set best_distance $distance
     dict for {name candidate} $leaves {
-      lassign $candidate net at arrival clock_names
-      if {$clock_names ne $leaf_clocks || abs($arrival - $leaf_arrival) > $window} continue
+      lassign $candidate net at arrival clock_names root
+      if {$root ne $leaf_root || $clock_names ne $leaf_clocks || abs($arrival - $leaf_arrival) > $window} continue
       set trial [expr {abs([lindex $at 0] - $x) + abs([lindex $at 1] - $y)}]
       if {$trial < $best_distance} {
         set best $net
@@ -164,8 +195,33 @@ proc feed_far_sinks_from_nearest_leaf {prefix} {
       incr removed
       set net $upper
     }
+    # A leaf within reach of every sink of the buffer makes the buffer a
+    # stage too many: its sinks go onto the leaf, and the buffer goes.
+    set reach [ord::microns_to_dbu $::clock_sink_reach]
+    set best_at [center [[driver_of $best] getInst]]
+    set output [[$inst findITerm Y] getNet]
+    set sinks [sinks_of $output]
+    set within 1
+    foreach sink $sinks {
+      lassign $sink - sink_x sink_y
+      if {abs($sink_x - [lindex $best_at 0]) + abs($sink_y - [lindex $best_at 1]) > $reach} {
+        set within 0
+      }
+    }
+    if {$within && [llength $sinks] == [llength [$output getITerms]] - 1} {
+      foreach sink $sinks {
+        set iterm [lindex $sink 3]
+        set sink_pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        disconnect_pin [get_nets [$output getName]] $sink_pin
+        connect_pin [get_nets [$best getName]] $sink_pin
+      }
+      puts "far-sink buffer [$inst getName]: [llength $sinks] sinks onto [$best getName] within reach, buffer removed"
+      delete_instance [get_cells [$inst getName]]
+      delete_net [get_nets [$output getName]]
+      incr dissolved
+    }
   }
-  puts "far-sink buffers: $moved fed from a nearer leaf, $removed repeaters removed"
+  puts "far-sink buffers: $moved fed from a nearer leaf, $removed repeaters removed, $dissolved removed with their sinks on the leaf"
   estimate_parasitics -placement
 }
 

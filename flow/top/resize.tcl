@@ -17,7 +17,14 @@ unset_case_analysis $test_ports
 # buffer there.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_top
 
-# electrical repair and tie cells near their loads
+# Electrical repair and tie cells near their loads. The scan enable reaches
+# every register and clock gate of the top; repaired without a fanout bound,
+# its tree came out as BUFx24 buffers of 73 to 90 loads, and on the routed
+# top of commit 44381ab the one of 89 loads and 112 fF gave 335 ps at SS and
+# 344 ps at FF at the clock gates' test enables, over the 320 ps limit. The
+# bound holds in this session only; the constraints set none.
+set repair_max_fanout 40
+set_max_fanout $repair_max_fanout [current_design]
 repair_design
 repair_tie_fanout -separation $tie_separation [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout -separation $tie_separation [lindex $tie_high 0]/[lindex $tie_high 1]
