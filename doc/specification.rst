@@ -468,6 +468,15 @@ trees shrink more from SS to FF than the partitions' (by a third against a
 quarter on placement estimates), which would leave the top's registers early
 at FF.
 
+As in the partition, every top register farther than 30 um from its clock
+buffer gets a buffer of its own beside it. That buffer then takes its input
+from the nearest leaf of the same clock whose output arrives within 10 ps of
+its own leaf's and which hangs from the same net above its chain of buffers,
+the clock port's for a free tree or a clock gate's output for a gated one,
+so that no register passes from one tree to another. Where that leaf lies
+within 30 um of all the buffer's registers, the registers go onto the leaf
+and the buffer is removed, since it would clock them a stage late.
+
 Resets
 ~~~~~~
 
@@ -534,7 +543,9 @@ shift  1              1            100 MHz   100 MHz
 =====  =============  ===========  ========  ===========
 
 Test mode bypasses the reset synchronizers, and every clock gate takes
-``scan_en`` as its test enable. The block has 40 chains:
+``scan_en`` as its test enable. At the top, the flow builds the buffer tree
+by which ``scan_en`` reaches every register and clock gate with at most 40
+loads a buffer. The block has 40 chains:
 
 ===============  ==============================================  ==========
 Top chains       Flip-flops                                      Clock

@@ -144,3 +144,9 @@ global_route (tree without obstruction handling; from the same placement; 4 thre
 signoff --record (SIGNOFF FAIL: IR drop 0.901% over the 0.6% share at clock buffers beside a memory; 27 checks passed),fsync_subcarrier,cc31220,0.0093,,0.0031,,0,7247.9
 global_route (clock buffers within half a strap pitch of an M5 strap),fsync_subcarrier,c84d4e7,0.0001,0.000,0.0159,0,,7244.4
 route (clock buffers on straps; no violation; signoff power and IR on the virus before the repair stage: 0.567% drop),fsync_subcarrier,c84d4e7,0.0067,,0.0079,,0,7244.4
+global_route (clock buffers on a rail fed from one end within a quarter strap pitch; the stages of the record run of 44381ab),fsync_subcarrier,1eb8081,0.0012,0.000,0.0116,0,,7234.0
+final (no router violation; same stages),fsync_subcarrier,1eb8081,0.0101,0.000,0.0146,,,7244.1
+signoff --record (SIGNOFF PASS: 28 checks; IR drop 0.432% of the 0.6% share),fsync_subcarrier,44381ab,0.0118,,0.0156,,0,7244.1
+global_route (record run; top from floorplanning),fsync,44381ab,0.0700,0.000,0.0200,0,,3888.9
+signoff --record (SIGNOFF FAIL: equiv and rtl at a register fed across a clock gate; 20 pins over the slew limit on the scan enable; clock report 36.4 ps; 26 checks passed),fsync,44381ab,0.0122,,0.0147,,0,3900.4
+global_route (far-sink buffers on their own clock root and removed beside their leaf; fanout bound 40 at placement; rebuilt from the resize stage),fsync,e810a5c,0.0630,0.000,0.0200,0,,3919.8

@@ -63,9 +63,20 @@ of that rule (commit c84d4e7, half a strap pitch) the partition routed
 without violation and its `signoff` power and IR checks passed on the power
 virus before the repair stage, at 0.567% of drop against 0.6%, the worst at
 two buffers 1.9 um from the strap of a rail fed from one end. Commit
-1eb8081 moves those too (a quarter pitch on such rails). The partition's
-rebuild on it started at 16:37 on 2026-12-25, and it and the whole top had
-not ended when these figures were written. No `make signoff` of main has passed, and the
+1eb8081 moves those too (a quarter pitch on such rails). The record run of
+commit 44381ab, which carries that rule, signed off the partition (SIGNOFF
+PASS, 28 checks: setup +11.8 ps, hold +15.6 ps, 0.421%/0.432% of drop) and
+failed at the top on three causes in the top's flow, which commit e810a5c
+mends: the tree stage had fed a far-sink clock buffer of the free
+`core_clk` tree from a leaf behind a clock gate, so that
+`core_track_threshold[3]` took its setting only while that gate was open
+(`signoff` equiv and rtl); a far-sink buffer 8.8 um from its new leaf
+clocked a scan chain's last register 36.4 ps after the mean (the project's
+clock report, 30 ps); and one buffer of the scan enable's tree drove 89
+loads at 335 to 344 ps, over the 320 ps slew limit (`signoff` electrical).
+The top's rebuild on e810a5c reached global route at setup +63.0 ps and hold
++20.0 ps with no overflow; its detailed route had not ended when these
+figures were written. No `make signoff` of main has passed, and the
 release run has not been made.
 The interface manual's note on `FREQ_i` now says when each subcarrier
 takes `cr_freq_i` and `FREQ_SCALE` (commit 78c5537, documents only).
@@ -77,7 +88,9 @@ last electrical repair sees every wire as coupled to both neighbours (1.4
 times the kit's capacitance, from the extracted wires:
 `scripts/wire_coupling.py`), repeats while rerouted nets miss the limits,
 and is followed by a setup and hold repair; far-sink clock buffers take
-their input from the nearest leaf of the same depth, with delay buffers
+their input from the nearest leaf of the same depth and the same root (the
+clock port or a clock gate), and go where that leaf stands beside their
+registers, with delay buffers
 ahead of those whose registers come early (the AXI port registers, from
 -30.2 ps to within -19.6 to +11.5 ps of the axi_clk mean); and setup is
 repaired at global route to a 70 ps margin, which covers the 66 ps that the
@@ -85,18 +98,28 @@ status registers' reset path lost from the global routes to the extracted
 wires in one route.
 
 Open (none of these but the first stops sign-off in release 1.0 or in the
-recorded run of 20b9981; the first five are new with the corrections after
+recorded run of 20b9981; the first seven are new with the corrections after
 release 1.0 or their runs):
 - Main is not signed off. No `make signoff` of the pilot-offset fix has
   passed. Its record runs stopped at the partition three times, on the
   outline and a clock edge, on hold at the `ctrl_` inputs behind a
   displaced branch of the clock tree, and on static IR drop at clock
-  buffers beside a memory. Each cause is mended in the flow, but the
-  partition on the last fix has no `signoff` run yet, and the record and
-  release runs are still to be made (about 5 hours each here). The
-  recorded run of 20b9981 signs off the lock-path corrections alone, and
-  `signoff --release` on its databases gives SIGNOFF PASS at the top
-  (30 checks, record 20 of 20).
+  buffers beside a memory; the fourth, of commit 44381ab, signed off the
+  partition and failed at the top on equivalence, slew and the clock
+  report (runs/make-signoff.rst). Each cause is mended in the flow, but the
+  top on the last fixes (commit e810a5c) has no `signoff` run yet, and the
+  record and release runs are still to be made (about 5 hours each here
+  from an empty build folder). The recorded run of 20b9981 signs off the
+  lock-path corrections alone, and `signoff --release` on its databases
+  gives SIGNOFF PASS at the top (30 checks, record 20 of 20).
+- The top's rebuild on e810a5c reached global route 7 ps under the 70 ps
+  setup margin that its global route aims at (+63.0 ps on `status_delay[8]`,
+  behind the status registers' reset path, below), which lost 58 ps from
+  the global route to the extracted wires in the run of 44381ab.
+- No step of the flow checks that the tree keeps each register on the
+  clock root (clock port or clock gate) that it had at placement; the
+  equivalence checks of `signoff` found the one miss, and a probe outside
+  the flow (runs/make-signoff.rst) showed the rebuild on e810a5c free of it.
 - The top's detailed route took 1 h 44 min at 14 threads (18 h 33 min of
   processor time, a peak of 37.1 GB), against 36 minutes in the release
   1.0 run. The RTL of release 1.0, built on the same flow here, gave the
@@ -132,10 +155,11 @@ release 1.0 or their runs):
 - The status registers' reset path runs from the core reset synchronizer
   to their reset gates at the die's north edge and back 215 um; it lost
   23 to 66 ps from the global routes to the extracted wires in earlier
-  routes and 54 ps in the recorded run of 20b9981 (+70.6 ps at global
-  route, +16.6 ps routed, the top's worst setup path), which the 70 ps
-  setup margin at global route covers, but the placement that makes it
-  stays (runs/top-closure.rst, runs/make-signoff.rst).
+  routes, 54 ps in the recorded run of 20b9981 (+70.6 ps at global
+  route, +16.6 ps routed, the top's worst setup path) and 58 ps in the run
+  of 44381ab (+70.0 to +12.2 ps), which the 70 ps setup margin at global
+  route covers, but the placement that makes it stays
+  (runs/top-closure.rst, runs/make-signoff.rst).
 - A status-logic net of 27 loads across the northern partition reads 400
   to 412 ps on a fresh global route, and the electrical rounds count its
   pins after each incremental reroute while the stage's report lists none
