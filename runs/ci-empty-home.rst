@@ -148,3 +148,8 @@ A fresh clone of commit 305066b (the partition's clock tree without the
 tree builder's obstruction handling and with its clock buffers on the
 straps) passed in 26 min 29 s (1,589 s), run as above from 15:41 on
 2026-12-25 beside an 8-thread detailed route of the partition.
+
+A fresh clone of commit d9216f5 (the top's far-sink and fanout rules of
+e810a5c) passed in 55 min 11 s (3,311 s), run as above from 00:47 on
+2026-12-26 beside a 14-thread detailed route of the top; a first start at
+23:43 beside a record run was stopped when Verilator ran out of memory.

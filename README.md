@@ -75,9 +75,9 @@ clocked a scan chain's last register 36.4 ps after the mean (the project's
 clock report, 30 ps); and one buffer of the scan enable's tree drove 89
 loads at 335 to 344 ps, over the 320 ps slew limit (`signoff` electrical).
 The top's rebuild on e810a5c reached global route at setup +63.0 ps and hold
-+20.0 ps with no overflow; its detailed route had not ended when these
-figures were written. No `make signoff` of main has passed, and the
-release run has not been made.
++20.0 ps with no overflow. A record run of commit d9216f5 (the same flow)
+was stopped during the top's detailed route (runs/make-signoff.rst). No
+`make signoff` of main has passed, and the release run has not been made.
 The interface manual's note on `FREQ_i` now says when each subcarrier
 takes `cr_freq_i` and `FREQ_SCALE` (commit 78c5537, documents only).
 
@@ -98,7 +98,7 @@ status registers' reset path lost from the global routes to the extracted
 wires in one route.
 
 Open (none of these but the first stops sign-off in release 1.0 or in the
-recorded run of 20b9981; the first seven are new with the corrections after
+recorded run of 20b9981; the first eight are new with the corrections after
 release 1.0 or their runs):
 - Main is not signed off. No `make signoff` of the pilot-offset fix has
   passed. Its record runs stopped at the partition three times, on the
@@ -112,6 +112,14 @@ release 1.0 or their runs):
   from an empty build folder). The recorded run of 20b9981 signs off the
   lock-path corrections alone, and `signoff --release` on its databases
   gives SIGNOFF PASS at the top (30 checks, record 20 of 20).
+- On this machine (15 cores) `make signoff` from an empty build folder, as
+  the release run needs it, takes about 6 hours from the stage times of the
+  runs of 44381ab and d9216f5: the partition to its views about 2 h 20 min
+  at 8 threads, the top to GDS about 2 h 20 min (its detailed route 1 h
+  46 min at 14 threads), with the partition's items (about 55 minutes)
+  beside it, then the top's sign-off and checks, about 80 minutes. From a
+  build folder that holds both levels' routes it takes about 2 h 15 min,
+  since the top's sign-off waits for the partition's items.
 - The top's rebuild on e810a5c reached global route 7 ps under the 70 ps
   setup margin that its global route aims at (+63.0 ps on `status_delay[8]`,
   behind the status registers' reset path, below), which lost 58 ps from
@@ -234,7 +242,7 @@ RTL of release 1.0.
 | Line and branch coverage | at least 90% | 98.0% and 97.8% (all RTL), 96.0% and 95.2% in the partition | `signoff` coverage |
 | Hand-off | every view with a manifest | all 30 files and the manifest written, commit 20b9981 with the record's runs/signoff.csv (`-dirty`) | `make handoff` |
 | `make signoff` wall time | about 4 h | 2 h 57 min from the top's detailed route on (1 h 44 min at 14 threads), earlier stages from the cache; 2 h 34 min from an empty build folder in the release 1.0 run | `make signoff` |
-| CI time | aim at 20 minutes | 15 min 9 s at the default 8 threads alone (commit c9130ce), 14 min 24 s beside a 4-thread flat timing run (commit 663d80d), 36 min 36 s at the default 8 threads and the lowest priority beside a clean `make signoff` (commit b465c84), 22 min 41 s at 4 threads beside a top sign-off (commit b81e94c), 20 min 7 s beside a top detailed route (commit 4b9a7e2), 33 min 38 s at nice 5 beside a 14-thread top detailed route and a `signoff` run (commit 18b3d0b), 42 min 19 s at nice 5 beside an 8-thread partition build (commit bcc96ab), 26 min 29 s at nice 5 beside an 8-thread partition route (commit 305066b); clean clones with an empty HOME | `.ci/run`, runs/ci-empty-home.rst |
+| CI time | aim at 20 minutes | 15 min 9 s at the default 8 threads alone (commit c9130ce), 14 min 24 s beside a 4-thread flat timing run (commit 663d80d), 36 min 36 s at the default 8 threads and the lowest priority beside a clean `make signoff` (commit b465c84), 22 min 41 s at 4 threads beside a top sign-off (commit b81e94c), 20 min 7 s beside a top detailed route (commit 4b9a7e2), 33 min 38 s at nice 5 beside a 14-thread top detailed route and a `signoff` run (commit 18b3d0b), 42 min 19 s at nice 5 beside an 8-thread partition build (commit bcc96ab), 26 min 29 s at nice 5 beside an 8-thread partition route (commit 305066b), 55 min 11 s at nice 5 beside a 14-thread top detailed route (commit d9216f5); clean clones with an empty HOME | `.ci/run`, runs/ci-empty-home.rst |
 
 ## Tools
 
