@@ -496,6 +496,13 @@ every functional clock gate includes its domain's reset, so gated registers
 are reset too. In test mode both synchronizers are bypassed, and their four
 flip-flops are the only ones that are not scan flip-flops.
 
+At the top, a gate by which a register takes its synchronous reset, and
+which drives only that register, is moved onto the register after global
+placement where it stands more than 20 um away, as where its data comes
+from a distant partition pin. The buffers on the reset paths are then
+removed, and the electrical repair builds the reset's buffer tree from the
+placed loads (``flow/top/reset_gates.tcl``).
+
 The interface manual (Resets) gives the behaviour at the ports, which is, in
 short:
 

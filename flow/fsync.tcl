@@ -152,14 +152,10 @@ set clock_far_sink_delay_stages 3
 # corners on placement estimates.
 set clock_balance_offset 10
 set hold_margin 20
-# Setup slack at the status registers fell from the global routes to the
-# extracted wires, by up to 23 ps in the first routes and by 66 ps in the
-# route of commit ef7252a (+30.1 to -36.4 ps): the core reset synchronizer
-# at (116, 231) um reaches their reset gates at the die's north edge and
-# comes back 215 um to the registers, through weak drivers (an AND2x2 of
-# 115 ps, a BUFx3 whose last wire went from 16.8 fF to 31.0 fF once
-# routed). The global-route stage repairs setup to a margin that covers
-# that fall (runs/top-closure.rst).
+# Setup falls from the global routes to the extracted wires most on long
+# wires from weak drivers, whose routed load is well above the estimate
+# (runs/top-closure.rst). The global-route stage repairs setup to this
+# margin (ps) to cover that fall.
 set global_route_setup_margin 70
 # Repair aims 15% under the slew and capacitance limits. Wires longer than
 # 120 um get repeaters, which legalisation moves off the partitions into

@@ -29,7 +29,7 @@ $(eval $(call top_stage,pins,$(T)/macros.odb,))
 $(eval $(call top_stage,tapcell,$(T)/pins.odb,))
 $(eval $(call top_stage,pdn,$(T)/tapcell.odb,))
 $(eval $(call top_stage,global_place,$(T)/pdn.odb,))
-$(eval $(call top_stage,resize,$(T)/global_place.odb,flow/scan_stitch.tcl $(P)/reports/scan_chains.txt))
+$(eval $(call top_stage,resize,$(T)/global_place.odb,flow/scan_stitch.tcl flow/top/reset_gates.tcl $(P)/reports/scan_chains.txt))
 $(eval $(call top_stage,place,$(T)/resize.odb,))
 
 # from the clock tree on, the partition's stage scripts serve the top too

@@ -1,8 +1,13 @@
 source flow/top/setup.tcl
 source flow/scan_stitch.tcl
+source flow/top/reset_gates.tcl
 
 load_checkpoint global_place
 set_layout_dont_use
+
+# reset gates beside their registers (flow/top/reset_gates.tcl)
+estimate_parasitics -placement
+place_reset_gates_at_registers
 stitch_scan_chains
 estimate_parasitics -placement
 
@@ -18,11 +23,9 @@ unset_case_analysis $test_ports
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_top
 
 # Electrical repair and tie cells near their loads. The scan enable reaches
-# every register and clock gate of the top; repaired without a fanout bound,
-# its tree came out as BUFx24 buffers of 73 to 90 loads, and on the routed
-# top of commit 44381ab the one of 89 loads and 112 fF gave 335 ps at SS and
-# 344 ps at FF at the clock gates' test enables, over the 320 ps limit. The
-# bound holds in this session only; the constraints set none.
+# every register and clock gate of the top, and repair bounds fanout at 40
+# so that no buffer of its tree drives more (specification, Modes and
+# scan); the bound holds in this session only, and the constraints set none.
 set repair_max_fanout 40
 set_max_fanout $repair_max_fanout [current_design]
 repair_design
