@@ -32,21 +32,21 @@ comes from the register-to-register paths between the two clocks, timed
 flat (``make flat_timing``, its section on clock pin skew). A clock that
 reaches its pin later gains setup and loses hold on the paths that it
 captures, and loses setup and gains hold on those that it launches. On the
-databases of the recorded run of commit 20b9981 (runs/make-signoff.rst)
+databases of the recorded run of commit c9d4829 (runs/top-reset-gates.rst)
 the paths bound it to:
 
 =====  ====================================  ====================================
        ``axi_clk`` after ``clk``, at most    ``axi_clk`` before ``clk``, at most
 =====  ====================================  ====================================
-SS     143.2 ps (hold, core to AXI)          59.7 ps (hold, AXI to core)
-TT     83.7 ps (hold, core to AXI)           42.7 ps (hold, AXI to core)
-FF     47.7 ps (hold, core to AXI)           31.4 ps (hold, AXI to core)
+SS     104.5 ps (hold, core to AXI)          55.3 ps (hold, AXI to core)
+TT     59.4 ps (hold, core to AXI)           39.6 ps (hold, AXI to core)
+FF     35.1 ps (hold, core to AXI)           28.5 ps (hold, AXI to core)
 =====  ====================================  ====================================
 
-That is, the chip must hold ``axi_clk`` within 47.7 ps after and 31.4 ps
+That is, the chip must hold ``axi_clk`` within 35.1 ps after and 28.5 ps
 before the aligned ``clk`` edge at the block's pins, at the fast corner,
 beyond the 8 ps hold and 30 ps setup uncertainty that the block's
-constraints already take. The setup slack of the same paths is 300.9 ps or
+constraints already take. The setup slack of the same paths is 200.9 ps or
 more, so hold binds on both sides: the AXI register file's pilot settings
 into the core domain's copies (``pilot_x`` to ``core_pilot_x``) and the
 status and metric registers into the AXI read data (``s_axi_rdata``).
@@ -56,15 +56,15 @@ each partition's clock pin early by the partition's insertion delay, so the
 block presents one mean arrival at its registers. The hand-off has no
 Liberty model of the whole block, so the insertion delay from each clock
 pin, the mean arrival at the block's registers (``signoff`` clocks,
-recorded run of commit 20b9981), is given here for the chip's tree to
+recorded run of commit c9d4829), is given here for the chip's tree to
 balance against:
 
 =====  ===========  ===========
        ``clk``      ``axi_clk``
 =====  ===========  ===========
-SS     301.7 ps     309.9 ps
-TT     235.5 ps     247.2 ps
-FF     200.9 ps     213.7 ps
+SS     317.1 ps     308.8 ps
+TT     246.9 ps     245.7 ps
+FF     210.0 ps     212.2 ps
 =====  ===========  ===========
 
 These are means over the registers of each clock; the skew bounds above
@@ -116,7 +116,7 @@ bumps and the package is the chip's.
 The macro power used for the analysis is an estimate of 12 mW a partition
 and 4.8 mW at the top, 52.8 mW in all. The figures below come from the
 recorded run, ``make signoff`` with ``--record`` from a clean clone of
-commit 20b9981 (runs/make-signoff.rst), each
+commit c9d4829 (runs/top-reset-gates.rst), each
 level's ``signoff`` power and IR checks on the routed netlist, the power
 virus in the sign-off run and the sustained workload in a second run of
 its own.
@@ -124,11 +124,11 @@ its own.
 =========================  ============  ============  ============  ============
 Figure                     virus         sustained     limit         run
 =========================  ============  ============  ============  ============
-partition power            43.12 mW      40.5 mW                     ``signoff``
-partition drop VDD / VSS   0.456/0.493%  0.368/0.406%  0.6%          ``signoff``
-block power (top run)      187.5 mW      178.6 mW                    ``signoff``
-top drop VDD / VSS         1.707/1.754%  1.602/1.646%  1.8%          ``signoff``
-worst instance at 1.25x    2.810%        2.565%        3%            ``make ir_table``
+partition power            43.01 mW      40.39 mW                    ``signoff``
+partition drop VDD / VSS   0.421/0.432%  0.390/0.349%  0.6%          ``signoff``
+block power (top run)      187.2 mW      178.2 mW                    ``signoff``
+top drop VDD / VSS         1.703/1.750%  1.598/1.642%  1.8%          ``signoff``
+worst instance at 1.25x    2.728%        2.488%        3%            ``make ir_table``
 =========================  ============  ============  ============  ============
 
 The top's run counts each partition at the partition's own run of the same
@@ -222,13 +222,13 @@ residuals on the routed wires, fill, extraction, the routed netlist, SPEF
 and the layout, and from the routed database its LEF and timing models at
 SS, TT and FF, each written in a session of its own corner from
 constraints without input drivers. Those models hold the partition's
-propagated clock tree in their arcs, 221.5 ps of mean insertion at SS and
-155.0 ps at FF in the recorded run of commit 20b9981. The top's stages run
+propagated clock tree in their arcs, 220.1 ps of mean insertion at SS and
+150.0 ps at FF in the recorded run of commit c9d4829. The top's stages run
 on those views, and the top delays its own trees so that its registers meet
 the partitions' mean arrival. In that run both levels are signed off by
-``signoff`` (SIGNOFF PASS) and every project check passes
-(runs/make-signoff.rst); the partition's layout and figures are those of
-release 1.0 (runs/release-1.0.rst).
+``signoff`` (SIGNOFF PASS), and every project check passes but the clock
+report, which holds the top's AXI port registers up to 53.3 ps before the
+mean of axi_clk against its 30 ps (runs/top-reset-gates.rst).
 
 The timing models were judged against flat timing on that run
 (``scripts/flat_timing.tcl``: the top and all four partition netlists with
@@ -266,7 +266,7 @@ What rests on estimates
 
 - SRAM power. The analysis gives each ``fakeram_256x128`` 3.0 mW and each
   ``fakeregfile_64x64`` 1.2 mW (specification, Power grid and IR drop),
-  52.8 mW of the block's 187.5 mW on the power virus; the kit's views carry
+  52.8 mW of the block's 187.2 mW on the power virus; the kit's views carry
   only placeholder energies, which the flow's run-time copies leave out.
   The power figures, the IR drop, the maps and the per-instance table rest
   on these powers.

@@ -150,3 +150,10 @@ signoff --record (SIGNOFF PASS: 28 checks; IR drop 0.432% of the 0.6% share),fsy
 global_route (record run; top from floorplanning),fsync,44381ab,0.0700,0.000,0.0200,0,,3888.9
 signoff --record (SIGNOFF FAIL: equiv and rtl at a register fed across a clock gate; 20 pins over the slew limit on the scan enable; clock report 36.4 ps; 26 checks passed),fsync,44381ab,0.0122,,0.0147,,0,3900.4
 global_route (far-sink buffers on their own clock root and removed beside their leaf; fanout bound 40 at placement; rebuilt from the resize stage),fsync,e810a5c,0.0630,0.000,0.0200,0,,3919.8
+final (rebuilt from synthesis at 8 threads; equal to the partition of the record run of 44381ab),fsync_subcarrier,c9d4829,0.0101,0.000,0.0146,,,7244.1
+signoff (SIGNOFF PASS: 29 checks with record 19 of 19; IR drop 0.432% of the 0.6% share),fsync_subcarrier,c9d4829,0.0118,,0.0156,,0,7244.1
+global_route (flow of eda4e67 rebuilt on the partition views above; status_delay[8] worst),fsync,eda4e67,0.0630,0.000,0.0200,0,,3919.8
+global_route (reset gates moved onto their registers; 59 gates; 131 buffers removed),fsync,c9d4829,0.0703,0.000,0.0200,0,,3947.5
+final (detailed route 55 min at 14 threads; no router violation),fsync,c9d4829,0.0523,0.000,0.0157,,0,3947.5
+signoff --record (SIGNOFF PASS: 28 checks),fsync_subcarrier,c9d4829,0.0118,,0.0156,,0,7244.1
+signoff --record (SIGNOFF PASS: 29 checks; the project's clock report fails at the AXI port registers by 23.3 ps),fsync,c9d4829,0.0523,,0.0157,,0,3958.9

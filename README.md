@@ -19,229 +19,177 @@ integration notes are `doc/integration.rst`.
 ## Status
 
 **The latest release is 1.1, commit b3219cb: the documents of release 1.0
-made exact (runs/release-1.1.rst), on the layouts of release 1.0, which is
-signed off.** Release 1.0 is commit 32d7667: `make signoff THREADS=8
-TOP_ROUTE_THREADS=14 SIGNOFF_ARGS=--release` from a clean clone of it gave
-SIGNOFF PASS at `fsync_subcarrier` (28 checks) and at `fsync` (29 checks)
-and every project check of `make signoff` (runs/release-1.0.rst). In that
-run the partition has setup +11.6 ps at SS, hold +12.6 ps at FF and
-0.456%/0.493% of IR drop against its 0.6% share; the top has setup +56.9 ps,
-hold +11.4 ps, no router violation and 1.707%/1.754% of drop against its
-1.8% share, and the per-instance drop at 1.25 times the power is 2.810% at
-worst against 3%. The outline is fixed (partition 203.742 × 100.440 um, die
-214.110 × 474.930 um).
+made exact, on the layouts of release 1.0, which is signed off
+(runs/release-1.1.rst).** Release 1.0 is commit 32d7667: `make signoff
+THREADS=8 TOP_ROUTE_THREADS=14 SIGNOFF_ARGS=--release` from a clean clone of
+it gave SIGNOFF PASS at `fsync_subcarrier` (28 checks) and at `fsync` (29
+checks) and passed every project check of `make signoff`
+(runs/release-1.0.rst). In that run the partition has setup +11.6 ps at SS,
+hold +12.6 ps at FF and 0.456%/0.493% of IR drop against its 0.6% share; the
+top has setup +56.9 ps, hold +11.4 ps, no router violation and
+1.707%/1.754% of drop against its 1.8% share, and the per-instance drop at
+1.25 times the power is 2.810% at worst against 3%. The outline is fixed
+(partition 203.742 × 100.440 um, die 214.110 × 474.930 um).
 
-**On main and not released: the lock-path corrections and the pilot-offset
-fix, to be laid out and released together.** Commit 8fe401a mends three faults of the top's
-estimator and lock state machine that release 1.0 carries
-(runs/lock-path.rst, review table rows S7 to S9): the change to LOCK could
-take deskews that did not put pilot symbol 0 in lane 0, LOCK judged a frame
-against newer delays than those of its deskews, and a CONTROL write that
-set `ENABLE` reached the decision a cycle before its restart. Commit
-e4e8e73 makes every peak position take the `PILOT_OFFSET` of its own
-correlation, in the partition and at the top (runs/pilot-offset.rst, row
-S10); a change of the offset had moved one frame's `PEAK_i` or `FUSED`
-by the change. The bench's run `lock_rules` and the `PILOT_OFFSET` sweeps
-of its run `aimed` fail on the RTL before each fix and pass after it, at
-correlation lengths 12 and 24. Three record runs, `make signoff
-THREADS=8 TOP_ROUTE_THREADS=14 SIGNOFF_ARGS=--record` from clean clones,
-stopped at the partition, and each left a fix in the flow
-(runs/make-signoff.rst). At commit ddd5830 the floorplan had widened the
-outline to 20,480 um² for the 35 added register bits, and two memory clock
-pins shared a leaf (a 64 ps clock edge at TT). The flow now keeps the
-outline frozen at RTL freeze and hangs one memory clock pin on a leaf at
-most. At commit fceac03 the tree builder's obstruction handling had put
-the branch buffers of the partition's north-east quarter 100 to 125 um
-from their leaves, and the flow's final report read hold -14.3 ps at FF
-on the `ctrl_` input registers behind them. The partition's tree is now
-built without it. At commit cc31220 the partition's `signoff` passed 27
-checks (setup +9.3 ps, hold +3.1 ps) and failed static IR drop, 0.901% against its 0.6% share, at two
-branch buffers that the legalizer had left at the far end of rails beside a
-memory. The partition's clock buffers are now moved onto their M5 strap
-where the legalizer leaves them at the far end of a rail. On a first form
-of that rule (commit c84d4e7, half a strap pitch) the partition routed
-without violation and its `signoff` power and IR checks passed on the power
-virus before the repair stage, at 0.567% of drop against 0.6%, the worst at
-two buffers 1.9 um from the strap of a rail fed from one end. Commit
-1eb8081 moves those too (a quarter pitch on such rails). The record run of
-commit 44381ab, which carries that rule, signed off the partition (SIGNOFF
-PASS, 28 checks: setup +11.8 ps, hold +15.6 ps, 0.421%/0.432% of drop) and
-failed at the top on three causes in the top's flow, which commit e810a5c
-mends: the tree stage had fed a far-sink clock buffer of the free
-`core_clk` tree from a leaf behind a clock gate, so that
-`core_track_threshold[3]` took its setting only while that gate was open
-(`signoff` equiv and rtl); a far-sink buffer 8.8 um from its new leaf
-clocked a scan chain's last register 36.4 ps after the mean (the project's
-clock report, 30 ps); and one buffer of the scan enable's tree drove 89
-loads at 335 to 344 ps, over the 320 ps slew limit (`signoff` electrical).
-The top's rebuild on e810a5c reached global route at setup +63.0 ps and hold
-+20.0 ps with no overflow. A record run of commit d9216f5 (the same flow)
-was stopped during the top's detailed route (runs/make-signoff.rst). No
-`make signoff` of main has passed, and the release run has not been made.
-The interface manual's note on `FREQ_i` now says when each subcarrier
-takes `cr_freq_i` and `FREQ_SCALE` (commit 78c5537, documents only).
+**Main is not released and not signed off.** Beyond release 1.1 it holds
+the lock-path corrections (review table rows S7 to S9, runs/lock-path.rst)
+and the pilot-offset fix (row S10, runs/pilot-offset.rst), which the bench
+runs `lock_rules` and `aimed` judge at correlation lengths 12 and 24, and the
+flow's changes since release 1.0 (runs/make-signoff.rst,
+runs/top-closure.rst, runs/top-reset-gates.rst).
 
-The top's classes were fixed in the stages that made them
-(runs/top-closure.rst): an M7 band at the partitions' east and west edges
-ends the M6 short at the partitions' edge pins; the global-route stage's
-last electrical repair sees every wire as coupled to both neighbours (1.4
-times the kit's capacitance, from the extracted wires:
-`scripts/wire_coupling.py`), repeats while rerouted nets miss the limits,
-and is followed by a setup and hold repair; far-sink clock buffers take
-their input from the nearest leaf of the same depth and the same root (the
-clock port or a clock gate), and go where that leaf stands beside their
-registers, with delay buffers
-ahead of those whose registers come early (the AXI port registers, from
--30.2 ps to within -19.6 to +11.5 ps of the axi_clk mean); and setup is
-repaired at global route to a 70 ps margin, which covers the 66 ps that the
-status registers' reset path lost from the global routes to the extracted
-wires in one route.
+`make signoff` from a clean checkout of commit eda4e67 failed at the top on
+setup at SS: -20.8 ps from `u_core_reset.stage_second` to `status_delay[8]`,
+4 of 10,279 endpoints missing by 67.5 ps in all, and with it the record
+check of that slack against runs/signoff.csv, which then held +16.6 ps from
+the recorded run of commit 20b9981. The path ran from the core reset
+synchronizer in the strip to the status registers' reset gates, which
+global placement leaves over the northern partition beside its `peak_`
+pins, and back to the registers in the strip. Commit c9d4829 has the top's
+resize stage move each such gate onto its register and rebuild the reset's
+buffer tree from the placed loads (`flow/top/reset_gates.tcl`;
+specification, Resets). On the same partition views the top's global route
+went from +63.0 ps of setup, `status_delay[8]` the worst core_clk endpoint,
+to +70.3 ps, with no status register among the 20 worst
+(runs/top-reset-gates.rst).
+
+**`make signoff THREADS=8 TOP_ROUTE_THREADS=14 SIGNOFF_ARGS=--record` from a
+clean clone of commit c9d4829** (build folder linked to a cache that held
+both levels' stages of that commit, 21:37 to 23:08 on 2026-12-26, 1 h 31
+min) gave SIGNOFF PASS at `fsync_subcarrier` (28 checks) and at `fsync` (29
+checks) and passed every project check but the clock report, and renewed
+runs/signoff.csv. The top has setup +52.3 ps at SS (inside the estimator)
+and hold +15.7 ps at FF; the partition +11.8 ps and +15.6 ps. **The
+project's clock report fails**: the AXI port registers lie up to 53.3 ps
+before the mean of axi_clk at SS (34.0 ps at FF), against its 30 ps window
+(`signoff`'s own port skew, 100 ps, passes at 53.3 ps). The same report on
+the global route of eda4e67's flow fails by as much (-56.3 ps at SS, on
+placement estimates), so this change does not cause it. The cause: the
+four leaves of axi_clk's free root carry the AXI slave's registers and the
+clock gates of the pilot and settings registers, and the registers behind
+those gates, most of the clock's, set its mean about 50 ps after the
+registers on the leaves (runs/top-reset-gates.rst). Main is therefore not
+signed off, and there is no release 1.2.
 
 Open (none of these but the first stops sign-off in release 1.0 or in the
-recorded run of 20b9981; the first eight are new with the corrections after
-release 1.0 or their runs):
-- Main is not signed off. No `make signoff` of the pilot-offset fix has
-  passed. Its record runs stopped at the partition three times, on the
-  outline and a clock edge, on hold at the `ctrl_` inputs behind a
-  displaced branch of the clock tree, and on static IR drop at clock
-  buffers beside a memory; the fourth, of commit 44381ab, signed off the
-  partition and failed at the top on equivalence, slew and the clock
-  report (runs/make-signoff.rst). Each cause is mended in the flow, but the
-  top on the last fixes (commit e810a5c) has no `signoff` run yet, and the
-  record and release runs are still to be made (about 5 hours each here
-  from an empty build folder). The recorded run of 20b9981 signs off the
-  lock-path corrections alone, and `signoff --release` on its databases
-  gives SIGNOFF PASS at the top (30 checks, record 20 of 20).
-- On this machine (15 cores) `make signoff` from an empty build folder, as
-  the release run needs it, takes about 6 hours from the stage times of the
-  runs of 44381ab and d9216f5: the partition to its views about 2 h 20 min
-  at 8 threads, the top to GDS about 2 h 20 min (its detailed route 1 h
-  46 min at 14 threads), with the partition's items (about 55 minutes)
-  beside it, then the top's sign-off and checks, about 80 minutes. From a
-  build folder that holds both levels' routes it takes about 2 h 15 min,
-  since the top's sign-off waits for the partition's items.
-- The top's rebuild on e810a5c reached global route 7 ps under the 70 ps
-  setup margin that its global route aims at (+63.0 ps on `status_delay[8]`,
-  behind the status registers' reset path, below), which lost 58 ps from
-  the global route to the extracted wires in the run of 44381ab.
-- No step of the flow checks that the tree keeps each register on the
-  clock root (clock port or clock gate) that it had at placement; the
-  equivalence checks of `signoff` found the one miss, and a probe outside
-  the flow (runs/make-signoff.rst) showed the rebuild on e810a5c free of it.
-- The top's detailed route took 1 h 44 min at 14 threads (18 h 33 min of
-  processor time, a peak of 37.1 GB), against 36 minutes in the release
-  1.0 run. The RTL of release 1.0, built on the same flow here, gave the
-  same global route as in that release and a router pass as slow as the
-  new RTL's, so the time does not come from the lock-path corrections
-  (runs/make-signoff.rst); what made the release 1.0 route faster is not
-  known.
-- With every pilot drifting one symbol a frame, LOCK cannot hold: the
-  corrected rule judges each frame against the delays of two frames before,
-  so the fused peak lies 2 to 3 symbols from the expected position, and the
-  lock ends after `MISS_FRAMES` frames and is taken again (bench
-  `lock_rules`, drift part). A slower drift, such as the bench's `drift`
-  run, keeps the lock.
-- The bench's `resets` run fails at correlation length 24 on the RTL of
-  release 1.0, on 8fe401a and on e4e8e73 alike (`PEAK 00ff06ac, expected
-  position 1924 metric 255`, after the AXI reset returns `METRIC_SHIFT` to
-  8, where the metric saturates at that length); `make bench_length` runs
-  `lock_rules` and `aimed` at 24, and on e4e8e73 the other nine runs pass
-  there too. The bench's fused check judges positions stable from the
-  pilots' places alone, not from whether their words were valid.
+recorded run of c9d4829):
+- Main is not signed off: the project's clock report fails at the AXI
+  port registers (above). A trial that put delay buffers between those
+  four leaf buffers and their registers, on placement estimates at the
+  tree stage, moved them from about -50 ps only to -21 to -30 ps, with
+  three buffers as with six; it is not in the flow. After the fix, the record
+  run and the release run (`--release`, from a clean clone of the release
+  commit and an empty build folder) are still to be made. On this machine
+  the partition took 1 h 37 min from synthesis to its views at 8 threads
+  and the top about 1 h 35 min to GDS (its detailed route 55 minutes at 14
+  threads), and the record run from a build folder holding both levels
+  1 h 31 min, so a release run from an empty folder takes about 4 h 15 min
+  (the partition, then the top beside the partition's items, then the
+  top's sign-off and checks).
+- The top's electrical margins are thin in the record run of c9d4829: the
+  worst slew at SS is 319.3 ps against 320 ps (`wire12866/A`), and the
+  worst clock edge at TT 59.3 ps against 60 ps (`u_registers.events[2]`).
+- The top's detailed route took 55 minutes at 14 threads on the build of
+  c9d4829, 1 h 44 min on that of 44381ab and 36 minutes in the release 1.0
+  run; what sets its time is not known.
+- No step of the flow checks that the clock tree keeps each register on
+  the clock root (clock port or clock gate) that it had at placement;
+  `signoff`'s equivalence checks are what would find a miss.
+- With every pilot drifting one symbol a frame, LOCK cannot hold: the lock
+  rule judges each frame against the delays of two frames before, so the
+  fused peak lies 2 to 3 symbols from the expected position, and the lock
+  ends after `MISS_FRAMES` frames and is taken again (bench `lock_rules`,
+  drift part). A slower drift, such as the bench's `drift` run, keeps the
+  lock.
+- The bench's `resets` run fails at correlation length 24 (`PEAK 00ff06ac,
+  expected position 1924 metric 255`, after the AXI reset returns
+  `METRIC_SHIFT` to 8, where the metric saturates at that length); `make
+  bench_length` runs `lock_rules` and `aimed` at 24. The bench's fused
+  check judges positions stable from the pilots' places alone, not from
+  whether their words were valid.
 - The partition's timing models are optimistic against flat timing at the
-  partition pins, up to 108.4 ps of setup (`u_subcarrier_3/ctrl_pilot_y[26]`)
-  and 60.1 ps of hold (`u_subcarrier_2/peak_valid`) at SS in the recorded
-  run of 20b9981 (102.9 and 45.2 ps in the release 1.0 run); flat timing
-  meets both everywhere. Cause traced
-  (runs/views-against-flat.rst): the models' check values are timed with
-  an ideal input edge and without the derates, while the top drives some
-  `ctrl_` pins with 150 to 248 ps edges into hold buffers; at the outputs
-  the clock-to-output arc holds only the late delay, and part of the table
-  is the comparison of pin slack properties. A model writer that times
-  setup from a budgeted edge with the derates was tried outside the flow
-  and is not taken, since it changes the top's inputs.
-- The status registers' reset path runs from the core reset synchronizer
-  to their reset gates at the die's north edge and back 215 um; it lost
-  23 to 66 ps from the global routes to the extracted wires in earlier
-  routes, 54 ps in the recorded run of 20b9981 (+70.6 ps at global
-  route, +16.6 ps routed, the top's worst setup path) and 58 ps in the run
-  of 44381ab (+70.0 to +12.2 ps), which the 70 ps setup margin at global
-  route covers, but the placement that makes it stays
-  (runs/top-closure.rst, runs/make-signoff.rst).
-- A status-logic net of 27 loads across the northern partition reads 400
-  to 412 ps on a fresh global route, and the electrical rounds count its
-  pins after each incremental reroute while the stage's report lists none
-  (runs/top-closure.rst).
-- The partition's repair stage on the routed wires still stops once on
-  DRT-1231 and routes a second time. The top's repair stage (`make top_eco`,
-  flow/top/eco.tcl) is not in the chain; it was last run on the build of
-  commit 5e38929 (runs/top-eco.rst).
-- The partition holds about 53,000 cells against the planned 24,000, at the
-  shortest allowed correlation length (12).
-- Mutant survivors: loop corrections when the timing phase wraps just before
-  an update, a stuck low bit of the phase adder, an inverted deskew RAM write
-  clock (writes half a cycle early, read 1 to 63 cycles later), the count of
-  a failed CONFIRM frame (4 in place of 0, which HUNT never reads), the
-  estimator's wait counter, a prediction off by a whole frame, partition
-  inputs that the top never drives to those values, and the cycles at which
-  the partition's `peak_position` register loads, which the top reads only
-  at `peak_valid` (runs/pilot-offset.rst). The run `guard` is not
-  listed, for its 24 s.
+  partition pins, up to 96.7 ps of setup (`u_subcarrier_1/ctrl_pilot_y[39]`)
+  and 44.4 ps of hold (`u_subcarrier_0/peak_phase_x[1]`) at SS in the
+  recorded run of c9d4829; flat timing meets both everywhere. The models'
+  check values are timed with an ideal input edge and without the derates,
+  while the top drives some `ctrl_` pins with slow edges into hold buffers,
+  and at the outputs the clock-to-output arc holds only the late delay
+  (runs/views-against-flat.rst).
+- The partition's repair stage on the routed wires stops once on DRT-1231
+  and routes a second time, and its router's own report then ends with 49
+  markers (32 metal spacing, 7 shorts, 5 cut spacing, 5 end-of-line): 34
+  between a net and a supply rail, most of them clock nets under the
+  tree's non-default rule (double spacing), and 15 with no rail, among
+  them the 7 shorts, each between two nets (six on M2, one on M5).
+  `signoff`'s routing, DRC and LVS checks pass on that layout and count no
+  router violation (the partition's `signoff` run of 2026-12-26,
+  runs/top-reset-gates.rst); the markers are not traced. The top's repair
+  stage (`make top_eco`, flow/top/eco.tcl) is not in the chain
+  (runs/top-eco.rst).
+- The partition holds about 53,600 cells against the planned 24,000, at
+  the shortest allowed correlation length (12).
+- Mutant survivors: loop corrections when the timing phase wraps just
+  before an update, a stuck low bit of the phase adder, an inverted deskew
+  RAM write clock (writes half a cycle early, read 1 to 63 cycles later),
+  the count of a failed CONFIRM frame (4 in place of 0, which HUNT never
+  reads), the estimator's wait counter, a prediction off by a whole frame,
+  partition inputs that the top never drives to those values, and the
+  cycles at which the partition's `peak_position` register loads, which
+  the top reads only at `peak_valid` (runs/pilot-offset.rst). The run
+  `guard` is not listed, for its 24 s.
 
 The IR maps of the power virus at the whole block, from the recorded run
-of 20b9981 (`scripts/ir_maps.py`, `make ir_maps`; all twelve maps are in doc/images):
+of c9d4829 (`scripts/ir_maps.py`, `make ir_maps`; all twelve maps are in doc/images):
 
 ![whole block, VDD, power virus](doc/images/ir_block_vdd_virus.png)
 ![whole block, VSS, power virus](doc/images/ir_block_vss_virus.png)
 
 ## Targets and results
 
-Figures come from the recorded run of the lock-path corrections, before
-the pilot-offset fix, `make signoff` with `--record` from a clean clone of
-commit 20b9981
-(runs/make-signoff.rst, 8 threads, the top's detailed route at 14), and
-its `signoff` runs, the power virus in `build/signoff/<level>` and the
-sustained workload in `build/signoff/power_sustained_<level>`, unless a
-row names another run. Bench, mutant and coverage figures are those of
-that run's `signoff` checks. The partition's figures equal those of the
-release 1.0 run (runs/release-1.0.rst), whose top figures are those of the
-RTL of release 1.0.
+Figures come from the recorded run of commit c9d4829, `make signoff` with
+`--record` from a clean clone (runs/top-reset-gates.rst, 8 threads, the
+top's detailed route at 14, from a build folder that held both levels'
+stages of that commit), and its `signoff` runs, the power virus in
+`build/signoff/<level>` and the sustained workload in
+`build/signoff/power_sustained_<level>`, unless a row names another run.
+Bench, mutant and coverage figures are those of that run's `signoff`
+checks.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Aggregate throughput | 32.0 GBd | 32.0 GBd | `signoff` bench, `+test=workload` |
 | Metric latency | at most 16 cycles | 14 | `make metric_latency` |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (with `--release` and record 19 of 19 in the release 1.0 run) | `signoff` |
-| Partition setup at SS, routed | no negative slack | +11.6 ps | `signoff` slack |
-| Partition hold at FF, routed | no negative slack | +12.6 ps (func and shift) | `signoff` slack |
-| Partition insertion delay at SS | about 250 ps at most | 221.5 ps mean (204.3 to 268.5) | `scripts/clock_report.tcl` |
-| Partition port registers | within 30 ps of the mean (plan), 50 ps (`signoff`) | 15.8 ps at SS, 15.2 ps at FF | `scripts/clock_report.tcl`, `signoff` clocks |
-| Partition power | virus above sustained | virus 43.12 mW (cells 31.11), sustained 40.5 mW (cells 28.36), ratio 1.097 | `signoff` power, `scripts/power_ratio.py` |
-| Partition static IR drop | 0.6% share | virus 0.456% VDD, 0.493% VSS; sustained 0.368% and 0.406% | `signoff` ir |
-| Partition cells | about 24,000 (estimate) | 50,412 synthesized, 53,458 routed | `signoff` size |
-| Top cells | about 16,000 (estimate) | 17,534 synthesized, 25,942 routed | `signoff` size |
-| Partition utilization (plan's definition) | 56% | 56.0% | `make check_floorplan_final` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff` |
+| Partition setup at SS, routed | no negative slack | +11.8 ps | `signoff` slack |
+| Partition hold at FF, routed | no negative slack | +15.6 ps (func and shift) | `signoff` slack |
+| Partition insertion delay at SS | about 250 ps at most | 220.1 ps mean (196.5 to 248.3) | `scripts/clock_report.tcl` |
+| Partition port registers | within 30 ps of the mean (plan), 50 ps (`signoff`) | 25.9 ps at SS, 16.8 ps at FF | `scripts/clock_report.tcl`, `signoff` clocks |
+| Partition power | virus above sustained | virus 43.01 mW (cells 31.01), sustained 40.39 mW (cells 28.27), ratio 1.097 | `signoff` power, `scripts/power_ratio.py` |
+| Partition static IR drop | 0.6% share | virus 0.421% VDD, 0.432% VSS; sustained 0.390% and 0.349% | `signoff` ir |
+| Partition cells | about 24,000 (estimate) | 50,621 synthesized, 53,582 routed | `signoff` size |
+| Top cells | about 16,000 (estimate) | 17,666 synthesized, 25,982 routed | `signoff` size |
+| Partition utilization (plan's definition) | 56% | 56.1% | `make check_floorplan_final` |
 | Partition outline | fixed at RTL freeze | 203.742 × 100.440 um (20,463.8 um²), frozen | specification, RTL freeze |
 | Die | fixed at RTL freeze | 214.110 × 474.930 um (101,687 um²), frozen | specification, RTL freeze |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (release run not made) | `signoff` |
-| Top setup and hold, routed | no negative slack | setup +16.6 ps at SS (`status_phase_y[2]`, reset path); hold +8.9 ps at FF (func and shift) | `signoff` slack |
-| Flat timing across the hierarchy | no negative slack | setup +11.6 ps at SS, hold +8.9 ps at FF; views against flat at the partition pins up to 108.4 ps (setup, SS) and 60.1 ps (hold, SS) optimistic | `make flat_timing` |
-| Skew between `clk` and `axi_clk` at the pins | none given (integration) | `axi_clk` within 47.7 ps after and 31.4 ps before `clk` at FF (143.2 and 59.7 ps at SS); hold of the crossing paths binds | `make flat_timing` |
-| Top slew at SS | 320 ps | none over, 297.9 ps at worst | `signoff` electrical |
-| Top clock edge at TT | 60 ps | none over, 55.0 ps at worst | `signoff` clocks |
-| Top port registers | within 30 ps of the mean (script), 100 ps (`signoff` port skew) | 109 registers, worst -24.8 ps at SS (`u_axi.address_taken`, axi_clk) and +19.6 ps at FF (`u_estimator.u_freq.product[27]`, core_clk); `signoff` port skew 24.8 ps (func), 38.9 ps (shift, limit 500) | `scripts/clock_report.tcl`, `signoff` clocks |
-| Top partition registers against the top's mean | within 30 ps | +11.5 ps at SS, +23.2 ps at FF | `scripts/clock_report.tcl` |
-| Top static IR drop | 1.8% share | virus 1.707% VDD, 1.754% VSS; sustained 1.602% and 1.646% | `signoff` ir |
-| Per-instance IR drop at 1.25 times the power | 3% | virus 2.810%, sustained 2.565% (`u_subcarrier_0`, VSS) | `make ir_table` |
-| Block power | virus above sustained | 187.5 mW on the virus, 178.6 mW sustained; cells of the whole block 134.71 against 125.22 mW (1.076), the top's own cells 0.871 (recorded) | `signoff` power, `scripts/power_ratio.py` |
-| SLVT share | at most 32% | 1.19% of the partition's cells, 3.74% of the top's, 1.47% of the whole block | `scripts/vt_share.tcl` |
-| Scan chains | at most 1,000 flops (from the shift time) | 744 and 745 (8 chains); shift passes through all 40 chains of the top | `make check_floorplan_final`, `scripts/scan_shift.sh` |
-| Routing, DRC, LVS | clean | both levels clean, no router violation | `signoff` routing, drc, lvs |
+| Top setup and hold, routed | no negative slack | setup +52.3 ps at SS (`u_estimator.deskew_pending[25]`); hold +15.7 ps at FF (func and shift) | `signoff` slack |
+| Flat timing across the hierarchy | no negative slack | setup +20.8 ps at SS, hold +14.4 ps at FF; views against flat at the partition pins up to 96.7 ps (setup, SS) and 44.4 ps (hold, SS) optimistic | `make flat_timing` |
+| Skew between `clk` and `axi_clk` at the pins | none given (integration) | `axi_clk` within 35.1 ps after and 28.5 ps before `clk` at FF (104.5 and 55.3 ps at SS); hold of the crossing paths binds | `make flat_timing` |
+| Top slew at SS | 320 ps | none over, 319.3 ps at worst | `signoff` electrical |
+| Top clock edge at TT | 60 ps | none over, 59.3 ps at worst | `signoff` clocks |
+| Top port registers | within 30 ps of the mean (script), 100 ps (`signoff` port skew) | **missed**: 109 registers, worst -53.3 ps at SS and -34.0 ps at FF (`u_axi.write_data[10]`, axi_clk); `signoff` port skew 53.3 ps (func and shift, limits 100 and 500) | `scripts/clock_report.tcl`, `signoff` clocks |
+| Top partition registers against the top's mean | within 30 ps | -20.0 ps at SS, +9.4 ps at FF | `scripts/clock_report.tcl` |
+| Top static IR drop | 1.8% share | virus 1.703% VDD, 1.750% VSS; sustained 1.598% and 1.642% | `signoff` ir |
+| Per-instance IR drop at 1.25 times the power | 3% | virus 2.728%, sustained 2.488% (`u_subcarrier_0`, VSS) | `make ir_table` |
+| Block power | virus above sustained | 187.2 mW on the virus, 178.2 mW sustained; cells of the whole block 134.36 against 124.89 mW (1.076), the top's own cells 0.875 (recorded) | `signoff` power, `scripts/power_ratio.py` |
+| SLVT share | at most 32% | 1.19% of the partition's cells, 3.60% of the top's, 1.45% of the whole block | `scripts/vt_share.tcl` |
+| Scan chains | at most 1,000 flops (from the shift time) | 748 and 749 (8 chains); shift passes through all 40 chains of the top | `make check_floorplan_final`, `scripts/scan_shift.sh` |
+| Routing, DRC, LVS | clean | both levels clean, no router violation by `signoff`'s count | `signoff` routing, drc, lvs |
 | Mutants, all | at least 85% of 30 | 86.7% top (26 of 30), 90% partition (27 of 30) | `signoff` mutants |
 | Mutants, control | at least 70% of 20 | 85% top (17 of 20), 70% partition (14 of 20) | `signoff` mutants |
-| Line and branch coverage | at least 90% | 98.0% and 97.8% (all RTL), 96.0% and 95.2% in the partition | `signoff` coverage |
-| Hand-off | every view with a manifest | all 30 files and the manifest written, commit 20b9981 with the record's runs/signoff.csv (`-dirty`) | `make handoff` |
-| `make signoff` wall time | about 4 h | 2 h 57 min from the top's detailed route on (1 h 44 min at 14 threads), earlier stages from the cache; 2 h 34 min from an empty build folder in the release 1.0 run | `make signoff` |
+| Line and branch coverage | at least 90% | 98.1% and 97.8% (all RTL), 96.1% and 95.2% in the partition | `signoff` coverage |
+| Hand-off | every view with a manifest | all 30 files and the manifest written, commit c9d4829 with the record's runs/signoff.csv (`-dirty`) | `make handoff` |
+| `make signoff` wall time | about 4 h | 1 h 31 min from a build folder holding both levels' stages; 2 h 34 min from an empty build folder in the release 1.0 run | `make signoff` |
 | CI time | aim at 20 minutes | 15 min 9 s at the default 8 threads alone (commit c9130ce), 14 min 24 s beside a 4-thread flat timing run (commit 663d80d), 36 min 36 s at the default 8 threads and the lowest priority beside a clean `make signoff` (commit b465c84), 22 min 41 s at 4 threads beside a top sign-off (commit b81e94c), 20 min 7 s beside a top detailed route (commit 4b9a7e2), 33 min 38 s at nice 5 beside a 14-thread top detailed route and a `signoff` run (commit 18b3d0b), 42 min 19 s at nice 5 beside an 8-thread partition build (commit bcc96ab), 26 min 29 s at nice 5 beside an 8-thread partition route (commit 305066b), 55 min 11 s at nice 5 beside a 14-thread top detailed route (commit d9216f5); clean clones with an empty HOME | `.ci/run`, runs/ci-empty-home.rst |
 
 ## Tools
