@@ -153,3 +153,9 @@ A fresh clone of commit d9216f5 (the top's far-sink and fanout rules of
 e810a5c) passed in 55 min 11 s (3,311 s), run as above from 00:47 on
 2026-12-26 beside a 14-thread detailed route of the top; a first start at
 23:43 beside a record run was stopped when Verilator ran out of memory.
+
+A fresh clone of commit 842c0c2 (the record of c9d4829, whose reset-gate
+step the CI does not reach) passed in 21 min 46 s (1,306 s), run as
+``env -i PATH=... HOME=<empty> FLOW_HOME=/opt/orfs/flow
+PYTHON_EXE=/opt/eda/bin/python3 .ci/run`` at the Makefile's default threads
+from 23:10 on 2026-12-26, beside an 8-thread global route of the top.

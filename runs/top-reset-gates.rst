@@ -185,13 +185,155 @@ gates of the pilot and settings registers (``pilot_clk`` and
 the same four leaves, so the gated registers get the gate and two more
 levels of buffers after the leaf.
 
-A trial outside the flow, on the stages of this build from the tree stage,
-gave each tree-builder leaf that drives a port register, where its
-registers lay more than half a delay step before the mean, delay buffers
-ahead of it: the whole clock moved with it (mean from 347.7 to 397.5 ps on
-placement estimates), since the clock gates sit on those leaves. A second
-form put the buffers between each such leaf buffer and its registers, the
-first of the leaf's own cell: at the tree stage it moved the four leaves
-from -47.2 to -53.6 ps to -20.7 to -30.4 ps with three buffers, and to the
-same figures with six, so the buffers after the first added no delay in
-its figures; the cause was not traced. Neither form is in the flow.
+Trials outside the flow, each from the tree stage of this build in a build
+folder of its own, judged by the clock report on the global-route database
+with placement estimates (``CLOCK_DB``, ``CLOCK_PARASITICS=placement``):
+
+1. Delay buffers ahead of each tree-builder leaf that drives a port
+   register, where its registers lay more than half a delay step (7.5 ps)
+   before the mean: the whole clock moved with the leaves (mean from 347.7
+   to 397.5 ps at SS), since the clock gates hang on them.
+2. Delay buffers between each such leaf buffer and its registers: the
+   buffers after the first were inserted ahead of a name that
+   ``insert_buffer`` had changed (it appends a number), so they added no
+   delay (-20.7 to -30.4 ps with three buffers as with six).
+3. As 2, each further buffer ahead of the one before it, the first of the
+   leaf's own cell, at most six: at the tree stage the four leaves went from
+   -47.2 to -53.6 ps to -6.8 to +11.1 ps with two or three buffers each.
+   Global route: setup +70.6 ps, hold +20.0 ps, 25,737 cells. The clock
+   report's early side then holds (``s_axi`` from -9.1 ps), and the late
+   side fails: ``u_axi.ready``, ``u_axi.data_taken`` and
+   ``u_axi.address_taken`` at +39.0 ps at SS and +43.6 ps at FF, as late as
+   on the global route of eda4e67's flow (+42.8 ps at FF). The record run's
+   routed top has its late side at +34.1 to +35.1 ps at SS, over the window
+   too.
+
+None of the three is in the flow; the third, against
+``flow/top/partition_clocks.tcl`` of c9d4829, was::
+
+   diff --git a/flow/top/partition_clocks.tcl b/flow/top/partition_clocks.tcl
+   index 180ed38..4c6b858 100644
+   --- a/flow/top/partition_clocks.tcl
+   +++ b/flow/top/partition_clocks.tcl
+   @@ -226,25 +226,49 @@ proc feed_far_sinks_from_nearest_leaf {prefix} {
+    }
+    
+    # Fed from the nearest leaf, a far-sink buffer drives a few registers over
+   -# a short wire and runs ahead of its clock's tree: the AXI port registers
+   -# came 12 to 30 ps before the mean of axi_clk on the routed top, and a fresh
+   -# global route read the same within 8 ps (runs/top-closure.rst). Each
+   -# far-sink buffer whose registers arrive more than half a delay step before
+   -# their clock's mean on placement estimates gets delay buffers ahead of it,
+   -# beside it, one step at a time.
+   +# a short wire and runs ahead of its clock's tree. A leaf of the tree
+   +# builder can run ahead too: the four leaves on axi_clk's free root carry the
+   +# AXI slave's registers, its port registers among them, and the clock gates
+   +# of the pilot and settings registers, and the registers behind those gates,
+   +# most of the clock's, set its mean about 50 ps after the registers on the
+   +# leaves (runs/top-reset-gates.rst). Each far-sink buffer, and each leaf
+   +# buffer of the tree builder that drives a port register, whose registers
+   +# arrive more than half a delay step before their clock's mean on placement
+   +# estimates gets delay buffers beside it, one step at a time: ahead of a
+   +# far-sink buffer, and between a leaf buffer and its registers, so that the
+   +# clock gates on the leaf keep their arrival.
+   +set clock_leaf_delay_stages 6
+    proc delay_early_far_sinks {prefix} {
+      set means {}
+      foreach clock [all_clocks] {
+        dict set means [get_name $clock] [top_register_mean_ps [get_name $clock]]
+      }
+      set block [ord::get_db_block]
+   -  set inserted 0
+   +  set buffers {}
+      foreach inst [$block getInsts] {
+   +    if {[string match ${prefix}_clkbuf_* [$inst getName]]} {
+   +      lappend buffers $inst
+   +    }
+   +  }
+   +  set port_registers [port_register_clock_pins]
+   +  dict for {name net} [clock_leaf_nets] {
+   +    set inst [[driver_of $net] getInst]
+   +    if {![string match clkbuf_* [$inst getName]]} continue
+   +    foreach iterm [$net getITerms] {
+   +      if {[$iterm isInputSignal] && [dict exists $port_registers [[$iterm getInst] getName]]} {
+   +        lappend buffers $inst
+   +        break
+   +      }
+   +    }
+   +  }
+   +  set inserted 0
+   +  foreach inst $buffers {
+        set name [$inst getName]
+   -    if {![string match ${prefix}_clkbuf_* $name]} continue
+   +    set far_sink [string match ${prefix}_clkbuf_* $name]
+        set pins {}
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+   -      if {![$iterm isInputSignal] || [string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+   +      set master [[[$iterm getInst] getMaster] getName]
+   +      if {![$iterm isInputSignal] || [string match BUF* $master] || [string match ICG* $master]} continue
+          set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+          if {[get_property $pin arrival_max_rise] eq ""} continue
+          lappend pins $pin
+   @@ -255,18 +279,57 @@ proc delay_early_far_sinks {prefix} {
+        set location [lmap value [center $inst] { ord::dbu_to_microns $value }]
+        set lag [far_sink_lag_ps $pins $mean]
+        set first $lag
+   -    for {set stage 0} {$stage < $::clock_far_sink_delay_stages && $lag < -$::clock_delay_step / 2.0} {incr stage} {
+   -      set input [get_pins $name/A]
+   -      insert_buffer -net [get_nets -of_objects $input] -load_pins $input -buffer_cell $::clock_delay_buffer \
+   +    set stages [expr {$far_sink ? $::clock_far_sink_delay_stages : $::clock_leaf_delay_stages}]
+   +    set head $pins
+   +    for {set stage 0} {$stage < $stages && $lag < -$::clock_delay_step / 2.0} {incr stage} {
+   +      set cell $::clock_delay_buffer
+   +      if {$far_sink} {
+   +        # ahead of the far-sink buffer
+   +        set loads [get_pins $name/A]
+   +      } else {
+   +        # between the leaf buffer and its registers, so that the clock
+   +        # gates on the leaf keep their arrival; the buffer next to the
+   +        # registers takes the leaf's cell, and each further one goes ahead
+   +        # of the last
+   +        set loads $head
+   +        if {$stage == 0} {
+   +          set cell [[$inst getMaster] getName]
+   +        }
+   +      }
+   +      insert_buffer -net [get_nets -of_objects [lindex $loads 0]] -load_pins $loads -buffer_cell $cell \
+            -location $location -buffer_name ${name}_delay_$stage -net_name ${name}_delay_net_$stage
+   +      if {!$far_sink} {
+   +        set added [[driver_of [sta::sta_to_db_net [get_nets -of_objects [lindex $loads 0]]]] getInst]
+   +        set head [get_pins [$added getName]/A]
+   +      }
+          estimate_parasitics -placement
+          set lag [far_sink_lag_ps $pins $mean]
+          incr inserted
+        }
+   -    puts [format "far-sink buffer %s: %s registers %+.1f ps from the mean, %d delay buffers, now %+.1f ps" \
+   +    puts [format "clock buffer %s: %s registers %+.1f ps from the mean, %d delay buffers, now %+.1f ps" \
+          $name $clock_name $first $stage $lag]
+      }
+   -  puts "far-sink buffers: $inserted delay buffers ahead of early ones"
+   +  puts "far-sink and port leaf buffers: $inserted delay buffers ahead of early ones"
+   +}
+   +
+   +# the database names of the registers on port paths: the first ones behind
+   +# each timed input and the last ones ahead of each timed output
+   +proc port_register_clock_pins {} {
+   +  set found {}
+   +  foreach port [concat [all_inputs] [all_outputs]] {
+   +    set port_pin [[sta::top_instance] find_pin [get_name $port]]
+   +    if {[sta::is_clock $port_pin] || [sta::pin_sim_logic_value $port_pin] in {0 1}} continue
+   +    if {[get_property $port direction] eq "input"} {
+   +      set ends [get_fanout -from $port -flat -endpoints_only]
+   +    } else {
+   +      set ends [get_fanin -to $port -flat -startpoints_only]
+   +    }
+   +    foreach pin $ends {
+   +      if {[get_property $pin is_port]} continue
+   +      dict set found [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
+   +    }
+   +  }
+   +  return $found
+    }
+    
+    proc far_sink_lag_ps {pins mean} {

@@ -74,10 +74,13 @@ signed off, and there is no release 1.2.
 Open (none of these but the first stops sign-off in release 1.0 or in the
 recorded run of c9d4829):
 - Main is not signed off: the project's clock report fails at the AXI
-  port registers (above). A trial that put delay buffers between those
-  four leaf buffers and their registers, on placement estimates at the
-  tree stage, moved them from about -50 ps only to -21 to -30 ps, with
-  three buffers as with six; it is not in the flow. After the fix, the record
+  port registers (above), on both sides of the window: those on the early
+  leaves at -53.3 ps, and the latest at +34.1 to +35.1 ps at SS (the
+  `s_axi`, `lock_` and `axi_rst_n` port registers' highest offsets). A trial that put delay buffers between the four early
+  leaf buffers and their registers closed the early side on the global
+  route's placement estimates (from -54.9 to -9.1 ps) and left the late side
+  at +39.0 ps (SS) and +43.6 ps (FF); it is not in the flow
+  (runs/top-reset-gates.rst). After the fix, the record
   run and the release run (`--release`, from a clean clone of the release
   commit and an empty build folder) are still to be made. On this machine
   the partition took 1 h 37 min from synthesis to its views at 8 threads
@@ -190,7 +193,7 @@ checks.
 | Line and branch coverage | at least 90% | 98.1% and 97.8% (all RTL), 96.1% and 95.2% in the partition | `signoff` coverage |
 | Hand-off | every view with a manifest | all 30 files and the manifest written, commit c9d4829 with the record's runs/signoff.csv (`-dirty`) | `make handoff` |
 | `make signoff` wall time | about 4 h | 1 h 31 min from a build folder holding both levels' stages; 2 h 34 min from an empty build folder in the release 1.0 run | `make signoff` |
-| CI time | aim at 20 minutes | 15 min 9 s at the default 8 threads alone (commit c9130ce), 14 min 24 s beside a 4-thread flat timing run (commit 663d80d), 36 min 36 s at the default 8 threads and the lowest priority beside a clean `make signoff` (commit b465c84), 22 min 41 s at 4 threads beside a top sign-off (commit b81e94c), 20 min 7 s beside a top detailed route (commit 4b9a7e2), 33 min 38 s at nice 5 beside a 14-thread top detailed route and a `signoff` run (commit 18b3d0b), 42 min 19 s at nice 5 beside an 8-thread partition build (commit bcc96ab), 26 min 29 s at nice 5 beside an 8-thread partition route (commit 305066b), 55 min 11 s at nice 5 beside a 14-thread top detailed route (commit d9216f5); clean clones with an empty HOME | `.ci/run`, runs/ci-empty-home.rst |
+| CI time | aim at 20 minutes | 15 min 9 s at the default 8 threads alone (commit c9130ce), 14 min 24 s beside a 4-thread flat timing run (commit 663d80d), 36 min 36 s at the default 8 threads and the lowest priority beside a clean `make signoff` (commit b465c84), 22 min 41 s at 4 threads beside a top sign-off (commit b81e94c), 20 min 7 s beside a top detailed route (commit 4b9a7e2), 33 min 38 s at nice 5 beside a 14-thread top detailed route and a `signoff` run (commit 18b3d0b), 42 min 19 s at nice 5 beside an 8-thread partition build (commit bcc96ab), 26 min 29 s at nice 5 beside an 8-thread partition route (commit 305066b), 55 min 11 s at nice 5 beside a 14-thread top detailed route (commit d9216f5), 21 min 46 s beside an 8-thread top global route (commit 842c0c2); clean clones with an empty HOME | `.ci/run`, runs/ci-empty-home.rst |
 
 ## Tools
 
