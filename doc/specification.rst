@@ -477,6 +477,19 @@ so that no register passes from one tree to another. Where that leaf lies
 within 30 um of all the buffer's registers, the registers go onto the leaf
 and the buffer is removed, since it would clock them a stage late.
 
+A buffer fed so drives a few registers over a short wire and runs ahead of
+its clock's tree. So do the four leaves of axi_clk's free root, which carry
+the AXI slave's registers, most of the top's AXI port registers among them,
+beside the clock gates of the pilot and settings registers. The registers
+behind those gates are most of axi_clk's and set its mean arrival. Where the
+registers of a far-sink buffer, or of a leaf buffer of the tree builder that
+clocks a port register, arrive more than 7.5 ps (half the 15 ps step of a
+delay buffer) before their clock's mean on placement estimates, delay
+buffers are added beside that buffer one at a time, until they no longer do
+so. They go ahead of a far-sink buffer (three at most), and between a leaf
+buffer and its registers (six at most), so that the clock gates on the leaf
+keep their arrival.
+
 Resets
 ~~~~~~
 

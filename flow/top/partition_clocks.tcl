@@ -47,9 +47,9 @@ proc after_clock_tree {} {
 }
 
 # A deskew memory's two clock pins hang on the register leaf nearest them,
-# and the registers of those four leaves saw 63 to 74 ps at TT on the routed
-# top, over the kit's 60 ps. Their buffers take the root buffer's cell,
-# which gave 40 to 46 ps on placement estimates.
+# and with a leaf buffer of the tree builder's cells the registers on those
+# leaves see a clock edge over the kit's 60 ps at TT. Their buffers take the
+# root buffer's cell.
 proc strengthen_memory_leaves {} {
   set count 0
   dict for {name net} [clock_leaf_nets] {
@@ -77,33 +77,26 @@ proc after_port_buffers {} {
 }
 
 # A far-sink buffer hangs on the net of the sinks it takes over, and that
-# net's leaf buffer may stand far from them: the AXI port registers at the
-# die's north edge were fed so, through a repeater, from a leaf in the
-# channel 220 um away, and came 30 to 35 ps after the mean of axi_clk on
-# the routed top, the edge of the port registers' 30 ps window
-# (runs/top-closure.rst). Each far-sink buffer takes its input from the
-# nearest leaf of the tree builder (a net of one of its clkbuf buffers that
-# feeds no other) of its clock whose buffer's output arrives within
-# clock_leaf_arrival_window of its own leaf's, so that it stays at the same
-# depth of the tree. A repeater left without loads is removed. The step
-# follows the balance of the trees and leaves the clocks propagated: after
-# unset_propagated_clock, a second set_propagated_clock in the same session
-# gave the partitions' clock pins a minimum arrival near -40 ps.
+# net's leaf buffer may stand far from them, as it does for the AXI port
+# registers at the die's north edge. Each far-sink buffer takes its input
+# from the nearest leaf of the tree builder (a net of one of its clkbuf
+# buffers that feeds no other) of its clock whose buffer's output arrives
+# within clock_leaf_arrival_window of its own leaf's, so that it stays at the
+# same depth of the tree. A repeater left without loads is removed.
 #
 # A candidate leaf must also hang from the same root: the net above the
 # chain of buffers, which is the clock port's for a free tree and a clock
-# gate's output for a gated one. On the top of commit 44381ab a far-sink
-# buffer of the free core_clk tree was fed from a leaf behind the frequency
-# estimator's clock gate, 1.9 um away, so that core_track_threshold[3] took
-# its setting only while that gate was open; signoff's equivalence check
-# found its next state changed.
+# gate's output for a gated one. A register of a free tree fed from behind a
+# clock gate would take its data only while that gate is open.
 #
 # Where the new leaf's buffer stands within clock_sink_reach of every sink
-# of the far-sink buffer, the buffer is a stage too many: its sinks go onto
-# the leaf and the buffer is removed. On the same top the scan chain's last
-# register u_estimator.fresh[1] sat behind such a buffer 8.8 um from its new
-# leaf and was clocked 36.4 ps after the mean of core_clk at SS, outside the
-# port registers' 30 ps window.
+# of the far-sink buffer, the buffer is a stage too many, so its sinks go
+# onto the leaf and the buffer is removed.
+#
+# The step follows the balance of the trees and leaves the clocks
+# propagated, because a second set_propagated_clock after
+# unset_propagated_clock in one session gives the partitions' clock pins a
+# minimum arrival near -40 ps.
 proc clock_tree_root {net} {
   for {set step 0} {$step < 64} {incr step} {
     set driver [driver_of $net]
@@ -226,25 +219,49 @@ proc feed_far_sinks_from_nearest_leaf {prefix} {
 }
 
 # Fed from the nearest leaf, a far-sink buffer drives a few registers over
-# a short wire and runs ahead of its clock's tree: the AXI port registers
-# came 12 to 30 ps before the mean of axi_clk on the routed top, and a fresh
-# global route read the same within 8 ps (runs/top-closure.rst). Each
-# far-sink buffer whose registers arrive more than half a delay step before
-# their clock's mean on placement estimates gets delay buffers ahead of it,
-# beside it, one step at a time.
+# a short wire and runs ahead of its clock's tree. So does a leaf of the
+# tree builder that shares its registers with clock gates. On axi_clk the
+# four leaves of the free root carry the AXI slave's registers, port
+# registers among them, and the clock gates of the pilot and settings
+# registers, and the registers behind those gates, most of the clock's, set
+# its mean. Each far-sink buffer, and each leaf buffer of the tree builder
+# that drives a port register, whose registers arrive more than half a delay
+# step before their clock's mean on placement estimates gets delay buffers
+# beside it, one step at a time. They go ahead of a far-sink buffer, and
+# between a leaf buffer and its registers so that the clock gates on the
+# leaf keep their arrival.
+set clock_leaf_delay_stages 6
 proc delay_early_far_sinks {prefix} {
   set means {}
   foreach clock [all_clocks] {
     dict set means [get_name $clock] [top_register_mean_ps [get_name $clock]]
   }
   set block [ord::get_db_block]
-  set inserted 0
+  set buffers {}
   foreach inst [$block getInsts] {
+    if {[string match ${prefix}_clkbuf_* [$inst getName]]} {
+      lappend buffers $inst
+    }
+  }
+  set port_registers [port_register_clock_pins]
+  dict for {name net} [clock_leaf_nets] {
+    set inst [[driver_of $net] getInst]
+    if {![string match clkbuf_* [$inst getName]]} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [dict exists $port_registers [[$iterm getInst] getName]]} {
+        lappend buffers $inst
+        break
+      }
+    }
+  }
+  set inserted 0
+  foreach inst $buffers {
     set name [$inst getName]
-    if {![string match ${prefix}_clkbuf_* $name]} continue
+    set far_sink [string match ${prefix}_clkbuf_* $name]
     set pins {}
     foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-      if {![$iterm isInputSignal] || [string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![$iterm isInputSignal] || [string match BUF* $master] || [string match ICG* $master]} continue
       set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
       if {[get_property $pin arrival_max_rise] eq ""} continue
       lappend pins $pin
@@ -255,18 +272,57 @@ proc delay_early_far_sinks {prefix} {
     set location [lmap value [center $inst] { ord::dbu_to_microns $value }]
     set lag [far_sink_lag_ps $pins $mean]
     set first $lag
-    for {set stage 0} {$stage < $::clock_far_sink_delay_stages && $lag < -$::clock_delay_step / 2.0} {incr stage} {
-      set input [get_pins $name/A]
-      insert_buffer -net [get_nets -of_objects $input] -load_pins $input -buffer_cell $::clock_delay_buffer \
+    set stages [expr {$far_sink ? $::clock_far_sink_delay_stages : $::clock_leaf_delay_stages}]
+    set head $pins
+    for {set stage 0} {$stage < $stages && $lag < -$::clock_delay_step / 2.0} {incr stage} {
+      set cell $::clock_delay_buffer
+      if {$far_sink} {
+        # ahead of the far-sink buffer
+        set loads [get_pins $name/A]
+      } else {
+        # between the leaf buffer and its registers, so that the clock
+        # gates on the leaf keep their arrival; the buffer next to the
+        # registers takes the leaf's cell, and each further one goes ahead
+        # of the last
+        set loads $head
+        if {$stage == 0} {
+          set cell [[$inst getMaster] getName]
+        }
+      }
+      insert_buffer -net [get_nets -of_objects [lindex $loads 0]] -load_pins $loads -buffer_cell $cell \
         -location $location -buffer_name ${name}_delay_$stage -net_name ${name}_delay_net_$stage
+      if {!$far_sink} {
+        set added [[driver_of [sta::sta_to_db_net [get_nets -of_objects [lindex $loads 0]]]] getInst]
+        set head [get_pins [$added getName]/A]
+      }
       estimate_parasitics -placement
       set lag [far_sink_lag_ps $pins $mean]
       incr inserted
     }
-    puts [format "far-sink buffer %s: %s registers %+.1f ps from the mean, %d delay buffers, now %+.1f ps" \
+    puts [format "clock buffer %s: %s registers %+.1f ps from the mean, %d delay buffers, now %+.1f ps" \
       $name $clock_name $first $stage $lag]
   }
-  puts "far-sink buffers: $inserted delay buffers ahead of early ones"
+  puts "far-sink and port leaf buffers: $inserted delay buffers ahead of early ones"
+}
+
+# the database names of the registers on port paths: the first ones behind
+# each timed input and the last ones ahead of each timed output
+proc port_register_clock_pins {} {
+  set found {}
+  foreach port [concat [all_inputs] [all_outputs]] {
+    set port_pin [[sta::top_instance] find_pin [get_name $port]]
+    if {[sta::is_clock $port_pin] || [sta::pin_sim_logic_value $port_pin] in {0 1}} continue
+    if {[get_property $port direction] eq "input"} {
+      set ends [get_fanout -from $port -flat -endpoints_only]
+    } else {
+      set ends [get_fanin -to $port -flat -startpoints_only]
+    }
+    foreach pin $ends {
+      if {[get_property $pin is_port]} continue
+      dict set found [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
+    }
+  }
+  return $found
 }
 
 proc far_sink_lag_ps {pins mean} {
