@@ -32,21 +32,21 @@ comes from the register-to-register paths between the two clocks, timed
 flat (``make flat_timing``, its section on clock pin skew). A clock that
 reaches its pin later gains setup and loses hold on the paths that it
 captures, and loses setup and gains hold on those that it launches. On the
-databases of the recorded run of commit c9d4829 (runs/top-reset-gates.rst)
+databases of the recorded run of commit 24a2c9b (runs/axi-clock-leaves.rst)
 the paths bound it to:
 
 =====  ====================================  ====================================
        ``axi_clk`` after ``clk``, at most    ``axi_clk`` before ``clk``, at most
 =====  ====================================  ====================================
-SS     104.5 ps (hold, core to AXI)          55.3 ps (hold, AXI to core)
-TT     59.4 ps (hold, core to AXI)           39.6 ps (hold, AXI to core)
-FF     35.1 ps (hold, core to AXI)           28.5 ps (hold, AXI to core)
+SS     140.7 ps (hold, core to AXI)          69.1 ps (hold, AXI to core)
+TT     83.6 ps (hold, core to AXI)           47.1 ps (hold, AXI to core)
+FF     49.5 ps (hold, core to AXI)           33.6 ps (hold, AXI to core)
 =====  ====================================  ====================================
 
-That is, the chip must hold ``axi_clk`` within 35.1 ps after and 28.5 ps
+That is, the chip must hold ``axi_clk`` within 49.5 ps after and 33.6 ps
 before the aligned ``clk`` edge at the block's pins, at the fast corner,
 beyond the 8 ps hold and 30 ps setup uncertainty that the block's
-constraints already take. The setup slack of the same paths is 200.9 ps or
+constraints already take. The setup slack of the same paths is 204.0 ps or
 more, so hold binds on both sides: the AXI register file's pilot settings
 into the core domain's copies (``pilot_x`` to ``core_pilot_x``) and the
 status and metric registers into the AXI read data (``s_axi_rdata``).
@@ -56,15 +56,15 @@ each partition's clock pin early by the partition's insertion delay, so the
 block presents one mean arrival at its registers. The hand-off has no
 Liberty model of the whole block, so the insertion delay from each clock
 pin, the mean arrival at the block's registers (``signoff`` clocks,
-recorded run of commit c9d4829), is given here for the chip's tree to
+recorded run of commit 24a2c9b), is given here for the chip's tree to
 balance against:
 
 =====  ===========  ===========
        ``clk``      ``axi_clk``
 =====  ===========  ===========
-SS     317.1 ps     308.8 ps
-TT     246.9 ps     245.7 ps
-FF     210.0 ps     212.2 ps
+SS     317.4 ps     310.6 ps
+TT     247.2 ps     248.0 ps
+FF     210.2 ps     214.7 ps
 =====  ===========  ===========
 
 These are means over the registers of each clock; the skew bounds above
@@ -116,7 +116,7 @@ bumps and the package is the chip's.
 The macro power used for the analysis is an estimate of 12 mW a partition
 and 4.8 mW at the top, 52.8 mW in all. The figures below come from the
 recorded run, ``make signoff`` with ``--record`` from a clean clone of
-commit c9d4829 (runs/top-reset-gates.rst), each
+commit 24a2c9b (runs/axi-clock-leaves.rst), each
 level's ``signoff`` power and IR checks on the routed netlist, the power
 virus in the sign-off run and the sustained workload in a second run of
 its own.
@@ -223,12 +223,10 @@ and the layout, and from the routed database its LEF and timing models at
 SS, TT and FF, each written in a session of its own corner from
 constraints without input drivers. Those models hold the partition's
 propagated clock tree in their arcs, 220.1 ps of mean insertion at SS and
-150.0 ps at FF in the recorded run of commit c9d4829. The top's stages run
+150.0 ps at FF in the recorded run of commit 24a2c9b. The top's stages run
 on those views, and the top delays its own trees so that its registers meet
 the partitions' mean arrival. In that run both levels are signed off by
-``signoff`` (SIGNOFF PASS), and every project check passes but the clock
-report, which holds the top's AXI port registers up to 53.3 ps before the
-mean of axi_clk against its 30 ps (runs/top-reset-gates.rst).
+``signoff`` (SIGNOFF PASS), and every project check passes.
 
 The timing models were judged against flat timing on that run
 (``scripts/flat_timing.tcl``: the top and all four partition netlists with
@@ -239,8 +237,9 @@ most the figures below, so the models are optimistic there by as much.
 =====  ==============================================  ===============================================
        setup                                           hold
 =====  ==============================================  ===============================================
-SS     108.4 ps, ``u_subcarrier_3/ctrl_pilot_y[26]``   60.1 ps, ``u_subcarrier_2/peak_valid``
-FF     53.4 ps, ``u_subcarrier_3/ctrl_delay[3]``       18.7 ps, ``u_subcarrier_0/peak_delay[1]``
+SS     96.1 ps, ``u_subcarrier_1/ctrl_pilot_y[52]``    42.2 ps, ``u_subcarrier_0/peak_phase_x[0]``
+TT     68.1 ps, ``u_subcarrier_1/ctrl_pilot_y[52]``    48.5 ps, ``u_subcarrier_2/peak_valid``
+FF     51.7 ps, ``u_subcarrier_1/ctrl_pilot_y[52]``    32.9 ps, ``u_subcarrier_2/peak_valid``
 =====  ==============================================  ===============================================
 
 The cause was traced on the databases of the clean run of commit 16e2979
@@ -258,8 +257,8 @@ these margins at the partition pins, or time flat. A trial writer that
 times setup from a budgeted edge, with the derates, put every input pin's
 setup gap on the pessimistic side (``in_`` pins by 4 to 6 ps) and the
 ``in_`` pins' hold within 1.2 ps; it changes the top's inputs and is not
-in the flow. Flat timing met setup
-(+11.6 ps at SS, inside a partition) and hold (+8.9 ps at FF) everywhere.
+in the flow. In the recorded run of commit 24a2c9b flat timing met setup
+(+20.8 ps at SS, inside a partition) and hold (+14.0 ps at FF) everywhere.
 
 What rests on estimates
 -----------------------

@@ -159,3 +159,9 @@ step the CI does not reach) passed in 21 min 46 s (1,306 s), run as
 ``env -i PATH=... HOME=<empty> FLOW_HOME=/opt/orfs/flow
 PYTHON_EXE=/opt/eda/bin/python3 .ci/run`` at the Makefile's default threads
 from 23:10 on 2026-12-26, beside an 8-thread global route of the top.
+
+A fresh clone of commit 24a2c9b (the top's delay buffers on the AXI leaves
+of axi_clk, a tree stage that the CI does not reach) passed in 29 min 10 s
+(1,750 s), run as above at nice 5 from 03:15 on 2026-12-27, beside the top's
+``signoff`` and flat timing of the record run of the same commit. The
+commit after it changes only documents and runs/.

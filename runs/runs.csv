@@ -157,3 +157,7 @@ global_route (reset gates moved onto their registers; 59 gates; 131 buffers remo
 final (detailed route 55 min at 14 threads; no router violation),fsync,c9d4829,0.0523,0.000,0.0157,,0,3947.5
 signoff --record (SIGNOFF PASS: 28 checks),fsync_subcarrier,c9d4829,0.0118,,0.0156,,0,7244.1
 signoff --record (SIGNOFF PASS: 29 checks; the project's clock report fails at the AXI port registers by 23.3 ps),fsync,c9d4829,0.0523,,0.0157,,0,3958.9
+global_route (delay buffers between axi_clk's four AXI leaves and their registers; 15 delay buffers),fsync,24a2c9b,0.0706,0.000,0.0200,0,,3947.7
+final (detailed route 49 min at 14 threads; no router violation; clock report passes),fsync,24a2c9b,0.0514,0.000,0.0141,,0,3947.7
+signoff --record (SIGNOFF PASS: 28 checks; stages of c9d4829),fsync_subcarrier,24a2c9b,0.0118,,0.0156,,0,7244.1
+signoff --record (SIGNOFF PASS: 29 checks; every project check passes),fsync,24a2c9b,0.0514,,0.0141,,0,3959.2

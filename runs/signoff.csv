@@ -4,19 +4,19 @@ fsync,bench_cycles,6434
 fsync,bench_virus_toggle_pct,99.59
 fsync,bench_window_end_ns,6434
 fsync,bench_window_start_ns,5410
-fsync,cell_area_um2,3958.94
+fsync,cell_area_um2,3959.16
 fsync,core_area_um2,100204
 fsync,die_area_um2,101687
 fsync,excepted_endpoints,8
 fsync,exceptions,8
-fsync,hold_slack_ns,0.015744
+fsync,hold_slack_ns,0.014073
 fsync,max_delays_ns,3
 fsync,period_ns,1
-fsync,power_mw,187.166
-fsync,setup_slack_ns,0.052317
+fsync,power_mw,187.177
+fsync,setup_slack_ns,0.051375
 fsync,synth_cells,17666
 fsync,timed_endpoints,22912
-fsync,wire_length_um,402707
+fsync,wire_length_um,402315
 fsync_subcarrier,bench_aggregate_gbaud,32
 fsync_subcarrier,bench_cycles,6434
 fsync_subcarrier,bench_virus_toggle_pct,99.59

@@ -31,69 +31,44 @@ top has setup +56.9 ps, hold +11.4 ps, no router violation and
 1.25 times the power is 2.810% at worst against 3%. The outline is fixed
 (partition 203.742 × 100.440 um, die 214.110 × 474.930 um).
 
-**Main is not released and not signed off.** Beyond release 1.1 it holds
+**Main passes `make signoff` in its record run and is not yet released.** Beyond release 1.1 it holds
 the lock-path corrections (review table rows S7 to S9, runs/lock-path.rst)
 and the pilot-offset fix (row S10, runs/pilot-offset.rst), which the bench
 runs `lock_rules` and `aimed` judge at correlation lengths 12 and 24, and the
 flow's changes since release 1.0 (runs/make-signoff.rst,
-runs/top-closure.rst, runs/top-reset-gates.rst).
-
-`make signoff` from a clean checkout of commit eda4e67 failed at the top on
-setup at SS: -20.8 ps from `u_core_reset.stage_second` to `status_delay[8]`,
-4 of 10,279 endpoints missing by 67.5 ps in all, and with it the record
-check of that slack against runs/signoff.csv, which then held +16.6 ps from
-the recorded run of commit 20b9981. The path ran from the core reset
-synchronizer in the strip to the status registers' reset gates, which
-global placement leaves over the northern partition beside its `peak_`
-pins, and back to the registers in the strip. Commit c9d4829 has the top's
-resize stage move each such gate onto its register and rebuild the reset's
-buffer tree from the placed loads (`flow/top/reset_gates.tcl`;
-specification, Resets). On the same partition views the top's global route
-went from +63.0 ps of setup, `status_delay[8]` the worst core_clk endpoint,
-to +70.3 ps, with no status register among the 20 worst
-(runs/top-reset-gates.rst).
+runs/top-closure.rst, runs/top-reset-gates.rst, runs/axi-clock-leaves.rst).
+The top's resize stage moves each register's reset gate onto the register
+(specification, Resets), and its tree stage delays the registers on the
+leaves of axi_clk that clock the AXI slave to the clock's mean
+(specification, Clock tree).
 
 **`make signoff THREADS=8 TOP_ROUTE_THREADS=14 SIGNOFF_ARGS=--record` from a
-clean clone of commit c9d4829** (build folder linked to a cache that held
-both levels' stages of that commit, 21:37 to 23:08 on 2026-12-26, 1 h 31
+clean clone of commit 24a2c9b** (build folder linked to a cache that held
+both levels' stages of that commit, 02:13 to 04:00 on 2026-12-27, 1 h 47
 min) gave SIGNOFF PASS at `fsync_subcarrier` (28 checks) and at `fsync` (29
-checks) and passed every project check but the clock report, and renewed
-runs/signoff.csv. The top has setup +52.3 ps at SS (inside the estimator)
-and hold +15.7 ps at FF; the partition +11.8 ps and +15.6 ps. **The
-project's clock report fails**: the AXI port registers lie up to 53.3 ps
-before the mean of axi_clk at SS (34.0 ps at FF), against its 30 ps window
-(`signoff`'s own port skew, 100 ps, passes at 53.3 ps). The same report on
-the global route of eda4e67's flow fails by as much (-56.3 ps at SS, on
-placement estimates), so this change does not cause it. The cause: the
-four leaves of axi_clk's free root carry the AXI slave's registers and the
-clock gates of the pilot and settings registers, and the registers behind
-those gates, most of the clock's, set its mean about 50 ps after the
-registers on the leaves (runs/top-reset-gates.rst). Main is therefore not
-signed off, and there is no release 1.2.
+checks), passed every project check, and renewed runs/signoff.csv. The top
+has setup +51.4 ps at SS and hold +14.1 ps at FF, and its AXI port
+registers lie within +13.9 ps (SS) and +20.2 ps (FF) of the mean of
+axi_clk against the clock report's 30 ps; the partition has +11.8 ps and
++15.6 ps (runs/axi-clock-leaves.rst).
 
-Open (none of these but the first stops sign-off in release 1.0 or in the
-recorded run of c9d4829):
-- Main is not signed off: the project's clock report fails at the AXI
-  port registers (above), on both sides of the window: those on the early
-  leaves at -53.3 ps, and the latest at +34.1 to +35.1 ps at SS (the
-  `s_axi`, `lock_` and `axi_rst_n` port registers' highest offsets). A trial that put delay buffers between the four early
-  leaf buffers and their registers closed the early side on the global
-  route's placement estimates (from -54.9 to -9.1 ps) and left the late side
-  at +39.0 ps (SS) and +43.6 ps (FF); it is not in the flow
-  (runs/top-reset-gates.rst). After the fix, the record
-  run and the release run (`--release`, from a clean clone of the release
-  commit and an empty build folder) are still to be made. On this machine
-  the partition took 1 h 37 min from synthesis to its views at 8 threads
-  and the top about 1 h 35 min to GDS (its detailed route 55 minutes at 14
-  threads), and the record run from a build folder holding both levels
-  1 h 31 min, so a release run from an empty folder takes about 4 h 15 min
-  (the partition, then the top beside the partition's items, then the
-  top's sign-off and checks).
-- The top's electrical margins are thin in the record run of c9d4829: the
-  worst slew at SS is 319.3 ps against 320 ps (`wire12866/A`), and the
-  worst clock edge at TT 59.3 ps against 60 ps (`u_registers.events[2]`).
-- The top's detailed route took 55 minutes at 14 threads on the build of
-  c9d4829, 1 h 44 min on that of 44381ab and 36 minutes in the release 1.0
+Open (none of these stops sign-off in release 1.0 or in the recorded run of
+24a2c9b):
+- Release 1.2 is not made: `make signoff` with `--release` from a clean
+  clone of the release commit and an empty build folder. On this machine
+  the partition took 1 h 37 min from synthesis to its views at 8 threads,
+  the top about 1 h 10 min from its tree stage to GDS (detailed route 49
+  minutes at 14 threads) and the record run from a build folder holding
+  both levels 1 h 47 min, so a release run from an empty folder takes about
+  4 h 30 min (the partition, then the top beside the partition's items,
+  then the top's sign-off and checks).
+- On placement estimates at global route the project's clock report still
+  fails at the AXI port registers at the die's north edge (+39.0 ps at SS,
+  +43.6 ps at FF), which the routed top has at +13.9 ps and +20.2 ps: the
+  estimate's clock wire is slower than the routed one on the long nets to
+  that edge. The tree stage judges its delay buffers on the same estimate.
+- The top's detailed route took 49 minutes at 14 threads on the build of
+  24a2c9b, 1 h 44 min on that of 44381ab and 36 minutes in the release 1.0
   run; what sets its time is not known.
 - No step of the flow checks that the clock tree keeps each register on
   the clock root (clock port or clock gate) that it had at placement;
@@ -111,9 +86,9 @@ recorded run of c9d4829):
   check judges positions stable from the pilots' places alone, not from
   whether their words were valid.
 - The partition's timing models are optimistic against flat timing at the
-  partition pins, up to 96.7 ps of setup (`u_subcarrier_1/ctrl_pilot_y[39]`)
-  and 44.4 ps of hold (`u_subcarrier_0/peak_phase_x[1]`) at SS in the
-  recorded run of c9d4829; flat timing meets both everywhere. The models'
+  partition pins, up to 96.1 ps of setup (`u_subcarrier_1/ctrl_pilot_y[52]`,
+  SS) and 48.5 ps of hold (`u_subcarrier_2/peak_valid`, TT; 42.2 ps at SS)
+  in the recorded run of 24a2c9b; flat timing meets both everywhere. The models'
   check values are timed with an ideal input edge and without the derates,
   while the top drives some `ctrl_` pins with slow edges into hold buffers,
   and at the outputs the clock-to-output arc holds only the late delay
@@ -142,15 +117,15 @@ recorded run of c9d4829):
   `guard` is not listed, for its 24 s.
 
 The IR maps of the power virus at the whole block, from the recorded run
-of c9d4829 (`scripts/ir_maps.py`, `make ir_maps`; all twelve maps are in doc/images):
+of 24a2c9b (`scripts/ir_maps.py`, `make ir_maps`; all twelve maps are in doc/images):
 
 ![whole block, VDD, power virus](doc/images/ir_block_vdd_virus.png)
 ![whole block, VSS, power virus](doc/images/ir_block_vss_virus.png)
 
 ## Targets and results
 
-Figures come from the recorded run of commit c9d4829, `make signoff` with
-`--record` from a clean clone (runs/top-reset-gates.rst, 8 threads, the
+Figures come from the recorded run of commit 24a2c9b, `make signoff` with
+`--record` from a clean clone (runs/axi-clock-leaves.rst, 8 threads, the
 top's detailed route at 14, from a build folder that held both levels'
 stages of that commit), and its `signoff` runs, the power virus in
 `build/signoff/<level>` and the sustained workload in
@@ -170,30 +145,30 @@ checks.
 | Partition power | virus above sustained | virus 43.01 mW (cells 31.01), sustained 40.39 mW (cells 28.27), ratio 1.097 | `signoff` power, `scripts/power_ratio.py` |
 | Partition static IR drop | 0.6% share | virus 0.421% VDD, 0.432% VSS; sustained 0.390% and 0.349% | `signoff` ir |
 | Partition cells | about 24,000 (estimate) | 50,621 synthesized, 53,582 routed | `signoff` size |
-| Top cells | about 16,000 (estimate) | 17,666 synthesized, 25,982 routed | `signoff` size |
+| Top cells | about 16,000 (estimate) | 17,666 synthesized, 25,999 routed | `signoff` size |
 | Partition utilization (plan's definition) | 56% | 56.1% | `make check_floorplan_final` |
 | Partition outline | fixed at RTL freeze | 203.742 × 100.440 um (20,463.8 um²), frozen | specification, RTL freeze |
 | Die | fixed at RTL freeze | 214.110 × 474.930 um (101,687 um²), frozen | specification, RTL freeze |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (release run not made) | `signoff` |
-| Top setup and hold, routed | no negative slack | setup +52.3 ps at SS (`u_estimator.deskew_pending[25]`); hold +15.7 ps at FF (func and shift) | `signoff` slack |
-| Flat timing across the hierarchy | no negative slack | setup +20.8 ps at SS, hold +14.4 ps at FF; views against flat at the partition pins up to 96.7 ps (setup, SS) and 44.4 ps (hold, SS) optimistic | `make flat_timing` |
-| Skew between `clk` and `axi_clk` at the pins | none given (integration) | `axi_clk` within 35.1 ps after and 28.5 ps before `clk` at FF (104.5 and 55.3 ps at SS); hold of the crossing paths binds | `make flat_timing` |
-| Top slew at SS | 320 ps | none over, 319.3 ps at worst | `signoff` electrical |
-| Top clock edge at TT | 60 ps | none over, 59.3 ps at worst | `signoff` clocks |
-| Top port registers | within 30 ps of the mean (script), 100 ps (`signoff` port skew) | **missed**: 109 registers, worst -53.3 ps at SS and -34.0 ps at FF (`u_axi.write_data[10]`, axi_clk); `signoff` port skew 53.3 ps (func and shift, limits 100 and 500) | `scripts/clock_report.tcl`, `signoff` clocks |
-| Top partition registers against the top's mean | within 30 ps | -20.0 ps at SS, +9.4 ps at FF | `scripts/clock_report.tcl` |
+| Top setup and hold, routed | no negative slack | setup +51.4 ps at SS (`u_estimator.deskew_pending[34]`); hold +14.1 ps at FF (func and shift) | `signoff` slack |
+| Flat timing across the hierarchy | no negative slack | setup +20.8 ps at SS, hold +14.0 ps at FF; views against flat at the partition pins up to 96.1 ps (setup, SS) and 48.5 ps (hold, TT) optimistic | `make flat_timing` |
+| Skew between `clk` and `axi_clk` at the pins | none given (integration) | `axi_clk` within 49.5 ps after and 33.6 ps before `clk` at FF (140.7 and 69.1 ps at SS); hold of the crossing paths binds | `make flat_timing` |
+| Top slew at SS | 320 ps | none over, 304.5 ps at worst | `signoff` electrical |
+| Top clock edge at TT | 60 ps | none over, 35.3 ps at worst | `signoff` clocks |
+| Top port registers | within 30 ps of the mean (script), 100 ps (`signoff` port skew) | 109 registers, worst +13.9 ps at SS (`u_axi.write_data[18]`) and +20.2 ps at FF (`u_axi.ready`), axi_clk; `signoff` port skew 13.9 ps at SS, 20.2 ps at FF (limit 100) | `scripts/clock_report.tcl`, `signoff` clocks |
+| Top partition registers against the top's mean | within 30 ps | -20.4 ps at SS, +9.1 ps at FF | `scripts/clock_report.tcl` |
 | Top static IR drop | 1.8% share | virus 1.703% VDD, 1.750% VSS; sustained 1.598% and 1.642% | `signoff` ir |
 | Per-instance IR drop at 1.25 times the power | 3% | virus 2.728%, sustained 2.488% (`u_subcarrier_0`, VSS) | `make ir_table` |
-| Block power | virus above sustained | 187.2 mW on the virus, 178.2 mW sustained; cells of the whole block 134.36 against 124.89 mW (1.076), the top's own cells 0.875 (recorded) | `signoff` power, `scripts/power_ratio.py` |
-| SLVT share | at most 32% | 1.19% of the partition's cells, 3.60% of the top's, 1.45% of the whole block | `scripts/vt_share.tcl` |
+| Block power | virus above sustained | 187.2 mW on the virus, 178.2 mW sustained; cells of the whole block 134.37 against 124.93 mW (1.076), the top's own cells 0.874 (recorded) | `signoff` power, `scripts/power_ratio.py` |
+| SLVT share | at most 32% | 1.19% of the partition's cells, 3.19% of the top's, 1.40% of the whole block | `scripts/vt_share.tcl` |
 | Scan chains | at most 1,000 flops (from the shift time) | 748 and 749 (8 chains); shift passes through all 40 chains of the top | `make check_floorplan_final`, `scripts/scan_shift.sh` |
 | Routing, DRC, LVS | clean | both levels clean, no router violation by `signoff`'s count | `signoff` routing, drc, lvs |
 | Mutants, all | at least 85% of 30 | 86.7% top (26 of 30), 90% partition (27 of 30) | `signoff` mutants |
 | Mutants, control | at least 70% of 20 | 85% top (17 of 20), 70% partition (14 of 20) | `signoff` mutants |
 | Line and branch coverage | at least 90% | 98.1% and 97.8% (all RTL), 96.1% and 95.2% in the partition | `signoff` coverage |
-| Hand-off | every view with a manifest | all 30 files and the manifest written, commit c9d4829 with the record's runs/signoff.csv (`-dirty`) | `make handoff` |
-| `make signoff` wall time | about 4 h | 1 h 31 min from a build folder holding both levels' stages; 2 h 34 min from an empty build folder in the release 1.0 run | `make signoff` |
-| CI time | aim at 20 minutes | 15 min 9 s at the default 8 threads alone (commit c9130ce), 14 min 24 s beside a 4-thread flat timing run (commit 663d80d), 36 min 36 s at the default 8 threads and the lowest priority beside a clean `make signoff` (commit b465c84), 22 min 41 s at 4 threads beside a top sign-off (commit b81e94c), 20 min 7 s beside a top detailed route (commit 4b9a7e2), 33 min 38 s at nice 5 beside a 14-thread top detailed route and a `signoff` run (commit 18b3d0b), 42 min 19 s at nice 5 beside an 8-thread partition build (commit bcc96ab), 26 min 29 s at nice 5 beside an 8-thread partition route (commit 305066b), 55 min 11 s at nice 5 beside a 14-thread top detailed route (commit d9216f5), 21 min 46 s beside an 8-thread top global route (commit 842c0c2); clean clones with an empty HOME | `.ci/run`, runs/ci-empty-home.rst |
+| Hand-off | every view with a manifest | all 30 files and the manifest written, commit 24a2c9b with the record's runs/signoff.csv (`-dirty`) | `make handoff` |
+| `make signoff` wall time | about 4 h | 1 h 47 min from a build folder holding both levels' stages; 2 h 34 min from an empty build folder in the release 1.0 run | `make signoff` |
+| CI time | aim at 20 minutes | 15 min 9 s at the default 8 threads alone (commit c9130ce), 14 min 24 s beside a 4-thread flat timing run (commit 663d80d), 36 min 36 s at the default 8 threads and the lowest priority beside a clean `make signoff` (commit b465c84), 22 min 41 s at 4 threads beside a top sign-off (commit b81e94c), 20 min 7 s beside a top detailed route (commit 4b9a7e2), 33 min 38 s at nice 5 beside a 14-thread top detailed route and a `signoff` run (commit 18b3d0b), 42 min 19 s at nice 5 beside an 8-thread partition build (commit bcc96ab), 26 min 29 s at nice 5 beside an 8-thread partition route (commit 305066b), 55 min 11 s at nice 5 beside a 14-thread top detailed route (commit d9216f5), 21 min 46 s beside an 8-thread top global route (commit 842c0c2), 29 min 10 s at nice 5 beside a record run's top sign-off (commit 24a2c9b); clean clones with an empty HOME | `.ci/run`, runs/ci-empty-home.rst |
 
 ## Tools
 
